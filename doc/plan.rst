@@ -1,0 +1,480 @@
+Dalhart-ACQ plan
+================
+
+Dalhart-ACQ is a Galileo E1 and GPS L1C acquisition chip in IHP SG13G2. It
+searches assisted windows of 128 quarter-chip code phases by four Doppler
+bins on four satellites at once, with a segmented time-domain matched filter
+of ``TAPS`` = 124 taps, coherent pilot sums and non-coherent data energy in
+14 SRAMs, and one report per channel and dwell. The core clock is 117.5 MHz.
+The behaviour at the pins, including the arithmetic of a dwell, is specified
+in the interface note; this plan gives the sizes, the schedule, the units,
+the clocking, the test structures and the floorplan.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - decimated rate
+     - 4.092 Msps
+     - 16.368 Msps / 4, four samples per chip
+   * - segment
+     - 124 samples, 30.30 us, 3,561 core cycles
+     - 124 / 4.092 MHz * 117.5 MHz = 28.71 cycles per sample
+   * - sweep
+     - 2,048 cycles
+     - 4 channels * 4 bins * 128 phases, one per cycle
+   * - idle tail
+     - 1,513 cycles
+     - 3,561 - 2,048; 479 cycles at 88 taps
+   * - code period
+     - 132 segments (E1), 330 (L1C)
+     - 16,368 / 124 and 40,920 / 124
+   * - replica window
+     - 251 samples, at most 64 chips
+     - ``TAPS`` + 127 samples from any sample offset
+   * - segment sum
+     - 10 bits signed, at most 372
+     - 124 taps * 3
+   * - rotated sum
+     - 17 bits signed, at most 47,616
+     - 372 * 64 * 2
+   * - scaled value v
+     - at most 744 at ``SHIFT`` = 0
+     - 47,616 / 64
+   * - coherent sums
+     - 16 bits signed, I and Q in one 32-bit SRAM word
+     - 2P 512x32, address = bin * 128 + phase
+   * - energy
+     - 32 bits unsigned, two channels per 64-bit word
+     - 1P 512x64, written by bit mask
+
+Largest signal and dwell without saturation. A pilot of correlation
+amplitude a per decimated sample adds about a * 124 * 64 / 2^(6 + ``SHIFT``)
+to a coherent sum per segment. A 16-bit sum holds 32,767, so a dwell of N
+segments fits while a * 124 * N / 2^``SHIFT`` < 32,767. At 45 dB-Hz after
+2-bit quantization a is about 0.11, so an L1C dwell of 50 ms (1,650
+segments) needs ``SHIFT`` >= 4, and an E1 dwell of 100 ms (3,300 segments)
+at 42 dB-Hz ``SHIFT`` >= 4. Noise at about 1.9 rms per sample grows as
+1.9 * sqrt(124 * N) / 2^``SHIFT``, 237 per component for 3,300 segments at
+``SHIFT`` = 4, well above the rounding step, and symmetric rounding adds no
+bias. Energies of two 16-bit components reach 2^31, and up to 255 folds are
+clamped at 2^32 - 1 with the saturation flag.
+
+Schedule
+--------
+
+Cycle 0 is the cycle in which a segment completes and is copied from the
+assembly register into the held register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - activity
+   * - 0 to 2,047
+     - sweep; channel c's window is 512c to 512c + 511, bin b of it starts
+       at 512c + 128b
+   * - window of c - 1
+     - replica fetch for channel c into its shadow register
+   * - 2,048 onwards (idle tail)
+     - fetch for channel 0 of the next segment
+   * - window + pipeline
+     - read of pilot and data sums on port A at t, registered at t + 1,
+       written on port B at t + 2; no forwarding, since an address returns
+       only in the next segment
+   * - 1,024 to 2,048 plus pipeline
+     - fold of pair 01: one read and one masked write of energy01 per
+       address, data sums read on port A of the idle data SRAMs
+   * - 2,048 to 3,072 plus pipeline
+     - fold of pair 23 into energy23
+   * - window + pipeline
+     - dwell-end energy, read of stored energy, peak decision, report
+
+No fold meets a window that uses the same SRAM at any tap count: the fold of
+pair 01 follows channel 1's window and ends before channel 0's next window,
+and the fold of pair 23 may run into the next segment (at 88 taps until
+cycle 545) but ends before channel 2's window at 1,024. The shortest code
+period is two segments, so a fold always ends before a dwell-end read of the
+same energy SRAM.
+
+Replica fetch. A channel's shadow register holds the pilot and data chips of
+the next window, aligned so that chip 0 is the window's first chip, with the
+pilot chips already multiplied by the secondary chip of their code period.
+Three 64-bit words of each code and up to two secondary words are read, then
+shifted into alignment one chip per cycle. The sliding replica register is
+loaded from the shadow at the start of each bin run and moves one sample per
+cycle.
+
+Units
+-----
+
+One module per file in rtl/. The table gives each unit and the signals
+that cross between unit groups; signals inside the datapath are the
+datapath's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``dalhart_acq``
+     - all
+     - pad ring and ``acq_core``
+   * - ``acq_core``
+     - all
+     - unit instances and wiring
+   * - ``clk_rst``
+     - all
+     - test-mode clock muxes, reset synchronizers, soft reset
+   * - ``smp_capture``
+     - ``clk_smp``, ``clk_core``
+     - pad registers, decimation, toggle and held word, front-end stop
+   * - ``spi_slave``
+     - ``clk_spi``
+     - shift logic, write and read crossings
+   * - ``regs``
+     - ``clk_core``
+     - register file, code memory access, refusals
+   * - ``seg_buffer``
+     - ``clk_core``
+     - assembly and held segments, segment counter, channel states, sweep
+       counter
+   * - ``code_gen``
+     - ``clk_core``
+     - code SRAMs, replica fetch, shadow and sliding replica registers
+   * - ``mf``
+     - ``clk_core``
+     - 124 taps, four pipelined adder trees
+   * - ``rotator``
+     - ``clk_core``
+     - phase accumulators, sine and cosine table, complex rotation
+   * - ``combiner``
+     - ``clk_core``
+     - scaling, coherent sums in the 2P SRAMs, folds, dwell-end energy
+   * - ``peak``
+     - ``clk_core``
+     - neighbour comparison, best candidate, report words
+   * - ``rpt_port``
+     - ``clk_core``
+     - report queue, output registers, ``clk_rpt``
+   * - ``mbist``
+     - ``clk_core``
+     - March C- controller
+   * - ``mbist_collar_sp``, ``mbist_collar_dp``
+     - SRAM clock
+     - BIST pins of one SRAM, local compare, enable guard
+   * - ``sram_sp_512x64``, ``sram_dp_512x32``
+     - SRAM clock
+     - macro wrappers, delay select tied to 1
+   * - ``clk_gate``, ``clk_mux``, ``sync_bit``, ``rst_sync``
+     - any
+     - cell wrappers
+
+Signals between the periphery (``clk_rst``, ``smp_capture``, ``spi_slave``,
+``regs``, ``rpt_port``, ``mbist``) and the datapath (``seg_buffer``,
+``code_gen``, ``mf``, ``rotator``, ``combiner``, ``peak``). All are in the
+``clk_core`` domain and registered at their source unless noted. Buses
+indexed by channel pack channel c at bits [c*W +: W].
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - from
+     - to
+     - meaning
+   * - ``rst_core_n``
+     - 1
+     - ``clk_rst``
+     - all core units
+     - ``rst_n`` with synchronized release; ``rst_n`` in test mode
+   * - ``rst_dp_n``
+     - 1
+     - ``clk_rst``
+     - datapath, ``rpt_port`` queue, ``mbist``
+     - ``rst_core_n`` and not in soft reset; ``rst_n`` in test mode
+   * - ``sample_valid``
+     - 1
+     - ``smp_capture``
+     - ``seg_buffer``
+     - one-cycle pulse per decimated sample
+   * - ``sample_i``, ``sample_q``
+     - 2 each
+     - ``smp_capture``
+     - ``seg_buffer``
+     - sign (bit 1) and magnitude (bit 0), valid with ``sample_valid``
+   * - ``smp_stop``
+     - 1
+     - ``smp_capture``
+     - ``seg_buffer``, ``regs``
+     - level: front end stopped (``smp_rst_n`` low after its synchronizer,
+       or 64 cycles without a sample since the last one)
+   * - ``cfg_shift``
+     - 4 x 4
+     - ``regs``
+     - datapath
+     - channel registers, stable while the channel is armed
+   * - ``cfg_start_seg``, ``cfg_code_phase``, ``cfg_doppler``,
+       ``cfg_bin_step``
+     - 4 x 16 each
+     - ``regs``
+     - datapath
+     - as above
+   * - ``cfg_period_segs``
+     - 4 x 9
+     - ``regs``
+     - datapath
+     - as above
+   * - ``cfg_dwell_periods``
+     - 4 x 8
+     - ``regs``
+     - datapath
+     - as above
+   * - ``cfg_sec_phase``, ``cfg_sec_len``
+     - 4 x 11 each
+     - ``regs``
+     - datapath
+     - as above
+   * - ``det_thresh``
+     - 32
+     - ``regs``
+     - ``peak``
+     - detection threshold
+   * - ``arm_set``, ``stop_set``
+     - 4 each
+     - ``regs``
+     - ``seg_buffer``
+     - one-cycle pulses: accepted write of ``ARM`` = 1 or ``STOP`` = 1
+   * - ``clear_sticky``
+     - 1
+     - ``regs``
+     - ``seg_buffer``
+     - one-cycle pulse
+   * - ``ch_armed``, ``ch_running``, ``ch_aborted``, ``ch_done``
+     - 4 each
+     - ``seg_buffer``
+     - ``regs``, ``code_gen``
+     - channel states; aborted and done are sticky
+   * - ``seg_count``, ``sweep_len``
+     - 16 each
+     - ``seg_buffer``
+     - ``regs``
+     - ``SEG_COUNT`` and ``SWEEP_LEN``
+   * - ``code_req``
+     - 1
+     - ``regs``
+     - ``code_gen``
+     - one-cycle pulse; ``code_write``, ``code_ch[1:0]``,
+       ``code_addr[8:0]`` and ``code_wdata[63:0]`` are held until
+       ``code_ack``
+   * - ``code_ack``
+     - 1
+     - ``code_gen``
+     - ``regs``
+     - one-cycle pulse, within 16 cycles of ``code_req``, with
+       ``code_refused`` and, for a read, ``code_rdata[63:0]``
+   * - ``soft_reset``
+     - 1
+     - ``regs``
+     - ``clk_rst``
+     - one-cycle pulse
+   * - ``bist_start``
+     - 1
+     - ``regs``
+     - ``mbist``
+     - one-cycle pulse of an accepted start
+   * - ``bist_busy``, ``bist_done``, ``bist_fail``
+     - 1 each
+     - ``mbist``
+     - ``regs``, ``code_gen``, ``combiner``
+     - ``bist_busy`` opens every SRAM clock gate and blocks functional
+       access
+   * - ``bist_map``
+     - 14
+     - ``mbist``
+     - ``regs``
+     - ``BIST_MAP``
+   * - ``bist_bus``
+     - 18
+     - ``mbist``
+     - every collar
+     - broadcast operation, its encoding private to ``mbist`` and the
+       collars
+   * - ``bist_fail_code``
+     - 4
+     - ``code_gen``
+     - ``mbist``
+     - collar fail bits of the code SRAMs
+   * - ``bist_fail_comb``
+     - 10
+     - ``combiner``
+     - ``mbist``
+     - pilot c at bit 2c, data c at 2c + 1, energy01 at 8, energy23 at 9
+   * - ``rpt_push``, ``rpt_word[15:0]``
+     - 17
+     - ``peak``
+     - ``rpt_port``
+     - one word per pulse
+   * - ``rpt_room``
+     - 1
+     - ``rpt_port``
+     - ``peak``
+     - at least four words free in the 16-word queue
+
+Signals from the front of the datapath (``seg_buffer``, ``code_gen``,
+``mf``) to its back (``rotator``, ``combiner``, ``peak``). Hypotheses carry
+their own tags, so the back does not depend on the front's pipeline depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``hyp_valid``
+     - 1
+     - one hypothesis this cycle, 2,048 in consecutive cycles per sweep
+   * - ``hyp_ch``, ``hyp_bin``, ``hyp_phase``
+     - 2, 2, 7
+     - its channel, bin and phase
+   * - ``sum_pi``, ``sum_pq``, ``sum_di``, ``sum_dq``
+     - 10 each, signed
+     - its segment sums PI, PQ, DI, DQ
+   * - ``sweep_start``
+     - 1
+     - pulse in the cycle the segment completes; the flags below are
+       valid from it until the next ``sweep_start``
+   * - ``seg_run``
+     - 4
+     - channel runs in this segment; cleared at once by an abort or
+       ``STOP``, after which the back sends no normal report for it
+   * - ``seg_first``, ``seg_period_first``, ``seg_period_last``,
+       ``seg_dwell_last``, ``seg_had_fold``
+     - 4 each
+     - t = 0, k = 0, k = ``PERIOD_SEGS`` - 1, last segment of the dwell,
+       q >= 1
+   * - ``seg_t``
+     - 4 x 17
+     - t, the segment's index in its dwell
+   * - ``seg_shift``, ``seg_doppler``, ``seg_bin_step``, ``seg_start_seg``
+     - 4 x 4, 4 x 16 each
+     - working copies of the channel's registers
+   * - ``ch_abort``
+     - 4
+     - one-cycle pulse: the channel's dwell was aborted by a front-end
+       stop; the back sends its abort report
+
+The collars have these ports. ``func_men`` is the owning unit's memory
+enable, and the collar passes it to the SRAM as ``sram_men``, held low for a
+cycle either side of a change of ``BIST_EN``.
+
+.. code-block:: verilog
+
+   module mbist_collar_sp (
+     input         clk, rst_n,
+     input  [17:0] bist_bus,
+     input         func_men,
+     output        sram_men,
+     output        sram_bist_en, sram_bist_men, sram_bist_wen, sram_bist_ren,
+     output [8:0]  sram_bist_addr,
+     output [63:0] sram_bist_din, sram_bist_bm,
+     input  [63:0] sram_dout,
+     output        fail);
+
+   module mbist_collar_dp (
+     input         clk, rst_n,
+     input  [17:0] bist_bus,
+     input         func_a_men, func_b_men,
+     output        sram_a_men, sram_b_men,
+     output        sram_bist_en,
+     output        sram_a_bist_men, sram_a_bist_wen, sram_a_bist_ren,
+     output [8:0]  sram_a_bist_addr,
+     output [31:0] sram_a_bist_din, sram_a_bist_bm,
+     output        sram_b_bist_men, sram_b_bist_wen, sram_b_bist_ren,
+     output [8:0]  sram_b_bist_addr,
+     output [31:0] sram_b_bist_din, sram_b_bist_bm,
+     input  [31:0] sram_a_dout, sram_b_dout,
+     output        fail);
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - registers
+   * - ``clk_core``
+     - 8.51 ns
+     - pad
+     - every unit but the sample capture and SPI shift logic
+   * - ``clk_smp``
+     - 61.09 ns
+     - pad, through a test-mode mux
+     - ``smp_capture`` pad registers and decimator
+   * - ``clk_spi``
+     - 50 ns
+     - pad, through a test-mode mux
+     - ``spi_slave`` shift logic and held words
+   * - ``clk_rpt``
+     - 17.02 ns
+     - toggle register at the east pads
+     - none inside; forwarded with the report data
+
+* In ``shift`` (``test_mode`` = 1) the muxes feed ``clk_core`` to the sample
+  and SPI registers, so every chain shifts at 20 MHz on one clock.
+* Each channel's two 2P SRAMs sit behind one clock gate, opened during the
+  channel's window, its pair's fold and BIST. Each code SRAM has its own
+  gate, opened by code accesses, replica fetches and BIST, and each energy
+  SRAM one, opened by its pair's folds, dwell-end reads and BIST. Every gate
+  has its test enable on ``scan_en``.
+* Crossings: the decimated sample (toggle and held word, reset by ``rst_n``
+  only and frozen while ``smp_rst_n`` is low), ``smp_rst_n`` into the core,
+  the SPI write (toggle with held address, data and command, reset by
+  ``rst_n`` only), the SPI read request and its reply, and ``SMP_THRESH``,
+  which is static while samples are used.
+* ``rst_n`` asserts asynchronously everywhere and is released through
+  ``rst_sync`` in the core and sample domains. The SPI shift logic is reset
+  by ``rst_n`` low or ``spi_csn`` high, and after ``rst_n`` stays in reset
+  until ``spi_csn`` has been high once.
+* In ``test_mode`` every internal reset is ``rst_n``, so shifted data never
+  fires a reset.
+
+Test
+----
+
+* Full scan: eight chains stitched by placement with the kit's scan flops
+  (``sg13g2_sdfrbpq_1``), clock gates with a test enable
+  (``sg13g2_slgcp_1``), no chain ending on a synchronizer's first stage.
+  ``scan_in`` and ``scan_out`` are declared in the RTL, with ``scan_out``
+  driven low until the chains are stitched.
+* Memory BIST: March C- on every port of the 14 SRAMs, started and read over
+  SPI, leaving every SRAM cleared.
+
+Latency budget
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core cycles
+   * - pad registers, decimation and hand-off of the last sample
+     - 20
+   * - sweep
+     - 2,048
+   * - pipeline from the last hypothesis to its energy and decision
+     - 60
+   * - report of four words at half rate with output registers
+     - 10
+   * - total (limit 2,200)
+     - 2,138
