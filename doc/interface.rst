@@ -548,8 +548,8 @@ Resets
        BIST control and its status
      - registers, thresholds, code memory contents, SPI, ``clk_rpt``
 
-``SOFT_RESET`` lasts four core cycles from the write taking effect. After
-``rst_n`` rises, ``spi_csn`` must be high; the SPI logic stays in reset until
+``SOFT_RESET`` lasts four core cycles from the write taking effect.
+``spi_csn`` must be high while ``rst_n`` rises; the SPI logic stays in reset until
 ``spi_csn`` has been high at least once after ``rst_n`` rises, so a frame cut
 by ``rst_n`` is ignored to its end. The first frame may start 100 ns after
 ``rst_n`` rises. A frame may start at any time after a ``SOFT_RESET``, and its

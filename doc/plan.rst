@@ -54,16 +54,19 @@ Sizes
      - 1P 512x64, written by bit mask
 
 Largest signal and dwell without saturation. A pilot of correlation
-amplitude a per decimated sample adds about a * 124 * 64 / 2^(6 + ``SHIFT``)
-to a coherent sum per segment. A 16-bit sum holds 32,767, so a dwell of N
-segments fits while a * 124 * N / 2^``SHIFT`` < 32,767. At 45 dB-Hz after
-2-bit quantization a is about 0.11, so an L1C dwell of 50 ms (1,650
-segments) needs ``SHIFT`` >= 4, and an E1 dwell of 100 ms (3,300 segments)
-at 42 dB-Hz ``SHIFT`` >= 4. Noise at about 1.9 rms per sample grows as
-1.9 * sqrt(124 * N) / 2^``SHIFT``, 237 per component for 3,300 segments at
-``SHIFT`` = 4, well above the rounding step, and symmetric rounding adds no
-bias. Energies of two 16-bit components reach 2^31, and up to 255 folds are
-clamped at 2^32 - 1 with the saturation flag.
+amplitude a per decimated sample adds about 124 a / 2^``SHIFT`` to a coherent
+sum per segment. The strongest cases of the plan's review have a near 0.17:
+an L1C pilot at 45 dB-Hz adds about 7,000 per code period of 330 segments,
+and an E1 pilot at 42 dB-Hz reaches about 68,000 over 100 ms (3,300
+segments). A 16-bit sum holds 32,767, so a dwell of N segments fits while
+124 a N / 2^``SHIFT`` < 32,767. The L1C dwell of 50 ms (1,650 segments, about
+35,000) needs ``SHIFT`` >= 1, and the E1 dwell of 100 ms needs ``SHIFT`` >= 2.
+At ``SHIFT`` = 2 the largest pilot that fits a 100 ms dwell has a = 0.32.
+Noise of about 1.9 rms per decimated sample grows as 1.9 sqrt(124 N) /
+2^``SHIFT``, which is 304 per component at N = 3,300 and ``SHIFT`` = 2, far
+above the rounding step, and symmetric rounding adds no bias. Energies of
+two 16-bit components reach 2^31, and up to 255 folds are clamped at
+2^32 - 1 with the saturation flag.
 
 Schedule
 --------
@@ -478,3 +481,139 @@ Latency budget
      - 10
    * - total (limit 2,200)
      - 2,138
+
+Floorplan
+---------
+
+Die and core
+~~~~~~~~~~~~
+
+The core is sized for 53% utilization over macros and standard cells
+together. The six 1P macros are the four code memories and the two energy
+memories, and the eight 2P macros hold the pilot and data sums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - 1P macros
+     - 0.901 mm2
+     - 6 * 784.48 um * 191.34 um
+   * - 2P macros
+     - 1.205 mm2
+     - 8 * 685.49 um * 219.77 um
+   * - macros
+     - 2.106 mm2
+     - sum of the above
+   * - standard cells
+     - 0.83 to 1.10 mm2
+     - 0.83 mm2 estimated before scan and clock tree, then 12% for scan
+       and 18% for the clock tree
+   * - core
+     - 5.54 to 6.04 mm2, side 2.35 to 2.46 mm
+     - (2.106 + cells) / 0.53, square
+   * - die
+     - 3.09 to 3.20 mm side
+     - core + 2 * 370 um: 180 um pad cell, 70 um bond pad, 70 um seal-ring
+       offset, about 50 um for the core ring
+   * - macro row
+     - 2,155 um
+     - 784.48 + 2 * 685.49
+   * - inner gaps of a row
+     - 99 to 151 um each
+     - (core side - 2,155 um) / 2
+
+The ring is not pad-limited. The 24 pads of 80 um on the east and north
+sides take 1.92 mm of the 2.45 to 2.56 mm between the corner cells. The
+four macro rows take 879 um of the core height (the 2P height sets the
+row), which leaves 1.47 to 1.58 mm for the two island channels and the
+spine.
+
+The outline is set from the first placed netlist, with the growth from
+scan and the clock tree added, and is fixed at RTL freeze. Note that the
+estimate before growth would give inner gaps of 99 um, just below the
+100 um we need.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The macros form a north island for channels 0 and 1 and a south island for
+channels 2 and 3, with a west-to-east spine between them. In each island
+the two rows turn their pins toward the channel logic between them. The two
+energy memories sit at the east end of the spine, energy01 with its pins
+south and energy23 with its pins north, so they face each other across the
+peak unit. Every signal pin of the kit's macros is on one long edge, so a
+macro with its pins north is placed mirrored (MX). West is on the left.
+
+::
+
+                                     north pads (test)
+         +------------------------------------------------------------------------+
+   N1    |[        code0         ]    [      pilot0      ]    [      data0       ]|  pins south
+         |                         channel 0 and 1 logic                          |
+   N2    |[        code1         ]    [      pilot1      ]    [      data1       ]|  pins north
+         |                                                                        |
+         |                                                [       energy01       ]|  pins south
+   west  | smp_capture  seg_buffer  code_gen  mf  rotator  combiner   peak        |  east pads
+   pads  |                                                [       energy23       ]|  pins north
+         |                                                                        |
+   S2    |[        code2         ]    [      pilot2      ]    [      data2       ]|  pins south
+         |                         channel 2 and 3 logic                          |
+   S1    |[        code3         ]    [      pilot3      ]    [      data3       ]|  pins north
+         +------------------------------------------------------------------------+
+                               south pads (clock, reset, SPI)
+
+The spine holds the sample capture at the west pads, then ``seg_buffer``,
+``code_gen`` and ``mf``, ``rotator``, ``combiner`` and ``peak`` toward the
+east, with ``rpt_port`` at the east pads. The other periphery units
+(``clk_rst``, ``spi_slave``, ``regs``, ``mbist``) are placed in the spine
+as well, and the south and north pad signals reach it through the inner
+gaps of the rows.
+
+The arrangement follows from these choices:
+
+* Every macro's pins face logic, so no bus has to wrap around a macro.
+* Each row is flush with the west and east core edges. This leaves two
+  inner gaps of at least 100 um, through which the buses run between the
+  spine and the island channel. If the measured core gives gaps below
+  100 um, the code SRAMs move to the west end of the spine.
+* The spine carries the sample, matched-filter and rotator flow from west
+  to east, clear of macros up to the energy SRAMs, so it can use every
+  signal layer.
+* The code SRAMs are at the west end of their rows, next to the matched
+  filter that takes the replica.
+* The energy SRAMs are at the east, next to the peak unit and the report
+  pads.
+* Every SRAM output is registered beside the macro's pins. The slow-corner
+  clock-to-output of 6.5 to 6.6 ns leaves under 1.5 ns of the 8.51 ns
+  period, which is not enough for a wire across an island.
+
+Power
+~~~~~
+
+* Core ring and grid on TopMetal1 and TopMetal2, fed from the six ``VDD``
+  and six ``VSS`` pads.
+* Metal5 straps over every macro, down to its Metal4 supply pins, and
+  across the logic areas.
+* Metal1 follow-pins along the standard-cell rows.
+* Signals route on Metal1 to Metal5.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed in groups of about ten cells with their inputs tied,
+about 1.5% of the instances in all. The groups sit on a grid of about
+280 um pitch, so that no standard-cell site is more than 200 um from a
+group. The island channels are included. Where a grid point falls on a
+macro its group moves to the nearest standard-cell area, and a group is
+added wherever a site is then left farther than 200 um away.
+
+Decap
+~~~~~
+
+Decap cells fill every row gap of four sites or more outside the spare
+groups, and are inserted before detailed routing. Every segment starts a
+sweep that steps the core current up from its idle level, so charge is
+kept close to the switching logic.

@@ -1,0 +1,80 @@
+# CLOCKS
+create_clock -name clk_core -period 8.51 [get_ports clk_core]
+create_clock -name clk_smp -period 61.09 [get_ports clk_smp]
+create_clock -name clk_spi -period 50.0 [get_ports clk_spi]
+
+# Forwarded report clock, toggled by a clk_core register at the east pads
+create_generated_clock -name clk_rpt -source [get_ports clk_core] -divide_by 2 [get_ports clk_rpt]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# BOARD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# SAMPLE PORT
+set smp_clock [at_mean_arrival clk_smp]
+set_input_delay {*}$smp_clock -max 27.0 [get_ports {smp_i[*] smp_q[*]}]
+set_input_delay {*}$smp_clock -min 0.0 [get_ports {smp_i[*] smp_q[*]}]
+
+# SPI
+set spi_clock [at_mean_arrival clk_spi]
+set_input_delay {*}$spi_clock -max 25.0 [get_ports {spi_csn spi_mosi}]
+set_input_delay {*}$spi_clock -min 0.0 [get_ports {spi_csn spi_mosi}]
+set_output_delay {*}$spi_clock -max 25.0 [get_ports spi_miso]
+set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
+
+# REPORT PORT
+# Budgets count from the forwarded clock at its own pin
+set_output_delay -clock clk_rpt -max 7.7 [get_ports {rpt_data[*] rpt_valid}]
+set_output_delay -clock clk_rpt -min 0.0 [get_ports {rpt_data[*] rpt_valid}]
+
+# Report words leave on the falling clk_core edge after clk_rpt rises and are
+# captured on the next clk_rpt rise, 1.5 core periods later. The registers load
+# only on that falling edge, so the falling edge half a period before a
+# clk_rpt rise never launches a word; the bench checks every word at clk_rpt.
+set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks clk_rpt]
+# Hold stays on the clk_rpt rise before the launch
+set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks clk_rpt]
+
+# ASYNCHRONOUS RESETS
+# rst_n and smp_rst_n reach flops only through reset synchronizers and the
+# SPI reset gate; the bound keeps their wires short
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_n smp_rst_n}]
+# Release is synchronized, so hold does not apply
+set_false_path -hold -from [get_ports {rst_n smp_rst_n}]
+
+# CROSSINGS
+# Sample toggle and held word into the core: the word must settle within one
+# core period, before the toggle leaves its two-flop synchronizer
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_smp] -to [get_clocks clk_core]
+# Asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
+
+# Decimator threshold into the sample domain, static while samples are used
+set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk_core] -to [get_clocks clk_smp]
+# Asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
+
+# SPI write toggle, held address and data, and read request into the core
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_spi] -to [get_clocks clk_core]
+# Asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
+
+# Read word and its acknowledge toggle into the SPI domain
+set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk_core] -to [get_clocks clk_spi]
+# Asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
+
+# SCAN PORTS
+# Scan inputs are read only with scan_en high, which func and bist hold low
+set_false_path -from [get_ports {scan_in[*]}]
+# Scan outputs carry no function outside shift
+set_false_path -to [get_ports {scan_out[*]}]

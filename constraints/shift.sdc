@@ -1,0 +1,30 @@
+# MODE
+# Scan shift: every domain clock is muxed to clk_core
+set_case_analysis 1 [get_ports test_mode]
+# Scan shift: chains shift
+set_case_analysis 1 [get_ports scan_en]
+# Scan shift: the chip reset is held inactive by the tester
+set_case_analysis 1 [get_ports rst_n]
+
+# CLOCKS
+create_clock -name clk_core -period 50.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# BOARD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# TESTER
+set test_clock [at_mean_arrival clk_core]
+set shift_inputs [get_ports {scan_in[*] smp_rst_n smp_i[*] smp_q[*] spi_csn spi_mosi clk_smp clk_spi}]
+set_input_delay {*}$test_clock -max 25.0 $shift_inputs
+set_input_delay {*}$test_clock -min 0.0 $shift_inputs
+set_output_delay {*}$test_clock -max 25.0 [all_outputs]
+set_output_delay {*}$test_clock -min 0.0 [all_outputs]

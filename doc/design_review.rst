@@ -1,0 +1,232 @@
+Dalhart-ACQ design review
+=========================
+
+We reviewed the plan by reading it against the requirements in three
+passes. The first pass followed ordinary operation, the second limits,
+errors and mode changes, and the third the timing, area and power budgets.
+Each finding was checked against the plan and the kit's data (SRAM and pad
+datasheets, Liberty and LEF) before the plan was changed. The table gives
+every finding with its fix and the bench run or sign-off run that covers it.
+Bench runs are named by their plusarg, for example test=pairs.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 36 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Channels 0 and 1 run different codes, E1 on channel 0 (132 segments a
+       period) and L1C on channel 1 (330), both with dwells of ten periods.
+       At segment 3,299 channel 0 folds into energy01 while the dwell-end
+       path of channel 1 reads energy01 every cycle. The single-port SRAM
+       is asked for two accesses in one cycle.
+     - serious
+     - Each pair folds in one pass after the window of its odd channel
+       (pair 01 in cycles 1,024 to 2,048, pair 23 in cycles 2,048 to 3,072,
+       each plus the pipeline). Every address gets one read and one masked
+       write, and each half of the word is written only for a channel that
+       ends a code period but not its dwell. No dwell-end read meets a fold
+       at any tap count.
+     - test=pairs
+   * - 2
+     - A strong pilot overflows its 16-bit coherent sum. An L1C dwell of
+       50 ms at 45 dB-Hz adds about 7,000 per code period and wraps in the
+       fifth period, and an E1 dwell of 100 ms at 42 dB-Hz reaches about
+       68,000. The strongest satellite loses its peak.
+     - serious
+     - A per-channel right shift (``SHIFT``) is applied before
+       accumulation, the adds saturate, and the report carries a
+       saturation flag. The plan derives the widths and the largest signal
+       and dwell in its section Sizes.
+     - test=saturation
+   * - 3
+     - The SRAM clock gates open only in a channel's window and fold. SPI
+       code loads then reach an unclocked macro, and the replica of channel
+       c + 1 cannot be read before its window. Fetching at the start of the
+       window adds about 20 cycles per channel and the sweep runs past
+       2,048 cycles.
+     - serious
+     - Every code SRAM has its own clock gate, opened by code accesses,
+       replica fetches and BIST. The chips of the next channel are fetched
+       into a shadow register during the current window, and those of
+       channel 0 in the idle tail.
+     - test=codeload, and test=workload, which prints sweep_cycles of at
+       most 2,048
+   * - 4
+     - A reset synchronizer on ``clk_spi`` releases only at the second SCK
+       edge of the first frame, so the command bit and the address MSB are
+       lost.
+     - serious
+     - The SPI shift logic is reset asynchronously by ``rst_n`` low or
+       ``spi_csn`` high, without a synchronizer, and its release is timed
+       as a recovery check against ``clk_spi``. The interface note gives
+       the wait after ``rst_n`` and requires ``spi_csn`` high while
+       ``rst_n`` rises.
+     - test=resets, which writes a register in the first transfer after
+       each reset and reads it back
+   * - 5
+     - ``rpt_data`` is launched on the same ``clk_core`` edge as the
+       ``clk_rpt`` toggle, through pads of the same kind into 10 pF. With
+       5% derates the data reaches the pin before the clock, and hold
+       against the 0 ns minimum output delay fails by 0.73 ns at slow and
+       0.58 ns at fast.
+     - serious
+     - Report data is launched on the falling ``clk_core`` edge, half a
+       core period after ``clk_rpt`` rises, and captured on the next
+       rising edge of ``clk_rpt``. This leaves about 3.5 ns of hold margin
+       and 4.3 ns of setup margin at slow.
+     - sign-off timing of the report port in func at slow and fast
+   * - 6
+     - With 80 um gaps at both row ends and between macros, a row of code,
+       pilot and data SRAMs (2,155 um) needs 2,475 um. This is wider than
+       the 2,354 um core side that 53% utilization gives.
+     - serious
+     - Rows are placed flush with the west and east core edges, with two
+       inner gaps of at least 100 um. The core side is set from the first
+       placed netlist, including the growth from scan and the clock tree.
+       If the gaps still come out below 100 um, the code SRAMs move to the
+       west end of the spine.
+     - global route of the trial placement with no overflow, and the
+       floorplan check script in CI
+   * - 7
+     - ``smp_rst_n`` falls at decimated sample 57 of a segment. The toggle
+       it clears looks like a new sample, the core stores the reset word,
+       and every later sample of the dwell lands one phase late with no
+       flag. A stopped front-end clock breaks the dwell in the same way.
+     - serious
+     - The hand-off toggle and held word are reset by ``rst_n`` only and
+       are frozen while ``smp_rst_n`` is low. The core aborts running
+       dwells on the synchronized ``smp_rst_n`` or after 64 core cycles
+       without a sample, and the abort report is defined.
+     - test=abort
+   * - 8
+     - BIST is started at cycle 700, inside the window of channel 1. Port
+       B writes at cycle 701 while ``B_BIST_EN`` rises at 700, which the
+       SRAM datasheet forbids, and March C- clears the loaded codes, so the
+       search goes on with zero codes.
+     - serious
+     - BIST starts only while every channel is stopped, and a start at any
+       other time is refused with a status bit. The collars hold ``MEN``
+       and ``BIST_MEN`` low for one cycle either side of a change of
+       ``BIST_EN``. BIST opens every SRAM clock gate, and the interface
+       note states that BIST clears the memories.
+     - test=bist, and BIST on the final netlist in gate simulation
+   * - 9
+     - A dwell of one period right after a dwell of ten periods has no
+       fold, so its dwell-end path adds the stored energy of the old dwell
+       and reports the old peak. After power-up it adds uninitialized SRAM
+       contents.
+     - serious
+     - The stored energy counts as zero for a channel that has had no fold
+       in the current dwell.
+     - test=short
+   * - 10
+     - The shift entry of the limits holds every clock to 50 ns, but
+       ``clk_rpt`` is divided from ``clk_core`` and runs at 100 ns in
+       shift.
+     - minor
+     - The limits carry an optional ``clk_rpt`` entry at 100 ns for shift.
+     - early and full sign-off in shift
+   * - 11
+     - In scan shift the soft-reset register and the reset synchronizers
+       are scan flops driving asynchronous resets, so a shifted bit can
+       clear the datapath part way along a chain.
+     - minor
+     - In ``test_mode`` every internal reset comes from ``rst_n``
+       directly.
+     - scan shift simulation through every chain on the final netlist
+   * - 12
+     - A mode 0 host that reads right after the address gets stale bits,
+       because the word comes back through a synchronizer about three SCK
+       edges later.
+     - minor
+     - Eight dummy SCK cycles come before the read data, as the interface
+       note states in its section SPI.
+     - test=spi
+   * - 13
+     - Every output drives 10 pF, above the Liberty capacitance limit of
+       every output pad (0.66 to 2.63 pF at slow). The edge of a 4 mA pad
+       is also longer than half a ``clk_rpt`` period.
+     - minor
+     - Outputs use 16 mA pads and ``clk_rpt`` a 30 mA pad. The pad pins
+       are listed as macro pins, with the reason, in the sign-off
+       configuration.
+     - sign-off electrical check
+   * - 14
+     - At 88 taps a fold could still be running when a code period of one
+       segment ends the dwell in the next segment.
+     - minor
+     - The shortest code period is two segments.
+     - test=short
+   * - 15
+     - The locked limit of 64,000 cells lets the size check pass up to
+       96,000 cells, three times the planned size.
+     - minor
+     - No change. The planned size is about 32,000 cells and the tap count
+       is chosen to come nearest it. The limit is a ceiling at twice the
+       estimate because synthesis settings alone move the count by half,
+       and the die is sized from the measured count.
+     - cell count at each synthesis in runs/
+
+Cases from the second review
+----------------------------
+
+A second pass over the revised plan and interface note found five more
+cases. Each is resolved in the design as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 36 18
+
+   * - no.
+     - case
+     - severity
+     - resolution in the design
+     - test
+   * - 1
+     - The start of a dwell was not tied to sample time, so a dwell could
+       miss the assisted window and the boundaries of the data symbols.
+     - serious
+     - ``SEG_COUNT`` is readable over SPI, and each channel has a
+       ``START_SEG`` at which its dwell starts. The host chooses the
+       segment at the code-period boundary of the satellite.
+     - test=align
+   * - 2
+     - After a front-end reset a restarted dwell would search the wrong
+       code phases and report noise as a normal report.
+     - serious
+     - Running dwells are aborted with an abort report and ``ABORTED``
+       set, and a new arm with fresh assistance is required. Only segment
+       assembly restarts.
+     - test=abort
+   * - 3
+     - A floor right shift before accumulation biases the sums by about
+       -0.375 LSB at ``SHIFT`` = 2, which can cancel a weak pilot over a
+       long dwell.
+     - serious
+     - The scaling rounds to nearest with ties away from zero, in the RTL
+       and in the model. The same rounding covers the bits dropped by the
+       rotator.
+     - test=rounding
+   * - 4
+     - Raising ``spi_csn`` 25 ns after the last edge of a write would clear
+       the held word and toggle of the crossing, and the write was lost.
+     - serious
+     - The toggle and the held address, data and command of the write
+       crossing are reset by ``rst_n`` only. ``spi_csn`` resets only the
+       bit counter and the shift register.
+     - test=spi, test=resets
+   * - 5
+     - Releasing ``rst_n`` inside an SPI frame turned the rest of the frame
+       into a new command.
+     - minor
+     - After ``rst_n`` the SPI shift logic stays in reset until
+       ``spi_csn`` has been high once.
+     - test=resets
