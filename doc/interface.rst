@@ -395,8 +395,11 @@ the replica for its first segment is fetched from them before the dwell
 starts. Writes to a channel's registers during a dwell, while it is not
 armed, take effect at its next dwell. A channel may be armed again while it runs;
 the next dwell then starts at its ``START_SEG``, which can be the segment
-right after the last one of the running dwell. A ``START_SEG`` that has
-already passed is met again only after ``SEG_COUNT`` wraps. ``STOP`` ends a
+right after the last one of the running dwell. The first replica of a dwell is
+fetched while segment ``START_SEG`` is being assembled, so ``ARM`` must be
+written while ``SEG_COUNT`` is still below ``START_SEG``. An arm that comes
+later, or a ``START_SEG`` that has already passed, is met again only after
+``SEG_COUNT`` wraps. ``STOP`` ends a
 running dwell at once, and clears ``ARM``; no report is sent for it.
 
 Within a dwell, segment t (t = 0 at the first) lies in code period q = t /

@@ -1,0 +1,83 @@
+// Report queue and east output registers with the forwarded report clock.
+module rpt_port (
+  input  wire        clk_core,
+  input  wire        rst_core_n,
+  input  wire        rst_dp_n,
+  input  wire        rpt_push,
+  input  wire [15:0] rpt_word,
+  output reg         rpt_room,
+  output wire        clk_rpt,
+  output reg         rpt_valid,
+  output reg  [15:0] rpt_data
+);
+
+  // FORWARDED CLOCK
+  reg clk_rpt_q;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      clk_rpt_q <= 1'b0;
+    end else begin
+      clk_rpt_q <= ~clk_rpt_q;
+    end
+  end
+
+  assign clk_rpt = clk_rpt_q;
+
+  // QUEUE
+  // Words become visible only when the fourth word of their report is in, so a report always leaves on consecutive clk_rpt periods
+  reg [255:0] queue;
+  reg [4:0]   write_ptr;
+  reg [4:0]   commit_ptr;
+  reg [4:0]   read_ptr;
+  reg         stage_valid;
+  reg [15:0]  stage_data;
+
+  wire [4:0] used       = write_ptr - read_ptr;
+  wire       push       = rpt_push & (used != 5'd16);
+  wire       pop        = ~clk_rpt_q & (read_ptr != commit_ptr);
+  wire [4:0] write_next = write_ptr + {4'd0, push};
+  wire [4:0] read_next  = read_ptr + {4'd0, pop};
+  wire [4:0] used_next  = write_next - read_next;
+
+  always @(posedge clk_core or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      queue       <= 256'd0;
+      write_ptr   <= 5'd0;
+      commit_ptr  <= 5'd0;
+      read_ptr    <= 5'd0;
+      rpt_room    <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_data  <= 16'd0;
+    end else begin
+      if (push) begin
+        queue[write_ptr[3:0]*16 +: 16] <= rpt_word;
+        if (write_ptr[1:0] == 2'd3) begin
+          commit_ptr <= write_next;
+        end
+      end
+      write_ptr <= write_next;
+      read_ptr  <= read_next;
+      rpt_room  <= (used_next <= 5'd12);
+
+      // Stage loads as clk_rpt rises and holds for the whole clk_rpt period
+      if (~clk_rpt_q) begin
+        stage_valid <= pop;
+        stage_data  <= pop ? queue[read_ptr[3:0]*16 +: 16] : 16'd0;
+      end
+    end
+  end
+
+  // OUTPUT REGISTERS
+  // Falling edge launch puts the data half a core period after clk_rpt rises
+  always @(negedge clk_core or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      rpt_valid <= 1'b0;
+      rpt_data  <= 16'd0;
+    end else begin
+      rpt_valid <= stage_valid;
+      rpt_data  <= stage_data;
+    end
+  end
+
+endmodule
