@@ -246,8 +246,9 @@ ignored on writes. Reads of unmapped addresses return 0.
      - ``SWEEP_LEN``
      - RO
      - 0
-     - core cycles from the last segment's completion to its last
-       hypothesis leaving the matched filter
+     - core cycles of the last sweep, from its first hypothesis leaving
+       the matched filter to its last, both included (2,048 without a
+       bubble)
    * - 0x0005
      - ``BIST_MAP``
      - RO
@@ -403,7 +404,10 @@ later, or a ``START_SEG`` that has already passed, is met again only after
 running dwell at once, and clears ``ARM``; no report is sent for it.
 
 Within a dwell, segment t (t = 0 at the first) lies in code period q = t /
-``PERIOD_SEGS`` at segment k = t mod ``PERIOD_SEGS`` of that period.
+``PERIOD_SEGS`` at segment k = t mod ``PERIOD_SEGS`` of that period. The host
+chooses ``START_SEG`` at the satellite's code-period boundary, so that
+``CODE_PHASE`` is below ``TAPS``; the secondary chip and the data symbol
+boundaries then follow the signal in every segment of the dwell.
 
 Correlation. Let x[n] = xi[n] + j xq[n], n = 0 to ``TAPS`` - 1, be the
 segment's decimated samples in time order. The window base is
@@ -552,9 +556,10 @@ Resets
      - registers, thresholds, code memory contents, SPI, ``clk_rpt``
 
 ``SOFT_RESET`` lasts four core cycles from the write taking effect.
-``spi_csn`` must be high while ``rst_n`` rises; the SPI logic stays in reset until
-``spi_csn`` has been high at least once after ``rst_n`` rises, so a frame cut
-by ``rst_n`` is ignored to its end. The first frame may start 100 ns after
+The host should hold ``spi_csn`` high while ``rst_n`` rises. If ``rst_n``
+pulses inside a frame, the SPI logic stays in reset until ``spi_csn`` has
+been high at least once after ``rst_n`` rises, so the rest of that frame is
+ignored however long ``clk_spi`` keeps running. The first frame may start 100 ns after
 ``rst_n`` rises. A frame may start at any time after a ``SOFT_RESET``, and its
 writes take effect in full. A code memory access that meets the four cycles of
 a soft reset is refused. No port accepts a transfer while the logic behind

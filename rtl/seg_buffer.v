@@ -128,16 +128,20 @@ module seg_buffer #(
   end
 
   // SWEEP LENGTH
-  // Counts from 1 in the cycle of sweep_start, so SWEEP_LEN includes that cycle
-  // and the one in which the last hypothesis is on the matched filter outputs
+  // cycle_count runs from 1 in the cycle of sweep_start and times the dwell
+  // ends; hyp_span counts the sweep itself, from the first hypothesis on the
+  // matched filter outputs to the last, so a bubble anywhere lengthens it
   reg  [11:0] cycle_count;
+  reg  [11:0] hyp_span;
   reg  [11:0] last_len;
-  wire        hyp_last = hyp_valid & (hyp_ch == 2'd3) & (hyp_bin == 2'd3) & (hyp_phase == 7'd127);
-  wire        finish   = (cycle_count == FINISH_CYCLE);
+  wire        hyp_first = hyp_valid & (hyp_ch == 2'd0) & (hyp_bin == 2'd0) & (hyp_phase == 7'd0);
+  wire        hyp_last  = hyp_valid & (hyp_ch == 2'd3) & (hyp_bin == 2'd3) & (hyp_phase == 7'd127);
+  wire        finish    = (cycle_count == FINISH_CYCLE);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= 12'd0;
+      hyp_span    <= 12'd0;
       last_len    <= 12'd0;
     end else begin
       if (seg_done) begin
@@ -145,8 +149,13 @@ module seg_buffer #(
       end else if ((cycle_count != 12'd0) & (cycle_count != 12'hfff)) begin
         cycle_count <= cycle_count + 12'd1;
       end
+      if (hyp_first) begin
+        hyp_span <= 12'd1;
+      end else if ((hyp_span != 12'd0) & (hyp_span != 12'hfff)) begin
+        hyp_span <= hyp_span + 12'd1;
+      end
       if (hyp_last) begin
-        last_len <= cycle_count;
+        last_len <= hyp_span + 12'd1;
       end
     end
   end
