@@ -372,7 +372,7 @@ module combiner (
       end
 
       if (fold_start) begin
-        fold_pending[start_pair] <= 1'b0;
+        fold_pending <= fold_pending & (start_pair ? 2'b01 : 2'b10);
         fold_busy                <= 1'b1;
         fold_pair                <= start_pair;
         fold_slot                <= 1'b0;
@@ -386,8 +386,10 @@ module combiner (
         end
       end
 
-      if (k2_pair_end && (fold_due[{k2_ch[1], 1'b0}] || fold_due[{k2_ch[1], 1'b1}]))
-        fold_pending[k2_ch[1]] <= 1'b1;
+      if (k2_pair_end && !k2_ch[1] && (fold_due[0] || fold_due[1]))
+        fold_pending[0] <= 1'b1;
+      if (k2_pair_end && k2_ch[1] && (fold_due[2] || fold_due[3]))
+        fold_pending[1] <= 1'b1;
     end
   end
 

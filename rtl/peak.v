@@ -176,7 +176,7 @@ module peak (
           rpt_word       <= normal_head;
           words_rest     <= {normal_start, normal_energy};
         end else begin
-          abort_pending[abort_ch] <= 1'b0;
+          abort_pending <= abort_pending & ~(4'b0001 << abort_ch);
           rpt_word                <= abort_head;
           words_rest              <= {abort_start[16*abort_ch +: 16], 32'd0};
         end

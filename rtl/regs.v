@@ -163,15 +163,15 @@ module regs (
         end
       end
 
-      assign cfg_shift[ch*4 +: 4]          = shift;
-      assign cfg_start_seg[ch*16 +: 16]    = start_seg;
-      assign cfg_code_phase[ch*16 +: 16]   = code_phase;
-      assign cfg_period_segs[ch*9 +: 9]    = period_segs;
-      assign cfg_dwell_periods[ch*8 +: 8]  = dwell_periods;
-      assign cfg_doppler[ch*16 +: 16]      = doppler;
-      assign cfg_bin_step[ch*16 +: 16]     = bin_step;
-      assign cfg_sec_phase[ch*11 +: 11]    = sec_phase;
-      assign cfg_sec_len[ch*11 +: 11]      = sec_len;
+      assign cfg_shift[4*ch +: 4]          = shift;
+      assign cfg_start_seg[16*ch +: 16]    = start_seg;
+      assign cfg_code_phase[16*ch +: 16]   = code_phase;
+      assign cfg_period_segs[9*ch +: 9]    = period_segs;
+      assign cfg_dwell_periods[8*ch +: 8]  = dwell_periods;
+      assign cfg_doppler[16*ch +: 16]      = doppler;
+      assign cfg_bin_step[16*ch +: 16]     = bin_step;
+      assign cfg_sec_phase[11*ch +: 11]    = sec_phase;
+      assign cfg_sec_len[11*ch +: 11]      = sec_len;
     end
   endgenerate
 
@@ -211,8 +211,13 @@ module regs (
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       code_parts <= 48'd0;
-    end else if (wr_valid & wr_code & (wr_addr[1:0] != 2'd3)) begin
-      code_parts[wr_addr[1:0]*16 +: 16] <= wr_data;
+    end else if (wr_valid & wr_code) begin
+      case (wr_addr[1:0])
+        2'd0:    code_parts[15:0]  <= wr_data;
+        2'd1:    code_parts[31:16] <= wr_data;
+        2'd2:    code_parts[47:32] <= wr_data;
+        default: code_parts        <= code_parts;
+      endcase
     end
   end
 
@@ -341,22 +346,22 @@ module regs (
 
   always @(*) begin
     case (rd_addr[3:0])
-      4'h0:    channel_value = {8'd0, cfg_shift[rd_channel*4 +: 4], 3'b000, ch_armed[rd_channel]};
-      4'h1:    channel_value = cfg_start_seg[rd_channel*16 +: 16];
-      4'h2:    channel_value = cfg_code_phase[rd_channel*16 +: 16];
-      4'h3:    channel_value = {7'd0, cfg_period_segs[rd_channel*9 +: 9]};
-      4'h4:    channel_value = {8'd0, cfg_dwell_periods[rd_channel*8 +: 8]};
-      4'h5:    channel_value = cfg_doppler[rd_channel*16 +: 16];
-      4'h6:    channel_value = cfg_bin_step[rd_channel*16 +: 16];
-      4'h7:    channel_value = {5'd0, cfg_sec_phase[rd_channel*11 +: 11]};
-      4'h8:    channel_value = {5'd0, cfg_sec_len[rd_channel*11 +: 11]};
+      4'h0:    channel_value = {8'd0, cfg_shift[4*rd_channel +: 4], 3'b000, ch_armed[rd_channel]};
+      4'h1:    channel_value = cfg_start_seg[16*rd_channel +: 16];
+      4'h2:    channel_value = cfg_code_phase[16*rd_channel +: 16];
+      4'h3:    channel_value = {7'd0, cfg_period_segs[9*rd_channel +: 9]};
+      4'h4:    channel_value = {8'd0, cfg_dwell_periods[8*rd_channel +: 8]};
+      4'h5:    channel_value = cfg_doppler[16*rd_channel +: 16];
+      4'h6:    channel_value = cfg_bin_step[16*rd_channel +: 16];
+      4'h7:    channel_value = {5'd0, cfg_sec_phase[11*rd_channel +: 11]};
+      4'h8:    channel_value = {5'd0, cfg_sec_len[11*rd_channel +: 11]};
       4'h9:    channel_value = {12'd0, ch_done[rd_channel], ch_aborted[rd_channel], ch_running[rd_channel], ch_armed[rd_channel]};
       default: channel_value = 16'd0;
     endcase
   end
 
   // READ REPLY
-  wire [15:0] code_part_value = code_rdata[code_part*16 +: 16];
+  wire [15:0] code_part_value = code_rdata[16*code_part +: 16];
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

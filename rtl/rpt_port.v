@@ -40,6 +40,16 @@ module rpt_port (
   wire [4:0] read_next  = read_ptr + {4'd0, pop};
   wire [4:0] used_next  = write_next - read_next;
 
+  // Word select of the write, one 16-bit field of the queue
+  reg [255:0] write_mask;
+  integer     slot;
+
+  always @(*) begin
+    for (slot = 0; slot < 16; slot = slot + 1) begin
+      write_mask[16*slot +: 16] = {16{write_ptr[3:0] == slot}};
+    end
+  end
+
   always @(posedge clk_core or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
       queue       <= 256'd0;
@@ -51,7 +61,7 @@ module rpt_port (
       stage_data  <= 16'd0;
     end else begin
       if (push) begin
-        queue[write_ptr[3:0]*16 +: 16] <= rpt_word;
+        queue <= (queue & ~write_mask) | ({16{rpt_word}} & write_mask);
         if (write_ptr[1:0] == 2'd3) begin
           commit_ptr <= write_next;
         end
@@ -63,7 +73,7 @@ module rpt_port (
       // Stage loads as clk_rpt rises and holds for the whole clk_rpt period
       if (~clk_rpt_q) begin
         stage_valid <= pop;
-        stage_data  <= pop ? queue[read_ptr[3:0]*16 +: 16] : 16'd0;
+        stage_data  <= pop ? queue[16*read_ptr[3:0] +: 16] : 16'd0;
       end
     end
   end
