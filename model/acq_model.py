@@ -669,25 +669,28 @@ class Chip:
             self.running[c] = True
             self.dwells[c] = Dwell(c, self.regs[c], self.regs[c][CONFIG], self.memory[c])
             self.dwells[c].expected = expected
+            self.dwells[c].shadows = []
             if self.run.floor_shadow:
-                self.dwells[c].shadow = Dwell(c, self.regs[c], self.regs[c][CONFIG], self.memory[c], scale_floor)
+                self.dwells[c].shadows.append(("floor rounding", Dwell(
+                    c, self.regs[c], self.regs[c][CONFIG], self.memory[c], scale_floor)))
+            if expected is not None and expected.get("secondary"):
+                self.dwells[c].shadows += self.secondary_variants(c)
         self.commit(t, t + SEG_LAT)
         reported = False
         for c in range(CHANNELS):
             dwell = self.dwells[c]
             if not self.running[c] or dwell is None:
                 continue
-            shadow = getattr(dwell, "shadow", None)
-            if shadow is not None:
+            for _, shadow in dwell.shadows:
                 shadow.segment(xi, xq)
             if dwell.segment(xi, xq):
                 words, best = dwell.decide(self.det())
-                if shadow is not None:
-                    floor_words, floor_best = shadow.decide(self.det())
-                    if floor_words == words:
-                        raise ModelError("floor rounding gives the same report on channel %d" % c)
-                    self.run.notes.append("ch%d seg %d with floor rounding: bin %d phase %d E %d" % (
-                        (c, dwell.start_seg) + floor_best))
+                for label, shadow in dwell.shadows:
+                    shadow_words, shadow_best = shadow.decide(self.det())
+                    if shadow_words == words:
+                        raise ModelError("%s gives the same report on channel %d" % (label, c))
+                    self.run.notes.append("ch%d seg %d with %s: bin %d phase %d E %d" % (
+                        (c, dwell.start_seg, label) + shadow_best))
                 self.check_expected(dwell, best, words)
                 self.reports.append(dict(words=words, index=last, t=t))
                 self.running[c] = False
@@ -698,6 +701,23 @@ class Chip:
         self.commit(t, t + REPORT_LAT)
         self.seg_times[seg] = t
         self.completions.append((t, seg, reported))
+
+    # Every other channel's SEC_LEN and SEC_PHASE, and their neighbours, must give another report.
+    # Code words that were never written are taken as 0 here.
+    def secondary_variants(self, c):
+        work = self.regs[c]
+        memory = [0 if word is None else word for word in self.memory[c]]
+        length = work[SEC_LEN]
+        phase = work[SEC_PHASE]
+        lengths = {self.regs[d][SEC_LEN] for d in range(CHANNELS)} | {length - 1, length + 1, 1}
+        phases = {self.regs[d][SEC_PHASE] for d in range(CHANNELS)}
+        phases |= {(phase + 1) % length, (phase - 1) % length}
+        variants = []
+        for value in sorted(lengths - {length, 0}):
+            variants.append(("SEC_LEN %d" % value, {**work, SEC_LEN: value}))
+        for value in sorted(phases - {phase}):
+            variants.append(("SEC_PHASE %d" % value, {**work, SEC_PHASE: value}))
+        return [(label, Dwell(c, registers, work[CONFIG], memory)) for label, registers in variants]
 
     def check_expected(self, dwell, best, words):
         expected = dwell.expected
@@ -902,10 +922,8 @@ class Run:
 
     def release_reset(self, t, mask):
         if mask & RST_N:
-            if self.in_frame:
-                raise ModelError("rst_n rises while spi_csn is low")
             self.rst_n = True
-            self.spi_blocked = False
+            self.spi_blocked = self.in_frame
         if mask & SMP_RST_N:
             self.smp_rst_n = True
 
@@ -1112,7 +1130,7 @@ class Run:
                               SEC_PHASE: sec_phase, SEC_LEN: len(satellite.secondary)}
 
     def dwell(self, c, satellite, seg, periods, phase=None, bin_index=1, bin_step=16384, shift=0,
-              detected=None, saturated=None, aligned=True, check=True, wide=False):
+              detected=None, saturated=None, aligned=True, check=True, wide=False, secondary=False):
         first, phase, values = self.dwell_values(satellite, seg, periods, phase, bin_index, bin_step, wide)
         self.configure(c, values)
         expected = dict(first=first) if aligned else {}
@@ -1123,6 +1141,8 @@ class Run:
             expected["detected"] = detected
         if saturated is not None:
             expected["saturated"] = saturated
+        if secondary:
+            expected["secondary"] = True
         self.chip.expect[c] = expected
         self.arm(c, shift)
         return expected
@@ -1227,6 +1247,12 @@ def new_satellite(run, period_segs, at=None, **options):
     return run.signal.add(Satellite(run.rng, period_segs, **options))
 
 
+def place_secondary(satellite, seg, sec_phase):
+    """Puts secondary chip sec_phase on the code period in progress at segment seg of a stream from reset."""
+    d0 = (SEG_RAW * seg + satellite.offset) // 4
+    satellite.sec_offset = (sec_phase - d0 // satellite.samples) % len(satellite.secondary)
+
+
 def fresh_base(run, gap):
     return (run.ptr + gap + 15) // 16 * 16
 
@@ -1302,16 +1328,30 @@ def run_pairs():
     run = Run("pairs", 12)
     sats = [new_satellite(run, 2, sec_len=3, amplitude=0.5, doppler=1000, offset=4 * 17),
             new_satellite(run, 3, at=(6, 140), sec_len=5, amplitude=0.5, doppler=-2500),
-            new_satellite(run, 3, at=(6, 30), sec_len=2, amplitude=0.5, doppler=4000),
+            new_satellite(run, 3, at=(6, 30), sec_len=7, amplitude=0.5, doppler=4000),
             new_satellite(run, 2, sec_len=6, amplitude=0.5, doppler=-500, offset=4 * 77)]
+    s0 = 6
+
+    # Secondary codes of channels 1 to 3 start near their last chip, so they wrap inside the dwell.
+    # The chips are picked so that no other channel's SEC_LEN or SEC_PHASE, nor a neighbouring value,
+    # leaves the report unchanged.
+    sats[1].secondary = [1, -1, 1, -1, 1]
+    sats[2].secondary = [1, -1, -1, 1, 1, -1, -1]
+    sats[3].secondary = [1, -1, -1, 1, 1, -1]
+    sec_phases = {1: 4, 2: 6, 3: 4}
+    for c, sec_phase in sec_phases.items():
+        place_secondary(sats[c], s0, sec_phase)
     run.bring_up()
     run.set_det(0x0000C000)
     load_all(run, sats)
-    s0 = first_dwell_segment(run, 6)
+    first_dwell_segment(run, s0)
     periods = [3, 2, 2, 3]
-    plans = {c: [dict(satellite=sats[c], seg=s0, periods=periods[c], bin_index=c,
-                      bin_step=9000 + 2000 * c, detected=True)] for c in range(4)}
+    plans = {c: [dict(satellite=sats[c], seg=s0, periods=periods[c], bin_index=c, bin_step=9000 + 2000 * c,
+                      detected=True, secondary=c in sec_phases)] for c in range(4)}
     plan_dwells(run, plans)
+    for c, sec_phase in sec_phases.items():
+        if run.chip.regs[c][SEC_PHASE] != sec_phase or sec_phase + periods[c] <= len(sats[c].secondary):
+            raise ModelError("secondary code of channel %d does not wrap inside its dwell" % c)
     finish_after(run, s0 + 5)
     return run
 
@@ -1520,7 +1560,25 @@ def run_abort():
     run.wait_ns(3000)
     run.dwell(1, sats[1], s0 + 10, 1, detected=True)
     run.read(STATUS)
-    finish_after(run, s0 + 11)
+    run.dwell(0, sats[0], s0 + 11, 2, bin_index=2)
+
+    # smp_rst_n pulsed while clk_smp is held, in the middle of a dwell
+    run.at(s0 + 12, 402)
+    run.smp_clock(False)
+    run.wait_ns(150)
+    run.reset(SMP_RST_N, low_ns=250, base=fresh_base(run, 700))
+    run.wait_ns(1000)
+    run.read(SEG_COUNT, expect=s0 + 12)
+    run.read(ch_addr(0, CH_STATUS), expect=0x4)
+    run.read(STATUS, expect=0, mask=SMP_ACTIVE | 0x0F00)
+
+    # The first decimated sample after the restart starts segment s0 + 12
+    run.dwell(3, sats[2], s0 + 13, 1, bin_index=1, detected=True)
+    run.wait_ns(1030)
+    run.smp_clock(True)
+    run.at(s0 + 13, 100)
+    run.read(SEG_COUNT, expect=s0 + 13)
+    finish_after(run, s0 + 14)
     return run
 
 
@@ -1582,7 +1640,23 @@ def run_resets():
     run.read(code_addr(0, 1, 2))
     run.set_det(0x0000C000)
     run.dwell(0, sat, 2, 1, detected=True)
-    finish_after(run, 3)
+
+    # rst_n pulsed inside a write frame. It rises between edges 16 and 17, and edges 17 to 48
+    # carry a complete write of 0x1234 to DET_LO, which must be ignored.
+    run.at(4, 400)
+    run.wait_ns(2)
+    t0 = run.t
+    release = run.reset(RST_N, low_ns=500, base=fresh_base(run, 500), delay_ns=250, fork=True)
+    if not t0 + SPI_HALF + 15 * SPI_BIT + 10000 < release < t0 + SPI_HALF + 16 * SPI_BIT - 10000:
+        raise ModelError("rst_n does not rise between edges 16 and 17 of the frame")
+    run.write(DET_LO, [0x8000 | DET_LO, 0x1234])
+    run.wait_ns(500)
+    run.read(DET_LO, expect=0)
+    run.read(DET_HI, expect=0x0010)
+    run.read(SEG_COUNT, expect=0)
+    run.write(DET_LO, 0x1234)
+    run.read(DET_LO, expect=0x1234)
+    run.end()
     return run
 
 
