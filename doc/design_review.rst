@@ -230,3 +230,48 @@ cases. Each is resolved in the design as follows.
      - After ``rst_n`` the SPI shift logic stays in reset until
        ``spi_csn`` has been high once.
      - test=resets
+
+Found during design
+-------------------
+
+These came up while the RTL, the model and the bench were written. They are
+weaknesses of the plan rather than failing cases, and stay listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - no.
+     - case
+     - severity
+     - resolution
+     - test
+   * - 1
+     - The candidate rule compares each energy with the hypotheses half a
+       chip away with "at least". The largest energy of a channel always
+       passes it, so the reported candidate is always the first hypothesis
+       with the largest energy, and the side-peak test never changes a
+       report. Its mutants survive every test for that reason.
+     - minor
+     - Kept as specified. A rule that matters would need a second
+       candidate or a peak-shape test in the detection, which is a change
+       of the specification.
+     - none possible; listed as surviving mutants
+   * - 2
+     - The secondary chip and the data-symbol boundaries follow the signal
+       only while ``CODE_PHASE`` is below ``TAPS``. With a larger value
+       the window base wraps inside the first code period and the later
+       segments of the period use the previous period's secondary chip.
+     - minor
+     - The interface note requires the host to start a dwell at the
+       satellite's code-period boundary, which keeps ``CODE_PHASE`` below
+       ``TAPS``.
+     - test=align (one deliberate wrap dwell, checked against the model)
+   * - 3
+     - The first replica of a dwell is fetched while its start segment is
+       assembled, so an arm written in that segment can miss its start.
+     - minor
+     - ``ARM`` must be written while ``SEG_COUNT`` is below
+       ``START_SEG``. A late arm waits for the next match after the count
+       wraps, which the host sees in ``CH_STATUS``.
+     - test=workload, test=align
