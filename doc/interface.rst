@@ -8,7 +8,7 @@ dwell on the east edge. The host configures it over SPI on the south edge.
 This note gives everything that is seen at the pins: ports, timing, the SPI
 frame, the register map, the code memory, the report words, the exact
 arithmetic of a dwell, and the behaviour under resets and colliding requests.
-The tap count is ``TAPS`` = 124 throughout; every figure that depends on it
+The tap count is ``TAPS`` = 88 throughout; every figure that depends on it
 is written for that value.
 
 Pads and ports
@@ -374,8 +374,8 @@ standing for +1 and 1 for -1.
 
 The repeated first 128 chips let a window run past the end of the code
 without a wrap in the memory. L is ``PERIOD_SEGS`` * ``TAPS`` samples, so a
-code of 10,230 chips (L1C) or 4,092 chips (E1) needs 330 or 132 segments at
-124 taps.
+code of 10,230 chips (L1C) or 4,092 chips (E1) needs 465 or 186 segments at
+88 taps.
 
 A code memory access is refused while its channel is armed or running, or
 while BIST runs: a refused write is dropped, a refused read returns 0, and

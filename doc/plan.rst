@@ -4,7 +4,7 @@ Dalhart-ACQ plan
 Dalhart-ACQ is a Galileo E1 and GPS L1C acquisition chip in IHP SG13G2. It
 searches assisted windows of 128 quarter-chip code phases by four Doppler
 bins on four satellites at once, with a segmented time-domain matched filter
-of ``TAPS`` = 124 taps, coherent pilot sums and non-coherent data energy in
+of ``TAPS`` = 88 taps, coherent pilot sums and non-coherent data energy in
 14 SRAMs, and one report per channel and dwell. The core clock is 117.5 MHz.
 The behaviour at the pins, including the arithmetic of a dwell, is specified
 in the interface note; this plan gives the sizes, the schedule, the units,
@@ -23,29 +23,29 @@ Sizes
      - 4.092 Msps
      - 16.368 Msps / 4, four samples per chip
    * - segment
-     - 124 samples, 30.30 us, 3,561 core cycles
-     - 124 / 4.092 MHz * 117.5 MHz = 28.71 cycles per sample
+     - 88 samples, 21.51 us, 2,527 core cycles
+     - 88 / 4.092 MHz * 117.5 MHz, at 28.71 cycles per sample
    * - sweep
      - 2,048 cycles
      - 4 channels * 4 bins * 128 phases, one per cycle
    * - idle tail
-     - 1,513 cycles
-     - 3,561 - 2,048; 479 cycles at 88 taps
+     - 479 cycles
+     - 2,527 - 2,048; 1,513 cycles at 124 taps
    * - code period
-     - 132 segments (E1), 330 (L1C)
-     - 16,368 / 124 and 40,920 / 124
+     - 186 segments (E1), 465 (L1C)
+     - 16,368 / 88 and 40,920 / 88
    * - replica window
-     - 251 samples, at most 64 chips
+     - 215 samples, at most 55 chips
      - ``TAPS`` + 127 samples from any sample offset
    * - segment sum
-     - 10 bits signed, at most 372
-     - 124 taps * 3
+     - 10 bits signed, at most 264
+     - 88 taps * 3
    * - rotated sum
-     - 17 bits signed, at most 47,616
-     - 372 * 64 * 2
+     - 17 bits signed, at most 33,792
+     - 264 * 64 * 2
    * - scaled value v
-     - at most 744 at ``SHIFT`` = 0
-     - 47,616 / 64
+     - at most 528 at ``SHIFT`` = 0
+     - 33,792 / 64
    * - coherent sums
      - 16 bits signed, I and Q in one 32-bit SRAM word
      - 2P 512x32, address = bin * 128 + phase
@@ -53,20 +53,28 @@ Sizes
      - 32 bits unsigned, two channels per 64-bit word
      - 1P 512x64, written by bit mask
 
+Tap count. ``TAPS`` is a parameter of the matched filter, the segment
+buffer and the code generator, with the values 88, 124 and 132 of the
+accepted range that divide both code periods in samples and are multiples of
+four, so that a code period holds whole chips. At the first synthesis the
+chip counted 55,605 standard cells at 124 taps and 50,984 at 88 (see the
+cells-by-unit record in runs/), both above the planned 32,000, so we use 88,
+the nearest.
+
 Largest signal and dwell without saturation. A pilot of correlation
-amplitude a per decimated sample adds about 124 a / 2^``SHIFT`` to a coherent
-sum per segment. The strongest cases of the plan's review have a near 0.17:
-an L1C pilot at 45 dB-Hz adds about 7,000 per code period of 330 segments,
-and an E1 pilot at 42 dB-Hz reaches about 68,000 over 100 ms (3,300
-segments). A 16-bit sum holds 32,767, so a dwell of N segments fits while
-124 a N / 2^``SHIFT`` < 32,767. The L1C dwell of 50 ms (1,650 segments, about
-35,000) needs ``SHIFT`` >= 1, and the E1 dwell of 100 ms needs ``SHIFT`` >= 2.
-At ``SHIFT`` = 2 the largest pilot that fits a 100 ms dwell has a = 0.32.
-Noise of about 1.9 rms per decimated sample grows as 1.9 sqrt(124 N) /
-2^``SHIFT``, which is 304 per component at N = 3,300 and ``SHIFT`` = 2, far
-above the rounding step, and symmetric rounding adds no bias. Energies of
-two 16-bit components reach 2^31, and up to 255 folds are clamped at
-2^32 - 1 with the saturation flag.
+amplitude a per decimated sample adds about a M / 2^``SHIFT`` to a coherent
+sum over a dwell of M decimated samples, whatever the tap count. The
+strongest cases of the plan's review have a near 0.17: an L1C pilot at
+45 dB-Hz adds about 7,000 per code period of 40,920 samples, and an E1 pilot
+at 42 dB-Hz reaches about 68,000 over 100 ms (409,200 samples). A 16-bit sum
+holds 32,767, so a dwell fits while a M / 2^``SHIFT`` < 32,767. The L1C dwell
+of 50 ms (204,600 samples, about 35,000) needs ``SHIFT`` >= 1, and the E1
+dwell of 100 ms needs ``SHIFT`` >= 2. At ``SHIFT`` = 2 the largest pilot that
+fits a 100 ms dwell has a = 0.32. Noise of about 1.9 rms per decimated sample
+grows as 1.9 sqrt(M) / 2^``SHIFT``, which is 304 per component at
+M = 409,200 and ``SHIFT`` = 2, far above the rounding step, and symmetric
+rounding adds no bias. Energies of two 16-bit components reach 2^31, and up
+to 255 folds are clamped at 2^32 - 1 with the saturation flag.
 
 Schedule
 --------
@@ -153,7 +161,7 @@ datapath's own.
      - code SRAMs, replica fetch, shadow and sliding replica registers
    * - ``mf``
      - ``clk_core``
-     - 124 taps, four pipelined adder trees
+     - 88 taps, four pipelined adder trees
    * - ``rotator``
      - ``clk_core``
      - phase accumulators, sine and cosine table, complex rotation

@@ -7,12 +7,14 @@ import random
 import sys
 
 # SIZES
-TAPS = 124
+TAPS = 88
 PHASES = 128
 BINS = 4
 CHANNELS = 4
 WINDOW = TAPS + PHASES - 1
 SEG_RAW = 4 * TAPS
+# Raw-sample offset late in a segment, after the reports of the last one and before the next completes
+LATE = SEG_RAW - 20
 E_MAX = (1 << 32) - 1
 SUM_MIN = -32768
 SUM_MAX = 32767
@@ -1300,14 +1302,15 @@ def finish_after(run, seg):
 def run_workload():
     run = Run("workload", 11)
     run.figures = True
+    s0 = 7
     sats = [new_satellite(run, 2, sec_len=5, amplitude=0.5, doppler=2000, offset=4 * 71),
             new_satellite(run, 2, sec_len=3, amplitude=0.5, doppler=-3000, offset=4 * 501),
-            new_satellite(run, 4, at=(5, 188), sec_len=7, amplitude=0.5, doppler=1500),
+            new_satellite(run, 4, at=(s0, 188), sec_len=7, amplitude=0.5, doppler=1500),
             Satellite(run.rng, 2, sec_len=4)]
     run.bring_up()
     run.set_det(0x0000C000)
     load_all(run, sats)
-    s0 = first_dwell_segment(run, 5)
+    first_dwell_segment(run, s0)
     plans = {
         0: [dict(satellite=sats[0], seg=s0 + 2 * n, periods=1, bin_index=1, detected=True)
             for n in range(4)],
@@ -1318,7 +1321,7 @@ def run_workload():
         3: [dict(satellite=sats[3], seg=s0 + 4 * n, periods=2, detected=False, shift=1, check=False)
             for n in range(2)],
     }
-    actions = [(s0 + n, 400, lambda: run.read(SWEEP_LEN, sweep=True)) for n in range(1, 8, 2)]
+    actions = [(s0 + n, LATE, lambda: run.read(SWEEP_LEN, sweep=True)) for n in range(1, 8, 2)]
     plan_dwells(run, plans, actions)
     finish_after(run, s0 + 7)
     return run
@@ -1326,11 +1329,11 @@ def run_workload():
 
 def run_pairs():
     run = Run("pairs", 12)
+    s0 = 8
     sats = [new_satellite(run, 2, sec_len=3, amplitude=0.5, doppler=1000, offset=4 * 17),
-            new_satellite(run, 3, at=(6, 140), sec_len=5, amplitude=0.5, doppler=-2500),
-            new_satellite(run, 3, at=(6, 30), sec_len=7, amplitude=0.5, doppler=4000),
+            new_satellite(run, 3, at=(s0, 140), sec_len=5, amplitude=0.5, doppler=-2500),
+            new_satellite(run, 3, at=(s0, 30), sec_len=7, amplitude=0.5, doppler=4000),
             new_satellite(run, 2, sec_len=6, amplitude=0.5, doppler=-500, offset=4 * 77)]
-    s0 = 6
 
     # Secondary codes of channels 1 to 3 start near their last chip, so they wrap inside the dwell.
     # The chips are picked so that no other channel's SEC_LEN or SEC_PHASE, nor a neighbouring value,
@@ -1384,7 +1387,7 @@ def run_short():
 
 def run_align():
     run = Run("align", 14)
-    target = 5
+    target = 7
     samples_a = 3 * TAPS
     sat_a = new_satellite(run, 3, sec_len=5, amplitude=0.5, doppler=1800,
                           offset=(-SEG_RAW * target) % (4 * samples_a))
@@ -1414,11 +1417,11 @@ def run_align():
     run.dwell(1, sat_b, target + 1, 3, phase=100, detected=True)
 
     # Window base past the period end in the later segments of a period
-    _, _, values = run.dwell_values(sat_a, target + 2, 1, 90, wide=True)
+    _, _, values = run.dwell_values(sat_a, target + 2, 1, 70, wide=True)
     if values[CODE_PHASE] < TAPS:
         raise ModelError("window base of channel 2 does not wrap")
-    run.dwell(2, sat_a, target + 2, 1, phase=90, check=False, wide=True)
-    run.at(target + 3, 400)
+    run.dwell(2, sat_a, target + 2, 1, phase=70, check=False, wide=True)
+    run.at(target + 3, LATE)
     run.read(SEG_COUNT)
     run.read(ch_addr(1, CH_STATUS))
     finish_after(run, target + 6)
@@ -1442,7 +1445,7 @@ def run_rounding():
 
 def run_saturation():
     run = Run("saturation", 16, noise=0.0)
-    new_satellite(run, 90, amplitude=10.0, pilot=1.0, data=0.0, phase=0.625, offset=4 * 9, plain=True)
+    new_satellite(run, 130, amplitude=10.0, pilot=1.0, data=0.0, phase=0.625, offset=4 * 9, plain=True)
     run.bring_up()
     run.control(BIST_START)
     start = run.t
@@ -1450,16 +1453,18 @@ def run_saturation():
     run.wait_ptr(run.ptr + (BIST_MAX + 20000000) // SMP)
     run.read(BIST_MAP, expect=0)
     s0 = run.chip.seg_count + 2
-    configs = [(90, 1, 0, True), (2, 45, 0, True), (90, 1, 1, False), (45, 2, 0, True)]
+
+    # At SHIFT 0 a coherent sum grows by at most 264 per segment (3 * TAPS), so dwells of 130 segments clamp it
+    configs = [(130, 1, 0, True), (2, 65, 0, True), (130, 1, 1, False), (65, 2, 0, True)]
     for c, (period, periods, shift, saturated) in enumerate(configs):
         values = {START_SEG: s0, CODE_PHASE: 11 + 3 * c, PERIOD_SEGS: period, DWELL_PERIODS: periods,
                   DOPPLER: 0, BIN_STEP: 1024 * c, SEC_PHASE: 0, SEC_LEN: 1}
         run.configure(c, values)
         run.chip.expect[c] = dict(first=run.chip.predict_first(s0), saturated=saturated)
         run.arm(c, shift)
-    run.at(s0 + 45, 400)
+    run.at(s0 + 65, LATE)
     run.read(STATUS)
-    finish_after(run, s0 + 89)
+    finish_after(run, s0 + 129)
     return run
 
 
@@ -1470,9 +1475,9 @@ def run_stop():
             new_satellite(run, 2, sec_len=2, amplitude=0.5, doppler=3100, offset=4 * 140),
             new_satellite(run, 2, sec_len=1, amplitude=0.5, doppler=-200, offset=4 * 400)]
     run.bring_up()
-    run.set_det(0x00008000)
+    run.set_det(0x00004000)
     load_all(run, sats)
-    s0 = run.chip.seg_count + 2
+    s0 = run.chip.seg_count + 3
     run.dwell(0, sats[0], s0, 3, detected=True)
     run.dwell(1, sats[1], s0, 2, bin_index=1, detected=True)
     run.dwell(2, sats[2], s0, 1, bin_index=2, detected=True)
@@ -1484,33 +1489,31 @@ def run_stop():
     run.read(code_addr(1, 0, 0))
     run.read(STATUS)
     run.control(CLEAR_STICKY)
+    run.stop(2)
+    run.read(ch_addr(2, CH_STATUS))
+    run.read(STATUS)
 
     # Channel 1 registers changed during its dwell
+    run.at(s0 + 2, 24)
     _, phase, values = run.dwell_values(sats[1], s0 + 5, 1, bin_index=3, bin_step=12000)
     run.configure(1, values)
     run.write(ch_addr(1, CONFIG), 1 << 4)
     run.read(ch_addr(1, CONFIG))
     run.read(ch_addr(1, DOPPLER))
-    run.at(s0 + 1, 400)
-    run.stop(2)
-    run.read(ch_addr(2, CH_STATUS))
-    run.read(STATUS)
 
     # Channel 1 armed during its dwell for a later START_SEG
-    run.at(s0 + 2, 24)
     run.chip.expect[1] = dict(first=run.chip.predict_first(s0 + 5), bin=3, detected=True)
     run.arm(1, 1)
     run.read(ch_addr(1, CH_STATUS))
-    run.dwell(3, sats[3], s0 + 3, 2, bin_index=0, detected=True)
 
     # Channel 0 stopped in the middle of its dwell
-    run.at(s0 + 2, 400)
     run.stop(0)
     run.read(ch_addr(0, CH_STATUS))
     run.read(ch_addr(2, CH_STATUS))
     run.at(s0 + 3, 24)
+    run.dwell(3, sats[3], s0 + 4, 2, bin_index=0, detected=True)
     run.dwell(0, sats[0], s0 + 5, 1, bin_index=1, detected=True)
-    finish_after(run, s0 + 6)
+    finish_after(run, s0 + 7)
     return run
 
 
@@ -1530,7 +1533,7 @@ def run_abort():
     run.dwell(1, sats[1], s0 + 1, 1, detected=True)
 
     # smp_rst_n in the middle of two dwells
-    run.at(s0 + 2, 400)
+    run.at(s0 + 2, LATE)
     run.wait_ns(40)
     run.reset_low(SMP_RST_N, base=fresh_base(run, 1000))
     run.wait_ns(1000)
@@ -1549,7 +1552,7 @@ def run_abort():
     run.at(s0 + 5, 24)
     run.dwell(0, sats[0], s0 + 6, 2, bin_index=1, detected=True)
     run.dwell(3, sats[2], s0 + 7, 1, bin_index=3)
-    run.at(s0 + 8, 403)
+    run.at(s0 + 8, LATE + 3)
     run.smp_clock(False)
     run.wait_ns(2000)
     run.read(STATUS)
@@ -1563,7 +1566,7 @@ def run_abort():
     run.dwell(0, sats[0], s0 + 11, 2, bin_index=2)
 
     # smp_rst_n pulsed while clk_smp is held, in the middle of a dwell
-    run.at(s0 + 12, 402)
+    run.at(s0 + 12, LATE + 2)
     run.smp_clock(False)
     run.wait_ns(150)
     run.reset(SMP_RST_N, low_ns=250, base=fresh_base(run, 700))
@@ -1592,7 +1595,7 @@ def run_resets():
 
     # smp_rst_n alone
     run.dwell(0, sat, s0, 2, detected=True)
-    run.at(s0 + 2, 400)
+    run.at(s0 + 2, LATE)
     run.reset(SMP_RST_N, low_ns=500, base=fresh_base(run, 500), delay_ns=40)
     run.write(DET_LO, 0x0200)
     run.read(DET_LO)
@@ -1611,7 +1614,7 @@ def run_resets():
     # SOFT_RESET in the middle of a dwell
     run.at(seg + 2, 100)
     run.dwell(0, sat, seg + 4, 2, detected=True)
-    run.at(seg + 5, 400)
+    run.at(seg + 5, 100)
     run.control(SOFT_RESET)
     run.write(DET_LO, 0x0300)
     run.read(DET_LO)
@@ -1626,7 +1629,7 @@ def run_resets():
     # rst_n falls in the middle of a long write frame and rises after it
     run.at(2, 100)
     run.dwell(0, sat, 4, 2)
-    run.at(6, 400)
+    run.at(6, 100)
     release = run.reset(RST_N, low_ns=4600, base=fresh_base(run, 500), delay_ns=2840, fork=True)
     run.write(ch_addr(2, START_SEG), [0x0101 * (k + 1) for k in range(8)])
     run.wait_ns((release - run.t) // 1000 + 101)
@@ -1643,7 +1646,7 @@ def run_resets():
 
     # rst_n pulsed inside a write frame. It rises between edges 16 and 17, and edges 17 to 48
     # carry a complete write of 0x1234 to DET_LO, which must be ignored.
-    run.at(4, 400)
+    run.at(4, LATE)
     run.wait_ns(2)
     t0 = run.t
     release = run.reset(RST_N, low_ns=500, base=fresh_base(run, 500), delay_ns=250, fork=True)
@@ -1775,7 +1778,8 @@ def run_bist():
     run.read(code_addr(3, 511, 3))
     run.control(CLEAR_STICKY)
 
-    # Requests that meet a running BIST
+    # Requests that meet a running BIST, started clear of a segment completion
+    run.at(run.chip.seg_count + 1, 24)
     run.control(BIST_START, late=True)
     start = run.t
     run.read(STATUS)

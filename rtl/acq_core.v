@@ -19,7 +19,7 @@ module acq_core (
   output wire [7:0]  scan_out
 );
 
-  localparam TAPS = 124;
+  localparam TAPS = 88;
 
   // Scan chains are stitched by the flow
   assign scan_out = 8'h00;

@@ -116,7 +116,7 @@ module code_gen #(
   // FETCH DATAPATH
   reg  [8:0]  fetch_k;
   reg  [11:0] sec_sum;      // SEC_PHASE + q
-  reg  [14:0] base_sum;     // CODE_PHASE / 4 + 31 * k
+  reg  [14:0] base_sum;     // CODE_PHASE / 4 + k * TAPS / 4
   reg  [13:0] code_len;     // L / 4 chips
   reg  [13:0] first_chip;
   reg  [13:0] chip_pos;
@@ -132,8 +132,11 @@ module code_gen #(
   reg  [1:0]  shadow_off;
   reg  [1:0]  tail_got;
 
-  wire [14:0] k_times_31 = {1'b0, fetch_k, 5'd0} - {6'd0, fetch_k};
-  wire [13:0] len_chips  = {op_period, 5'd0} - {5'd0, op_period};
+  // Whole chips per segment; the shadow's 64 chips cover a window up to 124 taps
+  localparam SEGMENT_CHIPS = TAPS / 4;
+
+  wire [14:0] k_chips    = fetch_k * SEGMENT_CHIPS;
+  wire [13:0] len_chips  = op_period * SEGMENT_CHIPS;
   wire [11:0] trial      = {sec_rem[10:0], sec_sum[div_bit]};
   wire        trial_fits = (trial >= {1'b0, op_sec_len});
   wire [10:0] sec_first  = sec_rem[10:0];
@@ -249,7 +252,7 @@ module code_gen #(
         shadow_off <= op_code_phase[1:0];
       end
       F_BASE: begin
-        base_sum <= {1'b0, op_code_phase[15:2]} + k_times_31;
+        base_sum <= {1'b0, op_code_phase[15:2]} + k_chips;
       end
       F_MOD: begin
         first_chip <= (base_sum >= {1'b0, code_len}) ? (base_sum[13:0] - code_len) : base_sum[13:0];
