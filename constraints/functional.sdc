@@ -65,6 +65,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 
 # SPI write toggle, held address and data, and read request into the core
 set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_spi] -to [get_clocks clk_core]
+# spi_csn also reaches a core synchronizer, which arms the SPI logic after
+# rst_n; the bound counts from its 25 ns input delay, so one core period on top
+set_max_delay -ignore_clock_latency 33.0 -from [get_ports spi_csn] -to [get_clocks clk_core]
 # Asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
 
