@@ -1565,8 +1565,10 @@ def run_abort():
     run.read(STATUS)
     run.dwell(0, sats[0], s0 + 11, 2, bin_index=2)
 
-    # smp_rst_n pulsed while clk_smp is held, in the middle of a dwell
-    run.at(s0 + 12, LATE + 2)
+    # smp_rst_n pulsed while clk_smp is held, in the middle of a dwell. The clock stops
+    # with the last sample of a group in the pad registers, so the first edge after the
+    # restart would close that group unless the reset has already acted.
+    run.at(s0 + 12, LATE + 4)
     run.smp_clock(False)
     run.wait_ns(150)
     run.reset(SMP_RST_N, low_ns=250, base=fresh_base(run, 700))
@@ -1712,6 +1714,17 @@ def run_spi():
     run.read(ch_addr(1, START_SEG), expect=0x0ACE)
     run.read(ch_addr(1, CODE_PHASE), expect=0x0123)
     run.read(ch_addr(1, PERIOD_SEGS), expect=0x0003)
+
+    # Every field of every channel, written last offset first and read back only after
+    # all writes, so that a write that also lands on another field shows
+    def field_value(c, offset):
+        return (0x0101 * (c + 1) + 0x0010 * offset) & FIELD_MASK[offset]
+    for c in range(CHANNELS):
+        for offset in range(SEC_LEN, START_SEG - 1, -1):
+            run.write(ch_addr(c, offset), field_value(c, offset))
+    for c in range(CHANNELS):
+        for offset in range(START_SEG, SEC_LEN + 1):
+            run.read(ch_addr(c, offset), expect=field_value(c, offset))
 
     # Code memory
     words = [0x0123456789ABCDEF, 0xFEDCBA9876543210]
