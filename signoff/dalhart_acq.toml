@@ -2,9 +2,13 @@ include = "signoff/dalhart_acq.limits.toml"
 design = "design.json"
 patience = 4
 
+# A trial run on an earlier stage: -D stage=place
+[vars]
+stage = "final"
+
 [files]
 synth = "build/dalhart_acq/synth/synth.v"
-odb = "build/dalhart_acq/final/final.odb"
+odb = "build/dalhart_acq/$stage/$stage.odb"
 gds = "build/dalhart_acq/final/final.gds"
 
 # CORNERS
@@ -43,3 +47,68 @@ sdc = ["constraints/bist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clk_rst.u_rst_core.stage1_reg", "u_core.u_clk_rst.u_rst_core.stage2_reg",
+      "u_core.u_clk_rst.u_rst_smp.stage1_reg", "u_core.u_clk_rst.u_rst_smp.stage2_reg",
+      "u_core.u_clk_rst.u_rst_handoff.stage1_reg", "u_core.u_clk_rst.u_rst_handoff.stage2_reg"]
+reason = "chip reset, released through a two-flop synchronizer in the core and sample domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+reason = "the SPI logic has no reset synchronizer: SCK runs only inside a frame, and after rst_n the shift logic is held in reset until spi_csn has been high, so no SCK edge meets the release (interface note, section Resets)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_slave.frame_ready_reg"]
+reason = "frame_ready only lets spi_csn release the SPI shift logic; it is set while spi_csn is high and SCK idle, and cleared by rst_n"
+
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+to = ["u_core.u_clk_rst.u_rst_smp.stage1_reg", "u_core.u_clk_rst.u_rst_smp.stage2_reg"]
+reason = "front-end reset of the sample domain, released through a two-flop synchronizer on clk_smp"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["smp_rst_n"]
+to = ["u_core.u_smp_capture.u_sync_smp_rst.stage1_reg"]
+reason = "the core sees the front-end reset as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_csn"]
+to = ["u_core.u_spi_slave.u_sync_csn.stage1_reg"]
+reason = "the core sees spi_csn high after rst_n through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_smp_capture.held_toggle_reg", "u_core.u_spi_slave.wr_toggle_reg",
+        "u_core.u_spi_slave.rd_toggle_reg", "u_core.u_spi_slave.ack_level_reg"]
+reason = "hand-off toggles of the decimated sample, the SPI write and read request, and the read acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_smp_capture.held_i[*]_reg", "u_core.u_smp_capture.held_q[*]_reg"]
+reason = "held decimated sample, taken by the core one cycle after its toggle leaves the synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.hold_wr_data[*]_reg", "u_core.u_spi_slave.hold_wr_addr[*]_reg",
+        "u_core.u_spi_slave.hold_rd_addr[*]_reg"]
+reason = "held SPI write word and address and read address, taken by the core after their toggle is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.rd_word[*]_reg"]
+reason = "read word held by the core, loaded into the SPI shift register after the acknowledge toggle is synchronized"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_regs.smp_thresh[*]_reg"]
+reason = "SMP_THRESH is static while samples are used"
