@@ -1,0 +1,55 @@
+#!/bin/bash
+# Landing checks: function, flow through placement, early sign-off, own scripts
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "=== FAIL $name ($((SECONDS - start)) s)"
+  fi
+}
+
+# The EDA tools and the sign-off command come with the machine image
+tools_present() {
+  local missing=0
+  for tool in signoff yosys openroad verilator iverilog klayout python3 make; do
+    if ! command -v "$tool" >/dev/null; then
+      echo "missing tool: $tool"
+      missing=1
+    fi
+  done
+  if [ ! -d "${PDK_ROOT:-/nonexistent}/ihp-sg13g2" ]; then
+    echo "missing kit: PDK_ROOT/ihp-sg13g2"
+    missing=1
+  fi
+  return $missing
+}
+
+# signoff exits 0 on PASS, OPEN and PARTIAL, 1 on FAIL and 2 on ERROR
+signoff_step() {
+  signoff run signoff/dalhart_acq.toml "$@"
+}
+
+step tools tools_present
+step function signoff_step --only lock,design,bench,coverage,mutants --out build/ci/function
+step reset-xcheck python3 scripts/reset_xcheck.py --build build/ci/xcheck
+step reset-xcheck-bad make --no-print-directory check-xcheck-bad
+step scan-shift-bad make --no-print-directory check-scan-bad
+step place make --no-print-directory place
+step place-checks make --no-print-directory ci-place
+step early signoff_step --early build/dalhart_acq/place/place.odb --out build/ci/early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
