@@ -20,9 +20,11 @@ set_load 10.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # SAMPLE PORT
+# smp_rst_n comes from the front end like the samples and gets their budget,
+# so its wires are timed; every use of it is synchronized all the same
 set smp_clock [at_mean_arrival clk_smp]
-set_input_delay {*}$smp_clock -max 27.0 [get_ports {smp_i[*] smp_q[*]}]
-set_input_delay {*}$smp_clock -min 0.0 [get_ports {smp_i[*] smp_q[*]}]
+set_input_delay {*}$smp_clock -max 27.0 [get_ports {smp_i[*] smp_q[*] smp_rst_n}]
+set_input_delay {*}$smp_clock -min 0.0 [get_ports {smp_i[*] smp_q[*] smp_rst_n}]
 
 # SPI
 set spi_clock [at_mean_arrival clk_spi]
@@ -45,11 +47,14 @@ set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks 
 set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks clk_rpt]
 
 # ASYNCHRONOUS RESETS
-# rst_n and smp_rst_n reach flops only through reset synchronizers and the
-# SPI reset gate; the bound keeps their wires short
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_n smp_rst_n}]
+# rst_n reaches flops only through reset synchronizers and the SPI reset gate;
+# the bound keeps its wires short
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n]
 # Release is synchronized, so hold does not apply
 set_false_path -hold -from [get_ports {rst_n smp_rst_n}]
+# smp_rst_n also reaches a core synchronizer; the bound counts from its 27 ns
+# input delay, so one core period on top
+set_max_delay -ignore_clock_latency 35.0 -from [get_ports smp_rst_n] -to [get_clocks clk_core]
 
 # CROSSINGS
 # Sample toggle and held word into the core: the word must settle within one
@@ -77,7 +82,14 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
 # SCAN PORTS
-# Scan inputs are read only with scan_en high, which func and bist hold low
-set_false_path -from [get_ports {scan_in[*]}]
-# Scan outputs carry no function outside shift
-set_false_path -to [get_ports {scan_out[*]}]
+# Idle outside shift; a zero budget against clk_core keeps their wires short
+set core_clock [at_mean_arrival clk_core]
+set_input_delay {*}$core_clock -max 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+
+# CLOCK MUXES
+# test_mode is 0 here, so the clk_core inputs of the test clock muxes carry no
+# clock; case analysis alone leaves those arcs live
+set_disable_timing -from A1 -to X [get_cells {u_core.u_clk_rst.u_clk_smp_mux.u_cell u_core.u_clk_rst.u_clk_spi_mux.u_cell u_core.u_rpt_port.u_launch_mux.u_cell}]

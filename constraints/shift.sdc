@@ -11,6 +11,11 @@ create_clock -name clk_core -period 50.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# CLOCK MUXES
+# The report registers take clk_core through their launch mux in shift; its
+# inverted input carries no clock here
+set_disable_timing -from A0 -to X [get_cells u_core.u_rpt_port.u_launch_mux.u_cell]
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -463,6 +463,7 @@ module acq_core (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .rst_dp_n   (rst_dp_n),
+    .test_mode  (test_mode),
     .rpt_push   (rpt_push),
     .rpt_word   (rpt_word),
     .rpt_room   (rpt_room),

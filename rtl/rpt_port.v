@@ -3,6 +3,7 @@ module rpt_port (
   input  wire        clk_core,
   input  wire        rst_core_n,
   input  wire        rst_dp_n,
+  input  wire        test_mode,
   input  wire        rpt_push,
   input  wire [15:0] rpt_word,
   output reg         rpt_room,
@@ -79,8 +80,20 @@ module rpt_port (
   end
 
   // OUTPUT REGISTERS
-  // Falling edge launch puts the data half a core period after clk_rpt rises
-  always @(negedge clk_core or negedge rst_dp_n) begin
+  // Falling edge launch puts the data half a core period after clk_rpt rises.
+  // In test mode the registers take the rising edge, so scan chains shift on
+  // one edge throughout.
+  wire clk_core_n = ~clk_core;
+  wire clk_launch;
+
+  clk_mux u_launch_mux (
+    .clk_func    (clk_core_n),
+    .clk_test    (clk_core),
+    .select_test (test_mode),
+    .clk_out     (clk_launch)
+  );
+
+  always @(posedge clk_launch or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
       rpt_valid <= 1'b0;
       rpt_data  <= 16'd0;

@@ -206,6 +206,20 @@ module tb_dalhart_acq;
     end
   endtask
 
+  // Every word is launched half a core period after clk_rpt rises, on the falling clk_core
+  // edge, which the multicycle exception of the report port relies on
+  realtime rpt_rise_time = 0.0;
+
+  always @(posedge clk_rpt) rpt_rise_time = $realtime;
+
+  always @(rpt_valid or rpt_data) begin
+    if (rst_n === 1'b1 && rpt_valid === 1'b1) begin
+      if (clk_rpt !== 1'b1 || $realtime - rpt_rise_time < 0.45 * core_period_ns ||
+          $realtime - rpt_rise_time > 0.55 * core_period_ns)
+        fail("report word not launched half a core period after clk_rpt rises");
+    end
+  end
+
   // RESETS
   task automatic release_resets(input int mask);
     if (smp_run) begin
