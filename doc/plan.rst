@@ -283,14 +283,15 @@ indexed by channel pack channel c at bits [c*W +: W].
      - ``regs``
      - ``code_gen``
      - one-cycle pulse; ``code_write``, ``code_ch[1:0]``,
-       ``code_addr[8:0]`` and ``code_wdata[63:0]`` are held until
-       ``code_ack``
+       ``code_addr[8:0]``, ``code_part[1:0]`` and ``code_wdata[63:0]`` are
+       held until ``code_ack``
    * - ``code_ack``
      - 1
      - ``code_gen``
      - ``regs``
      - one-cycle pulse, within 16 cycles of ``code_req``, with
-       ``code_refused`` and, for a read, ``code_rdata[63:0]``
+       ``code_refused`` and, for a read, the 16-bit part
+       ``code_rdata[15:0]``
    * - ``soft_reset``
      - 1
      - ``regs``

@@ -128,10 +128,11 @@ module acq_core (
   wire        code_write;
   wire [1:0]  code_ch;
   wire [8:0]  code_addr;
+  wire [1:0]  code_part;
   wire [63:0] code_wdata;
   wire        code_ack;
   wire        code_refused;
-  wire [63:0] code_rdata;
+  wire [15:0] code_rdata;
 
   regs u_regs (
     .clk_core          (clk_core),
@@ -174,6 +175,7 @@ module acq_core (
     .code_write        (code_write),
     .code_ch           (code_ch),
     .code_addr         (code_addr),
+    .code_part         (code_part),
     .code_wdata        (code_wdata),
     .code_ack          (code_ack),
     .code_refused      (code_refused),
@@ -304,6 +306,7 @@ module acq_core (
     .code_write      (code_write),
     .code_ch         (code_ch),
     .code_addr       (code_addr),
+    .code_part       (code_part),
     .code_wdata      (code_wdata),
     .code_ack        (code_ack),
     .code_refused    (code_refused),

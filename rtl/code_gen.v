@@ -11,10 +11,11 @@ module code_gen #(
   input  wire            code_write,
   input  wire [1:0]      code_ch,
   input  wire [8:0]      code_addr,
+  input  wire [1:0]      code_part,
   input  wire [63:0]     code_wdata,
   output reg             code_ack,
   output reg             code_refused,
-  output wire [63:0]     code_rdata,
+  output wire [15:0]     code_rdata,
 
   input  wire            bist_busy,
   input  wire [17:0]     bist_bus,
@@ -75,10 +76,14 @@ module code_gen #(
   reg          fetch_tail;
   reg  [1:0]   access_state;
 
-  wire [255:0] pin_words;
-  wire [63:0]  fetch_word = pin_words[64*fetch_ch +: 64];
+  // One chip and one read part come from each memory, and one of each from
+  // each island of two memories
+  wire [3:0]   pin_chips;
+  wire [63:0]  pin_parts;
+  wire [1:0]   island_chips;
+  wire [31:0]  island_parts;
 
-  assign code_rdata = pin_words[64*code_ch +: 64];
+  assign code_rdata = code_ch[1] ? island_parts[31:16] : island_parts[15:0];
 
   // FETCH OPERANDS
   // A dwell that starts is fetched from the registers, which are stable while
@@ -144,7 +149,7 @@ module code_gen #(
   wire [10:0] sec_after  = (sec_step == op_sec_len) ? 11'd0 : sec_step;
   wire [10:0] sec_index  = sec_second ? sec_after : sec_first;
   wire [5:0]  pick_index = (fetch_state == F_SEC_PICK) ? sec_index[5:0] : chip_pos[5:0];
-  wire        picked     = fetch_word[pick_index];
+  wire        picked     = fetch_ch[1] ? island_chips[1] : island_chips[0];
   wire        past_end   = (chip_pos >= code_len);
   wire        chip_in    = picked ^ (~data_pass & (past_end ? cs_next : cs_first));
 
@@ -397,7 +402,18 @@ module code_gen #(
         pin <= sram_dout;
       end
 
-      assign pin_words[64*mem+63 -: 64] = pin;
+      // Index held at 0 unless this memory is fetched. Synthesis would
+      // otherwise share one chip select between the four memories, and
+      // bring every pin register out to the spine.
+      wire [5:0] chip_index = pick_index & {6{fetch_ch == mem}};
+
+      assign pin_chips[mem]          = pin[chip_index];
+      assign pin_parts[16*mem +: 16] = pin[16*code_part +: 16];
+    end
+
+    for (mem = 0; mem < 2; mem = mem + 1) begin : g_island
+      assign island_chips[mem]          = fetch_ch[0] ? pin_chips[2*mem + 1] : pin_chips[2*mem];
+      assign island_parts[16*mem +: 16] = code_ch[0] ? pin_parts[32*mem + 16 +: 16] : pin_parts[32*mem +: 16];
     end
   endgenerate
 

@@ -153,33 +153,16 @@ module combiner (
   end
 
   // K2: ACCUMULATION AND PORT B WRITE
-  wire [1:0]   k2_ch     = k2_tag[10:9];
-  wire [3:0]   k2_select = 4'b0001 << k2_ch;
-  wire [8:0]   k2_addr   = k2_tag[8:0];
-  wire [127:0] pilot_pin_all;
-  wire [127:0] data_pin_all;
-  wire [31:0]  pilot_old = pilot_pin_all[32*k2_ch +: 32];
-  wire [31:0]  data_old  = data_pin_all[32*k2_ch +: 32];
-  wire [63:0]  k2_old    = {data_old[15:0], data_old[31:16], pilot_old[15:0], pilot_old[31:16]};
-  wire [3:0]   k2_keep   = {k2_keep_data, k2_keep_data, k2_keep_pilot, k2_keep_pilot};
-  wire [63:0]  k2_sum;
-  wire [3:0]   k2_clamp;
-
-  generate
-    for (j = 0; j < 4; j = j + 1) begin : g_accumulate
-      wire signed [15:0] old_value = k2_keep[j] ? k2_old[16*j +: 16] : 16'd0;
-      wire signed [11:0] scaled    = k2_scaled[12*j +: 12];
-      wire signed [16:0] total     = {old_value[15], old_value} + {{5{scaled[11]}}, scaled};
-      assign k2_clamp[j]         = total[16] ^ total[15];
-      assign k2_sum[16*j +: 16]  = k2_clamp[j] ? {total[16], {15{~total[16]}}} : total[15:0];
-    end
-  endgenerate
-
-  wire [3:0]  pilot_b_men = {4{k2_run & ~bist_busy}} & k2_select;
-  wire [3:0]  data_b_men  = pilot_b_men;
-  wire [31:0] pilot_b_din = {k2_sum[15:0], k2_sum[31:16]};
-  wire [31:0] data_b_din  = {k2_sum[47:32], k2_sum[63:48]};
-  wire        k2_saturated = k2_run & (|k2_clamp);
+  // Every channel adds the broadcast scaled values to its own pin registers
+  // and writes its own port B, inside g_channel
+  wire [1:0]   k2_ch       = k2_tag[10:9];
+  wire [3:0]   k2_select   = 4'b0001 << k2_ch;
+  wire [8:0]   k2_addr     = k2_tag[8:0];
+  wire [3:0]   k2_keep     = {k2_keep_data, k2_keep_data, k2_keep_pilot, k2_keep_pilot};
+  wire [3:0]   pilot_b_men = {4{k2_run & ~bist_busy}} & k2_select;
+  wire [3:0]   data_b_men  = pilot_b_men;
+  wire [3:0]   channel_clamp;
+  wire [127:0] island_word;
 
   // Fold request once the last hypothesis of the pair's second channel is written
   wire       k2_pair_end = k2_hyp & k2_ch[0] & (&k2_addr);
@@ -205,7 +188,10 @@ module combiner (
   // for SDI, SDQ of the fold. A 16-bit value is split into a signed high
   // byte and an unsigned low byte, the three byte products are formed in one
   // stage and added in the next.
-  reg  [95:0]  square_in;
+  // Both island words are registered before the island is chosen, so that
+  // synthesis cannot merge the channel and island selects across the gap.
+  reg  [127:0] square_in;
+  wire [95:0]  square_operand;
   reg  [89:0]  square_high;
   reg  [101:0] square_cross;
   reg  [95:0]  square_low;
@@ -217,8 +203,8 @@ module combiner (
 
   generate
     for (j = 0; j < 6; j = j + 1) begin : g_square
-      wire signed [7:0]  high_byte = square_in[16*j + 8 +: 8];
-      wire        [7:0]  low_byte  = square_in[16*j +: 8];
+      wire signed [7:0]  high_byte = square_operand[16*j + 8 +: 8];
+      wire        [7:0]  low_byte  = square_operand[16*j +: 8];
       wire signed [15:0] high_high = high_byte * high_byte;
       wire signed [16:0] high_low  = high_byte * $signed({1'b0, low_byte});
       wire        [15:0] low_low   = low_byte * low_byte;
@@ -233,18 +219,15 @@ module combiner (
     end
   endgenerate
 
-  // Fold operands, selected from the data pin registers two cycles after the read
-  wire [31:0] fold_operand;
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_in    <= 96'd0;
+      square_in    <= 128'd0;
       square_high  <= 90'd0;
       square_cross <= 102'd0;
       square_low   <= 96'd0;
       square_out   <= 186'd0;
     end else begin
-      square_in    <= {fold_operand[15:0], fold_operand[31:16], k2_sum};
+      square_in    <= island_word;
       square_high  <= next_high;
       square_cross <= next_cross;
       square_low   <= next_low;
@@ -420,9 +403,15 @@ module combiner (
   end
 
   // F2: operand select
-  wire [1:0] f2_channel = {fold_pair_pipe[1], fold_slot_pipe[1]};
+  wire       f2_pair    = fold_pair_pipe[1];
+  wire       f2_slot    = fold_slot_pipe[1];
+  wire [1:0] f2_on_pair = {2{fold_valid_pipe[1]}} & {f2_pair, ~f2_pair};
 
-  assign fold_operand = data_pin_all[32*f2_channel +: 32];
+  // K3 and F3: island choice
+  wire [63:0] k3_sum  = square_in[64*k3_tag[10] +: 64];
+  wire [63:0] f3_word = square_in[64*fold_pair_pipe[2] +: 64];
+
+  assign square_operand = {f3_word[63:32], k3_sum};
 
   // F4: energy read at slot 1
   wire       f4_slot1    = fold_valid_pipe[3] & fold_slot_pipe[3];
@@ -484,7 +473,7 @@ module combiner (
   // SATURATION FLAGS
   // A dwell's first segment clears its channel's flag and wins over a late
   // fold clamp, which can only belong to an earlier, ended dwell.
-  wire [3:0] set_coherent = {4{k2_saturated}} & k2_select;
+  wire [3:0] set_coherent = {4{k2_run}} & k2_select & channel_clamp;
   wire [3:0] set_energy   = {4{k6_saturated}} & (4'b0001 << k6_tag[10:9]);
   wire [3:0] clear_flag   = {4{sweep_start}} & seg_first;
 
@@ -496,8 +485,9 @@ module combiner (
   end
 
   // MEMORIES
-  wire [1:0] energy_men = k3_energy_read | fold_read | fold_write;
-  wire [3:0] dp_gate    = pilot_a_men | pilot_b_men | data_a_men | data_b_men;
+  wire [1:0]   energy_men = k3_energy_read | fold_read | fold_write;
+  wire [3:0]   dp_gate    = pilot_a_men | pilot_b_men | data_a_men | data_b_men;
+  wire [255:0] channel_word;
 
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_channel
@@ -540,6 +530,8 @@ module combiner (
       wire [31:0] data_a_dout;
       wire [31:0] data_b_dout;
 
+      wire [31:0] pilot_b_din;
+      wire [31:0] data_b_din;
       reg  [31:0] pilot_pin;
       reg  [31:0] data_pin;
 
@@ -675,8 +667,39 @@ module combiner (
         end
       end
 
-      assign pilot_pin_all[32*c +: 32] = pilot_pin;
-      assign data_pin_all[32*c +: 32]  = data_pin;
+      // Accumulation
+      wire [63:0] old_sum = {data_pin[15:0], data_pin[31:16], pilot_pin[15:0], pilot_pin[31:16]};
+      wire [63:0] new_sum;
+      wire [3:0]  clamp;
+
+      for (j = 0; j < 4; j = j + 1) begin : g_accumulate
+        wire signed [15:0] old_value = k2_keep[j] ? old_sum[16*j +: 16] : 16'd0;
+        wire signed [11:0] scaled    = k2_scaled[12*j +: 12];
+        wire signed [16:0] total     = {old_value[15], old_value} + {{5{scaled[11]}}, scaled};
+        assign clamp[j]             = total[16] ^ total[15];
+        assign new_sum[16*j +: 16]  = clamp[j] ? {total[16], {15{~total[16]}}} : total[15:0];
+      end
+
+      assign pilot_b_din      = {new_sum[15:0], new_sum[31:16]};
+      assign data_b_din       = {new_sum[47:32], new_sum[63:48]};
+      assign channel_clamp[c] = |clamp;
+
+      // Share of the island word
+      wire        odd        = (c % 2 == 1);
+      wire        sum_share  = (k2_ch[0] == odd);
+      wire        fold_share = (f2_slot == odd);
+      wire [31:0] fold_data  = {data_pin[15:0], data_pin[31:16]} & {32{fold_share}};
+      wire [31:0] sum_data   = new_sum[63:32] & {32{sum_share}};
+      wire [31:0] sum_pilot  = new_sum[31:0] & {32{sum_share}};
+
+      assign channel_word[64*c +: 64] = {f2_on_pair[c / 2] ? fold_data : sum_data, sum_pilot};
+    end
+
+    // One word per island leaves for the spine. While a pair folds, its data
+    // half carries the fold operand, like the data port A address, because a
+    // fold never meets a window of its own pair.
+    for (c = 0; c < 2; c = c + 1) begin : g_island
+      assign island_word[64*c +: 64] = channel_word[128*c +: 64] | channel_word[128*c + 64 +: 64];
     end
 
     for (c = 0; c < 2; c = c + 1) begin : g_pair

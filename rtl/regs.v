@@ -50,10 +50,11 @@ module regs (
   output reg          code_write,
   output reg  [1:0]   code_ch,
   output reg  [8:0]   code_addr,
+  output reg  [1:0]   code_part,
   output reg  [63:0]  code_wdata,
   input  wire         code_ack,
   input  wire         code_refused,
-  input  wire [63:0]  code_rdata
+  input  wire [15:0]  code_rdata
 );
 
   // WRITE DECODE
@@ -199,7 +200,6 @@ module regs (
 
   // CODE MEMORY ACCESS
   reg        code_busy;
-  reg [1:0]  code_part;
   reg [47:0] code_parts;   // parts 0 to 2 of the next word written
 
   wire code_write_start = wr_valid & wr_code & (wr_addr[1:0] == 2'd3);
@@ -361,8 +361,6 @@ module regs (
   end
 
   // READ REPLY
-  wire [15:0] code_part_value = code_rdata[16*code_part +: 16];
-
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rd_ack  <= 1'b0;
@@ -371,7 +369,7 @@ module regs (
       rd_ack <= 1'b0;
       if ((code_finish | code_abandon) & ~code_write) begin
         rd_ack  <= 1'b1;
-        rd_data <= (code_finish & ~code_refused) ? code_part_value : 16'd0;
+        rd_data <= (code_finish & ~code_refused) ? code_rdata : 16'd0;
       end else if (rd_req & ~(rd_code & ~code_blocked)) begin
         rd_ack <= 1'b1;
         if (rd_global) begin
