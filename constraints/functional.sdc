@@ -20,11 +20,9 @@ set_load 10.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # SAMPLE PORT
-# smp_rst_n comes from the front end like the samples and gets their budget,
-# so its wires are timed; every use of it is synchronized all the same
 set smp_clock [at_mean_arrival clk_smp]
-set_input_delay {*}$smp_clock -max 27.0 [get_ports {smp_i[*] smp_q[*] smp_rst_n}]
-set_input_delay {*}$smp_clock -min 0.0 [get_ports {smp_i[*] smp_q[*] smp_rst_n}]
+set_input_delay {*}$smp_clock -max 27.0 [get_ports {smp_i[*] smp_q[*]}]
+set_input_delay {*}$smp_clock -min 0.0 [get_ports {smp_i[*] smp_q[*]}]
 
 # SPI
 set spi_clock [at_mean_arrival clk_spi]
@@ -46,15 +44,13 @@ set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks 
 # Hold stays on the clk_rpt rise before the launch
 set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks clk_rpt]
 
-# ASYNCHRONOUS RESETS
-# rst_n reaches flops only through reset synchronizers and the SPI reset gate;
-# the bound keeps its wires short
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n]
-# Release is synchronized, so hold does not apply
-set_false_path -hold -from [get_ports {rst_n smp_rst_n}]
-# smp_rst_n also reaches a core synchronizer; the bound counts from its 27 ns
-# input delay, so one core period on top
-set_max_delay -ignore_clock_latency 35.0 -from [get_ports smp_rst_n] -to [get_clocks clk_core]
+# ASYNCHRONOUS INPUTS
+# rst_n and smp_rst_n reach flops only through synchronizers and the SPI reset
+# gate, and scan_in only the scan inputs of flops, which func and bist leave
+# unused; the bound keeps their wires short
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_n smp_rst_n scan_in[*]}]
+# Release is synchronized, and scan inputs are static here, so hold does not apply
+set_false_path -hold -from [get_ports {rst_n smp_rst_n scan_in[*]}]
 
 # CROSSINGS
 # Sample toggle and held word into the core: the word must settle within one
@@ -81,11 +77,9 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk_core] -to [get_cl
 # Asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
-# SCAN PORTS
+# SCAN OUTPUTS
 # Idle outside shift; a zero budget against clk_core keeps their wires short
 set core_clock [at_mean_arrival clk_core]
-set_input_delay {*}$core_clock -max 0.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
