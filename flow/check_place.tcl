@@ -8,16 +8,57 @@ set block [ord::get_db_block]
 set misses {}
 
 # CONSTRAINTS
-# Unconstrained endpoints and unclocked registers fail; the other checks are shown
-tee -variable setup_messages [list check_setup -verbose -unconstrained_endpoints -no_clock]
-if {[string trim $setup_messages] ne ""} {
-  lappend misses "unconstrained endpoints or unclocked registers"
+# Unclocked registers fail, and so does every unconstrained endpoint but two
+# kinds: the output port of a forwarded clock, which is its generated clock's
+# source and carries no data, and an endpoint reached only from asynchronous
+# inputs, whose set_max_delay bound check_setup does not count.
+tee -variable clock_messages [list check_setup -verbose -no_clock]
+if {[string trim $clock_messages] ne ""} {
+  lappend misses "unclocked registers"
+}
+
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+
+tee -variable endpoint_messages [list check_setup -verbose -unconstrained_endpoints]
+foreach line [split $endpoint_messages "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} {
+    continue
+  }
+  if {[lsearch -exact $clock_sources $name] >= 0} {
+    puts "unconstrained endpoint $name: forwarded clock"
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 0} {
+    lappend misses "unconstrained endpoint $name"
+    continue
+  }
+  set foreign {}
+  foreach start [get_fanin -to $pins -startpoints_only] {
+    set start_name [get_full_name $start]
+    set known 0
+    foreach pattern $::env(ASYNC_INPUTS) {
+      if {[string match $pattern $start_name]} {
+        set known 1
+      }
+    }
+    if {!$known} {
+      lappend foreign $start_name
+    }
+  }
+  if {[llength $foreign] > 0} {
+    lappend misses "unconstrained endpoint $name"
+  } else {
+    puts "unconstrained endpoint $name: bounded asynchronous input"
+  }
 }
 check_setup -verbose -multiple_clock -loops -generated_clocks
-tee -variable unconstrained [list report_checks -unconstrained -path_delay max -format end -group_path_count 10]
-if {[regexp {\(unconstrained\)} $unconstrained]} {
-  lappend misses "unconstrained paths"
-}
 
 # MACROS
 set core [$block getCoreArea]

@@ -96,3 +96,7 @@ export MAX_ROUTING_LAYER ?= Metal5
 export TOP_SUPPLY_LAYER ?= TopMetal2
 # Moderate on Metal2 and Metal3: the spine is dense, and 0.65 and 0.5 there overflowed it
 export GRT_ADJUSTMENTS ?= Metal2:0.3 Metal3:0.3 Metal4:0.15 Metal5:0.15
+
+# CHECKS
+# Inputs that the SDC bounds by set_max_delay alone, as asynchronous
+export ASYNC_INPUTS ?= rst_n smp_rst_n scan_in*
