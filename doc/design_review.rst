@@ -275,3 +275,14 @@ weaknesses of the plan rather than failing cases, and stay listed.
        ``START_SEG``. A late arm waits for the next match after the count
        wraps, which the host sees in ``CH_STATUS``.
      - test=workload, test=align
+   * - 4
+     - Four mutants of the BIST collars and controller survive every run
+       (the port-B compare of a collar, two collar registers without reset,
+       and the phase that clears the fail bits). Each changes only how a
+       faulty memory is detected, and the kit's SRAM models never fail, so
+       no run of the bench can show them.
+     - minor
+     - Kept. A memory fault model would have to replace the kit's SRAM
+       model, which the bench must not do. The mutant score still meets
+       its bar (26 of 30 and 16 of 20).
+     - none possible; listed as surviving mutants
