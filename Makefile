@@ -30,7 +30,8 @@ SCAN_VARS := SCAN_CELLS SCAN_ENABLE_PAD
 PDN_VARS := PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_TOP_WIDTH PDN_TM1_PITCH PDN_TM2_PITCH PDN_TOP_OFFSET \
   PDN_MACRO_M5_WIDTH PDN_MACRO_M5_PITCH
 PLACE_VARS := DONT_USE_CELLS PLACE_DENSITY SETUP_SLACK_MARGIN SPARE_PERCENT SPARE_MAX_DISTANCE SPARE_CELLS \
-  TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS
+  TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS MACRO_HALO \
+  FENCE_UTILIZATION SCAN_CHAINS
 GROUTE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS
 
 # A stage reruns when the hash of its inputs changes, whatever their dates
@@ -94,7 +95,7 @@ $(BUILD_DIR)/pdn/pdn.odb: $(BUILD_DIR)/pdn/inputs.sha256
 
 # PLACE
 $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/pdn/pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/timing.tcl flow/supplies.tcl $< $(SDC_FILES) $(LIB_FILES),$(PLACE_VARS))
+	$(call stamp,flow/place.tcl flow/stitch.tcl flow/timing.tcl flow/supplies.tcl $< $(SDC_FILES) $(LIB_FILES),$(PLACE_VARS))
 
 $(BUILD_DIR)/place/place.odb: $(BUILD_DIR)/place/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/place.tcl)
@@ -122,13 +123,15 @@ check-floorplan-bad:
 	@for item in die utilization pads macros keepouts layers scan; do \
 	  grep -q "^FAIL $$item" $(BUILD_DIR)/check/floorplan_bad.log || \
 	  { echo "check-floorplan-bad: no miss reported for $$item"; exit 1; }; done
+	@grep -q "^FAIL scan: .* of 8 chains" $(BUILD_DIR)/check/floorplan_bad.log || \
+	  { echo "check-floorplan-bad: no missing chain reported"; exit 1; }
 	@! grep -q "^ERROR" $(BUILD_DIR)/check/floorplan_bad.log || \
 	  { echo "check-floorplan-bad: the bad case was not read"; exit 1; }
 	@echo "check-floorplan-bad: rejected as expected"
 
 ci-place: $(BUILD_DIR)/place/place.odb
 	STAGE_DIR=$(BUILD_DIR)/place $(OPENROAD) flow/check_place.tcl
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-scan
 
 # REPORTS
 image: $(BUILD_DIR)/place/place.odb
@@ -141,7 +144,10 @@ clean:
 FORCE:
 
 # OWN CHECKS
-SCAN_NETLIST ?= $(BUILD_DIR)/scan/scan.v
+SCAN_NETLIST ?= $(BUILD_DIR)/place/scan.v
+
+# The placement stage stitches the chains and writes the netlist and its chain file
+$(BUILD_DIR)/place/scan.v: $(BUILD_DIR)/place/place.odb
 
 check-xcheck:
 	python3 scripts/reset_xcheck.py
@@ -160,7 +166,7 @@ check-xcheck-bad:
 	@echo "check-xcheck-bad: rejected as expected"
 
 check-scan: $(SCAN_NETLIST)
-	python3 scripts/scan_shift.py $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains $(dir $(SCAN_NETLIST))scan_chains.txt
 
 check-scan-bad:
 	@mkdir -p build/checks
@@ -177,3 +183,6 @@ check-scan-bad:
 # TEST
 test:
 	bash scripts/test.sh
+
+# BACK END
+include flow/backend.mk

@@ -42,7 +42,10 @@ export IO_FILLER_CELLS ?= sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
   sg13g2_Filler400 sg13g2_Filler200
 export MACRO_HALO ?= 20
 export MACRO_MIN_GAP ?= 100
-export CHANNEL_SHARE ?= 0.3
+# Share of the height between the rows taken by each island channel. The channels hold only the
+# SRAM-side logic of their fences (under 50,000 um2 each), so the spine gets the rest; at 0.3 it
+# could not hold the other cells at the placement density.
+export CHANNEL_SHARE ?= 0.2
 export SOFT_BLOCKAGE_MAX_GAP ?= 150
 
 # Pads per side, west and east from bottom to top, south and north from left to right
@@ -82,6 +85,8 @@ export PDN_MACRO_M5_PITCH ?= 20.0
 
 # PLACE
 export PLACE_DENSITY ?= 0.62
+# Highest fill of a fence by its own cells, well below the density, so the placer has room
+export FENCE_UTILIZATION ?= 0.3
 export SETUP_SLACK_MARGIN ?= 0.0
 export SPARE_PERCENT ?= 1.5
 export SPARE_MAX_DISTANCE ?= 200

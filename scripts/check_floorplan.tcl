@@ -418,7 +418,6 @@ proc on_enable {inst} {
 set scan_flops 0
 set plain_flops 0
 set loose_enables 0
-set loose_inputs 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match spare_* [$inst getName]]} {
@@ -429,9 +428,6 @@ foreach inst [$block getInsts] {
     if {![on_enable $inst]} {
       incr loose_enables
     }
-    if {[[$inst findITerm SCD] getNet] eq "NULL"} {
-      incr loose_inputs
-    }
   } elseif {[regexp {^sg13g2_df} $master]} {
     incr plain_flops
   } elseif {[regexp {^sg13g2_slgcp} $master]} {
@@ -441,23 +437,81 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A chain starts where a scan input pad reaches a scan data pin
-set chains 0
-foreach inst [$block getInsts] {
-  if {![string match *pad_scan_in* [$inst getName]] || [$inst findITerm p2c] eq "NULL"} {
-    continue
-  }
-  set net [[$inst findITerm p2c] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      incr chains
-      break
+# Each chain is walked from its output pad back to its input pad, over the buffers and inverters
+# that repair put on its nets
+proc driver_through_buffers {net} {
+  for {set step 0} {$step < 1000 && $net ne "NULL"} {incr step} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      return $driver
+    }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
     }
   }
+  return "NULL"
 }
+
+proc scan_pad_pin {name pin} {
+  global block
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    return "NULL"
+  }
+  return [$inst findITerm $pin]
+}
+
+set chain_count [setting SCAN_CHAINS]
+set chains 0
+set chain_misses {}
+set lengths {}
+array set on_chain {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set output [scan_pad_pin "g_scan\[$index\].pad_scan_out" c2p]
+  set input [scan_pad_pin "g_scan\[$index\].pad_scan_in" p2c]
+  if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL"} {
+    lappend chain_misses "chain $index has no scan pads"
+    continue
+  }
+  set driver [driver_through_buffers [$output getNet]]
+  set length 0
+  set last ""
+  while {$driver ne "NULL" && [regexp {^sg13g2_sdf} [[[$driver getInst] getMaster] getName]]} {
+    set flop [$driver getInst]
+    if {[info exists on_chain([$flop getName])]} {
+      break
+    }
+    set on_chain([$flop getName]) $index
+    if {$last eq ""} {
+      set last [string map {\\ ""} [$flop getName]]
+    }
+    incr length
+    set driver [driver_through_buffers [[$flop findITerm SCD] getNet]]
+  }
+  if {$length == 0} {
+    lappend chain_misses "scan_out\[$index\] is not driven by a scan flop"
+  } elseif {$driver eq "NULL" || [$driver getInst] ne [$input getInst]} {
+    lappend chain_misses "chain $index breaks $length flops from scan_out\[$index\]"
+  } elseif {[string match *stage1_reg $last]} {
+    lappend chain_misses "chain $index ends on the synchronizer stage $last"
+  } else {
+    incr chains
+    lappend lengths $length
+  }
+}
+set unchained [expr {$scan_flops - [array size on_chain]}]
 if {$plain_flops > 0} {
   lappend scan_misses "$plain_flops flops without scan"
 }
@@ -467,18 +521,18 @@ if {$scan_flops == 0} {
 if {$loose_enables > 0} {
   lappend scan_misses "$loose_enables scan flops or clock gates with the test enable off the scan enable"
 }
-set chain_count [setting SCAN_CHAINS]
-if {$chains == 0} {
-  set scan_state "not stitched yet"
-} elseif {$chains != $chain_count || $loose_inputs > 0} {
-  lappend scan_misses "$chains chains, $chain_count wanted, $loose_inputs scan inputs open"
-} else {
-  set scan_state "$chains chains"
+if {$chains != $chain_count} {
+  lappend scan_misses "$chains of $chain_count chains from scan_in to scan_out"
+}
+set scan_misses [concat $scan_misses [lrange $chain_misses 0 3]]
+if {$unchained > 0} {
+  lappend scan_misses "$unchained scan flops on no chain"
 }
 if {[llength $scan_misses] > 0} {
   report FAIL scan [join $scan_misses "; "]
 } else {
-  report PASS scan "$scan_flops scan flops, $scan_state"
+  report PASS scan "$scan_flops scan flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to\
+    [tcl::mathfunc::max {*}$lengths]"
 }
 
 # SPARES

@@ -1,0 +1,96 @@
+# CORNERS
+# Fast and typical views of cells, pads and SRAMs, beside the slow ones in LIB_FILES
+export FAST_LIB_FILES ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+export TYP_LIB_FILES ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, so leaves take eight sinks at most. The builder
+# uses the largest buffer listed: with sg13g2_buf_16 and 100 um between buffers the clk_core tree came
+# out 0.34 ns later with 0.26 ns more spread.
+export CTS_BUF_LIST ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF ?= sg13g2_buf_8
+export CTS_CLUSTER_SIZE ?= 8
+export CTS_CLUSTER_DIAMETER ?= 60
+export CTS_BUF_DISTANCE ?= 200
+export HOLD_SLACK_MARGIN ?= 0.05
+
+# ROUTE
+export DIODE_CELL ?= sg13g2_antennanp
+export DECAP_CELLS ?= sg13g2_decap_8 sg13g2_decap_4
+export FILL_CELLS ?= sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# GDS
+export KLAYOUT_TECH_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+export LAYER_MAP ?= $(KLAYOUT_TECH_DIR)/tech/sg13g2.map
+export GDS_FILES ?= $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
+
+CTS_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE \
+  CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+ROUTE_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL DECAP_CELLS
+FINAL_VARS := FILL_CELLS RCX_RULES
+GDS_VARS := KLAYOUT_TECH_DIR LAYER_MAP GDS_FILES
+VIEWS_VARS := RCX_RULES
+
+.PHONY: cts route final gds views signoff
+
+cts: $(BUILD_DIR)/cts/cts.odb
+route: $(BUILD_DIR)/route/route.odb
+final: $(BUILD_DIR)/final/final.odb
+gds: $(BUILD_DIR)/final/final.gds
+views: $(BUILD_DIR)/views/$(DESIGN).lef
+
+# CTS
+$(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/place.odb FORCE
+	$(call stamp,flow/cts.tcl flow/backend.tcl $< $(SDC_FILES) $(LIB_FILES) $(FAST_LIB_FILES),$(CTS_VARS))
+
+$(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
+	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/cts.tcl)
+
+# ROUTE
+$(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/cts/cts.odb FORCE
+	$(call stamp,flow/route.tcl flow/backend.tcl flow/supplies.tcl $< $(SDC_FILES) $(LIB_FILES) $(FAST_LIB_FILES),$(ROUTE_VARS))
+
+$(BUILD_DIR)/route/route.odb: $(BUILD_DIR)/route/inputs.sha256
+	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/route.tcl)
+
+# FINAL
+$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/route/route.odb FORCE
+	$(call stamp,flow/final.tcl flow/backend.tcl flow/supplies.tcl $< $(SDC_FILES) $(LIB_FILES) $(FAST_LIB_FILES),$(FINAL_VARS))
+
+$(BUILD_DIR)/final/final.odb: $(BUILD_DIR)/final/inputs.sha256
+	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/final.tcl)
+
+# GDS
+# Built in its own folder, then copied to where sign-off reads it
+$(BUILD_DIR)/gds/inputs.sha256: $(BUILD_DIR)/final/final.odb FORCE
+	$(call stamp,flow/gds.py $(BUILD_DIR)/final/final.def $(GDS_FILES) $(LEF_FILES),$(GDS_VARS))
+
+$(BUILD_DIR)/gds/$(DESIGN).gds: $(BUILD_DIR)/gds/inputs.sha256
+	$(call run,STAGE_DIR=$(@D) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH_DIR) klayout -n sg13g2 -zz -r flow/gds.py)
+
+$(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/gds/$(DESIGN).gds
+	cp $< $@
+
+# VIEWS
+$(BUILD_DIR)/views/inputs.sha256: $(BUILD_DIR)/final/final.odb FORCE
+	$(call stamp,flow/views.tcl $< $(SDC_FILES) $(LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES),$(VIEWS_VARS))
+
+# One session a corner, the slow one last since it writes the abstract
+VIEWS_RUN = STAGE_DIR=$(BUILD_DIR)/views $(OPENROAD) flow/views.tcl
+
+$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views/inputs.sha256
+	$(call run,{ VIEW_CORNER=fast $(VIEWS_RUN) && VIEW_CORNER=typ $(VIEWS_RUN) && VIEW_CORNER=slow $(VIEWS_RUN); })
+
+# SIGN-OFF
+signoff: $(BUILD_DIR)/final/final.gds
+	signoff run signoff/dalhart_acq.toml --out build/signoff/$(DESIGN)

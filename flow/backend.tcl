@@ -1,0 +1,77 @@
+# CORNERS
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+
+# CONSTRAINTS
+proc read_constraints {} {
+  foreach sdc $::env(SDC_FILES) {
+    tee -variable sdc_messages -quiet [list read_sdc $sdc]
+    puts -nonewline $sdc_messages
+    if {[regexp {\[WARNING (STA-\d+)\]} $sdc_messages -> code]} {
+      error "$sdc: $code, a constraint matches nothing or is not understood"
+    }
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+
+  # With both corners loaded, the forwarded clock's latency mixes them (a fast strobe against slow
+  # data) and the report outputs show misses of up to 1.8 ns that neither corner has alone. They are
+  # left out of repair here and timed one corner at a time in the views stage.
+  set_false_path -to [get_ports {rpt_data[*] rpt_valid}]
+}
+read_constraints
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Worst and total negative slack at each corner, to the log and a file
+proc report_corners {file {label ""}} {
+  set report [open $file a]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    set hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
+    set line [format "%s%-5s setup wns %.3f tns %.3f  hold wns %.3f tns %.3f" $label $corner \
+      [expr {min(0.0, $setup)}] $tns [expr {min(0.0, $hold)}] $hold_tns]
+    puts $line
+    puts $report $line
+    set line [format "%s%-5s setup worst slack %.3f  hold worst slack %.3f" $label $corner $setup $hold]
+    puts $line
+    puts $report $line
+  }
+  close $report
+}
+
+# Clock and repair buffers belong to no group, and the detailed placer pushes a cell out of a fence
+# it is not a member of. Each such cell joins the fence it stands in.
+proc adopt_fenced_cells {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      foreach fence [$region getBoundaries] {
+        if {$x > [$fence xMin] && $x < [$fence xMax] && $y > [$fence yMin] && $y < [$fence yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+          break
+        }
+      }
+    }
+  }
+}

@@ -1,0 +1,83 @@
+set_thread_count $::env(NUM_CORES)
+set stage_dir $::env(STAGE_DIR)
+
+read_db $::env(BUILD_DIR)/place/place.odb
+source flow/backend.tcl
+
+set block [ord::get_db_block]
+file delete -force $stage_dir/timing.rpt
+
+# CLOCK TREES
+# Without -dont_use_dummy_load the builder stops on its dummy loads (CTS-0118, no physical master)
+repair_clock_inverters
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -dont_use_dummy_load
+report_cts
+
+# The SDC takes its port budgets from the built tree, so it is read again
+set ::clock_tree_built 1
+read_constraints
+
+adopt_fenced_cells
+detailed_placement
+estimate_parasitics -placement
+report_corners $stage_dir/timing.rpt "tree    "
+
+# REPAIR
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+adopt_fenced_cells
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_corners $stage_dir/timing.rpt "repaired "
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+
+# Register arrivals of each clock, and the SRAM clock pins against them
+set report [open $stage_dir/clocks.rpt w]
+foreach clock {clk_core clk_smp clk_spi} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict for {corner mean} $means {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [dict get $corners $corner]
+    }
+    puts $report [format "%s %s: %d registers, arrival mean %.3f ns, from %.3f to %.3f ns" $clock \
+      $corner [llength $times] [expr {$mean * 1e9}] \
+      [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}]]
+  }
+}
+
+# Latest registers at the slow corner
+set arrivals {}
+lassign [::clock_arrival::measure clk_core] name pins means
+dict for {pin corners} $pins {
+  lappend arrivals [list [dict get $corners slow] [get_full_name $pin]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $arrivals] 0 19] {
+  puts $report [format "late %.3f %s" [expr {[lindex $entry 0] * 1e9}] [lindex $entry 1]]
+}
+foreach pin [get_pins */A_CLK] {
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {[dict exists $arrival clk_core]} {
+    set line [get_full_name $pin]
+    dict for {corner time} [dict get $arrival clk_core] {
+      append line [format " %s %.3f" $corner [expr {$time * 1e9}]]
+    }
+    puts $report $line
+  }
+}
+close $report
+puts [read [open $stage_dir/clocks.rpt]]
+
+write_db $stage_dir/cts.odb
