@@ -78,10 +78,10 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
 # SCAN OUTPUTS
-# Idle outside shift; a zero budget against clk_core keeps their wires short
-set core_clock [at_mean_arrival clk_core]
-set_output_delay {*}$core_clock -max 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+# Idle outside shift, so bounded like the asynchronous inputs
+set_max_delay -ignore_clock_latency 8.0 -to [get_ports {scan_out[*]}]
+# No receiver outside shift, so hold does not apply
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # CLOCK MUXES
 # test_mode is 0 here, so the clk_core inputs of the test clock muxes carry no

@@ -112,3 +112,13 @@ reason = "read word held by the core, loaded into the SPI shift register after t
 scheme = "static"
 from = ["u_core.u_regs.smp_thresh[*]_reg"]
 reason = "SMP_THRESH is static while samples are used"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "scan inputs reach only the scan inputs of flops, which func and bist hold unused with scan_en at 0"
+
+# PORT TIMING
+[[timing.offset]]
+name = ["u_core.u_rpt_port.rpt_valid_reg", "u_core.u_rpt_port.rpt_data*_reg"]
+reason = "the report registers launch on the falling clk_core edge through their test-mode clock mux, half a core period after clk_rpt rises, so their clock arrives apart from the clk_core mean by design"
