@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per flow run that decided something. Timing is at the slow corner
+in func with ideal clocks (before the clock tree), from the stage's own
+report. Hold is not timed before the clock tree. Area is the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - core (mm2)
+   * - trial 1, placement
+     - 6d7f821
+     - place
+     - -0.357
+     - -2.76
+     - not timed
+     - not routed
+     - not routed
+     - 5.85
+   * - trial 1, global route
+     - 6d7f821
+     - groute
+     - -1.683
+     - -100.76
+     - not timed
+     - 572
+     - not routed
+     - 5.85
+   * - trial 2, placement
+     - ef03056
+     - place
+     - -0.207
+     - -2.96
+     - not timed
+     - not routed
+     - not routed
+     - 5.85
+   * - trial 2, global route
+     - ef03056
+     - groute
+     - -1.616
+     - -30.31
+     - not timed
+     - 0
+     - not routed
+     - 5.85
