@@ -598,14 +598,28 @@ The arrangement follows from these choices:
 * Every SRAM output is registered beside the macro's pins. The slow-corner
   clock-to-output of 6.5 to 6.6 ns leaves under 1.5 ns of the 8.51 ns
   period, which is not enough for a wire across an island.
+* Each channel accumulates its own sums beside its SRAMs, and each code
+  SRAM's chip is picked beside it, so only about 355 nets per island
+  cross the gaps to the spine.
+* The space between the SRAM rows is shared 0.2 to each island channel
+  and the rest to the spine: channels of 308 um and a spine of 924 um at
+  the 2,419.2 um core. The SRAM-side logic fills under 10% of a channel,
+  and a larger share starves the spine, whose logic then spills into the
+  channels and crosses both rows (the first trial's overflow, see the run
+  records).
+* Each island's SRAM-side logic is placed in an exclusive region over its
+  channel, found by name and by connection, and every other cell stays
+  out of it.
 
 Power
 ~~~~~
 
 * Core ring and grid on TopMetal1 and TopMetal2, fed from the six ``VDD``
   and six ``VSS`` pads.
-* Metal5 straps over every macro, down to its Metal4 supply pins, and
-  across the logic areas.
+* Metal5 straps over every macro, down to its Metal4 supply pins. Straps
+  across the logic areas are planned but not built: parallel to the
+  Metal1 follow-pins they stop the grid generator (PDN-0179), and the
+  logic is fed from TopMetal1 through the follow-pins for now.
 * Metal1 follow-pins along the standard-cell rows.
 * Signals route on Metal1 to Metal5.
 
