@@ -15,6 +15,9 @@ ifndef ABC_CLOCK_PS
 ABC_CLOCK_PS := $(call json,round(d["clocks"][0]["period_ns"] * 1000))
 endif
 export RTL_FILES SDC_FILES ABC_CLOCK_PS
+
+# A mode SDC sources the shared one, so every constraint file counts as an input
+SDC_INPUTS := $(sort $(SDC_FILES) $(wildcard constraints/*.sdc))
 export LEF_FILES := $(TECH_LEF) $(SC_LEF) $(IO_LEF) $(SRAM_LEFS) $(BONDPAD_LEF)
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
@@ -95,14 +98,14 @@ $(BUILD_DIR)/pdn/pdn.odb: $(BUILD_DIR)/pdn/inputs.sha256
 
 # PLACE
 $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/pdn/pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/stitch.tcl flow/timing.tcl flow/supplies.tcl $< $(SDC_FILES) $(LIB_FILES),$(PLACE_VARS))
+	$(call stamp,flow/place.tcl flow/stitch.tcl flow/timing.tcl flow/supplies.tcl $< $(SDC_INPUTS) $(LIB_FILES),$(PLACE_VARS))
 
 $(BUILD_DIR)/place/place.odb: $(BUILD_DIR)/place/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/place.tcl)
 
 # GLOBAL ROUTE, a trial ahead of the clock tree
 $(BUILD_DIR)/groute/inputs.sha256: $(BUILD_DIR)/place/place.odb FORCE
-	$(call stamp,flow/groute.tcl flow/timing.tcl $< $(SDC_FILES) $(LIB_FILES),$(GROUTE_VARS))
+	$(call stamp,flow/groute.tcl flow/timing.tcl $< $(SDC_INPUTS) $(LIB_FILES),$(GROUTE_VARS))
 
 $(BUILD_DIR)/groute/groute.odb: $(BUILD_DIR)/groute/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/groute.tcl)

@@ -51,21 +51,21 @@ views: $(BUILD_DIR)/views/$(DESIGN).lef
 
 # CTS
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/backend.tcl $< $(SDC_FILES) $(LIB_FILES) $(FAST_LIB_FILES),$(CTS_VARS))
+	$(call stamp,flow/cts.tcl flow/backend.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(CTS_VARS))
 
 $(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/cts.tcl)
 
 # ROUTE
 $(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/cts/cts.odb FORCE
-	$(call stamp,flow/route.tcl flow/backend.tcl flow/supplies.tcl $< $(SDC_FILES) $(LIB_FILES) $(FAST_LIB_FILES),$(ROUTE_VARS))
+	$(call stamp,flow/route.tcl flow/backend.tcl flow/supplies.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(ROUTE_VARS))
 
 $(BUILD_DIR)/route/route.odb: $(BUILD_DIR)/route/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/route.tcl)
 
 # FINAL
 $(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/route/route.odb FORCE
-	$(call stamp,flow/final.tcl flow/backend.tcl flow/supplies.tcl $< $(SDC_FILES) $(LIB_FILES) $(FAST_LIB_FILES),$(FINAL_VARS))
+	$(call stamp,flow/final.tcl flow/backend.tcl flow/supplies.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(FINAL_VARS))
 
 $(BUILD_DIR)/final/final.odb: $(BUILD_DIR)/final/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/final.tcl)
@@ -83,7 +83,7 @@ $(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/gds/$(DESIGN).gds
 
 # VIEWS
 $(BUILD_DIR)/views/inputs.sha256: $(BUILD_DIR)/final/final.odb FORCE
-	$(call stamp,flow/views.tcl $< $(SDC_FILES) $(LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES),$(VIEWS_VARS))
+	$(call stamp,flow/views.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES),$(VIEWS_VARS))
 
 # One session a corner, the slow one last since it writes the abstract
 VIEWS_RUN = STAGE_DIR=$(BUILD_DIR)/views $(OPENROAD) flow/views.tcl

@@ -20,8 +20,10 @@ report_cts
 set ::clock_tree_built 1
 read_constraints
 
+# The reach is widened as in placement: clock buffers of the island gates can
+# land over the SRAM rows, far from any row inside their fence
 adopt_fenced_cells
-detailed_placement
+detailed_placement -max_displacement {1000 600}
 estimate_parasitics -placement
 report_corners $stage_dir/timing.rpt "tree    "
 
@@ -30,7 +32,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 adopt_fenced_cells
-detailed_placement
+detailed_placement -max_displacement {1000 600}
 check_placement -verbose
 
 # REPORTS
