@@ -34,9 +34,19 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 report_corners $stage_dir/route.rpt "global route "
 
+# FENCES
+# The island regions steer global placement only. The diodes and decap added
+# here are legalized without them, which fails (DPL-0036) while they stand.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # ANTENNAS
 repair_antennas $::env(DIODE_CELL) -iterations 5
-adopt_fenced_cells
 check_placement -verbose
 
 # DECAP
