@@ -2,8 +2,10 @@ Runs
 ====
 
 One row per flow run that decided something. Timing is at the slow corner
-in func with ideal clocks (before the clock tree), from the stage's own
-report. Hold is not timed before the clock tree. Area is the core.
+in func, from the stage's own report: with ideal clocks before the clock
+tree, propagated after it, on estimated parasitics until routing. Hold is
+the worst of the slow and fast corners, and is not timed before the tree.
+Area is the core.
 
 .. list-table::
    :header-rows: 1
@@ -51,5 +53,14 @@ report. Hold is not timed before the clock tree. Area is the core.
      - -30.31
      - not timed
      - 0
+     - not routed
+     - 5.85
+   * - trial 2, clock tree and repair
+     - f427e9a
+     - cts
+     - +0.014 (worst slack)
+     - 0
+     - +0.050 (fast)
+     - not routed
      - not routed
      - 5.85
