@@ -1071,7 +1071,7 @@ class Run:
         self.frame_end(self.t + 40 * SPI_BIT + SPI_HALF)
         self.t_open = until + 40 * SPI_BIT + SPI_HALF + FRAME_GAP + POLL_GAP
 
-    # HELPERS
+    # COMMAND BUILDERS
     def bring_up(self, smp=True):
         self.reset(RST_N | SMP_RST_N if smp else RST_N, low_ns=200, base=0)
         self.wait_ns(100)
