@@ -64,3 +64,21 @@ Area is the core.
      - not routed
      - not routed
      - 5.85
+   * - trial 2, global route after the tree
+     - 5f5c815
+     - route (global)
+     - -1.720
+     - -31.50
+     - -0.252 (slow)
+     - 0
+     - not routed
+     - 5.85
+   * - trial 2, detailed route
+     - 5f5c815
+     - route (detailed, before post-route antenna repair)
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 0 router violations
+     - 5.85
