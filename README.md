@@ -18,10 +18,11 @@ the spine, and the 72-pad ring.
 
 ## Status
 
-RTL, reference model and bench are complete at full size, and the flow
-takes the chip through placement with stitched scan chains and a clean
-trial global route. Clock trees, detailed routing, GDS and the full
-sign-off run are not done, so the chip is **not signed off**.
+RTL, reference model and bench are complete at full size. The flow takes
+the chip through placement with stitched scan chains, clock trees, and
+global and detailed routing with no router violation. The re-route after
+the post-route antenna round, the final database, GDS, hand-off views and
+the full sign-off run are not done, so the chip is **not signed off**.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,7 +39,9 @@ sign-off run are not done, so the chip is **not signed off**.
 | core utilization | 53% | 52.0% placed (planned 53.3%) | `make check-floorplan`, trial 2 |
 | cells at first synthesis | about 32,000 | 50,984 at 88 taps | runs/cells_by_unit.rst |
 | die | square, 72 pads | 3,160.08 um, core 2,419.2 um | `make check-floorplan` |
-| setup and hold after the tree, IR drop, antennas, DRC, LVS | sign-off | not run | open |
+| setup and hold after the tree and repair | met at both corners | slow setup +0.014 ns, hold +0.129 ns slow and +0.050 ns fast, estimated parasitics | `make cts`, commit f427e9a |
+| detailed routing | no violation | 0 violations, 4.35 m of wire on Metal2 to Metal5 | `make route`, commit 5f5c815, before the post-route antenna round |
+| extracted setup and hold, IR drop, antennas, DRC, LVS | sign-off | not run | open |
 
 The run table is in runs/runs.rst, with a record of each run that decided
 something. Timing before the clock tree is with ideal clocks.
@@ -67,7 +70,7 @@ and the sign-off command `signoff`, which judges every check of the chip.
     make test          # the landing checks; ends with "N passed, N failed"
     make place         # synthesis, floorplan, scan flops, power grid, placement, chains
     make groute        # trial global route
-    make cts route final gds views    # back end, not yet run to the end
+    make cts route final gds views    # back end; final, gds and views not yet run
     signoff run signoff/dalhart_acq.toml --only lock,design,bench
 
 `make test` runs the bench, coverage and mutants through `signoff`, the
@@ -78,13 +81,13 @@ committed files.
 
 ## Open
 
-- Clock trees, detailed routing, fill, GDS with seal ring and fill, the
-  hand-off views, and the full sign-off run in every mode. The stages are
-  written (flow/backend.mk) but have not run to the end on the current
-  placement.
-- Setup at global route is -1.62 ns on the code generator's fetch path
-  into the island channels, and recovery -0.51 ns into channel 1's pin
-  registers; both are left to repair after the tree.
+- The re-route after the post-route antenna round (it restarts every net
+  and had not finished), fill, GDS with seal ring and fill, the hand-off
+  views, and the full sign-off run in every mode. The stages are written
+  (flow/backend.mk).
+- No timing repair runs after global routing yet: setup at global route
+  after the tree is -1.72 ns on the code generator's fetch path into the
+  island channels, and hold -0.25 ns at the slow corner.
 - Metal5 straps across the logic are not built (PDN-0179 with the Metal1
   follow-pins); the logic is fed from TopMetal1 through the follow-pins.
 - Hold and shift-mode timing have not been run on a placed design.
