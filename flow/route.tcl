@@ -146,20 +146,16 @@ if {[regexp {Found (\d+) net violations} $antenna_messages -> antenna_nets] && $
   check_antennas -report_file $stage_dir/antenna.rpt
 }
 
+write_db $stage_dir/route.odb
+
 # REPORTS
+# The database is saved first, so a fault below costs no routing
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $route_messages] end]
-set wire_length 0.0
-set dbu [$block getDbUnitsPerMicron]
-foreach net [$block getNets] {
-  if {[lsearch {POWER GROUND} [$net getSigType]] < 0 && [$net getWire] ne "NULL"} {
-    set wire_length [expr {$wire_length + [[$net getWire] getLength]}]
-  }
-}
+set wire_length [lindex [regexp -all -inline {Total wire length = (\d+) um} $route_messages] end]
 set report [open $stage_dir/route.rpt a]
 puts $report "decap cells $decap_count"
 puts $report "detailed route violations $violations"
-puts $report [format "signal wire length %.0f um" [expr {$wire_length / $dbu}]]
+puts $report "signal wire length $wire_length um"
 close $report
 puts [read [open $stage_dir/route.rpt]]
 
-write_db $stage_dir/route.odb

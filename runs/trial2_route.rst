@@ -49,13 +49,27 @@ outside the spare groups, and detailed routing:
 
 Detailed routing took about 35 minutes and left no violation, with no wire
 above Metal5. The antenna check on the detailed routes then found 145 nets
-(16 after one round of diodes, none after the third), and the stage routes
-again to connect the new diodes. That second detailed route started over
-every net (5,106 violations in its first pass) and was still running when
-this record was written; the final, GDS and view stages have not run, and
-no extracted timing, DRC deck, LVS or IR figure exists yet.
+(16 after one round of diodes, none after the third by the repair's own
+count), and the stage routed again to connect the new diodes. That second
+detailed route started over every net (5,106 violations in its first pass)
+and reached 0 violations after three more passes in 15 minutes:
 
-Next: route only the nets that the diodes touch after the post-route
-antenna repair, repair setup and hold after global routing (the code
-generator's fetch path at -1.72 ns, hold at -0.25 ns), then final, GDS and
-the full sign-off run.
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 02:20:20, elapsed time = 00:15:14
+   [INFO ANT-0002] Found 39 net violations.
+   [INFO ANT-0001] Found 47 pin violations.
+   Error: route.tcl, 157 can't use non-numeric string as operand of "+"
+
+The check after it still found 39 nets over the antenna ratio, and the
+stage then failed in its own report code (a wire length summed from the
+database) before it saved the routed database, so this run's routing was
+lost. The stage now saves the database before its reports and takes the
+wire length from the router's own summary. The final, GDS and view stages
+have not run, and no extracted timing, DRC deck, LVS or IR figure exists
+yet.
+
+Next: a second post-route antenna round (or diodes at the pins that the
+check names), routing only the nets that the diodes touch, timing repair
+after global routing (the code generator's fetch path at -1.72 ns, hold at
+-0.25 ns), then final, GDS and the full sign-off run.

@@ -20,9 +20,9 @@ the spine, and the 72-pad ring.
 
 RTL, reference model and bench are complete at full size. The flow takes
 the chip through placement with stitched scan chains, clock trees, and
-global and detailed routing with no router violation. The re-route after
-the post-route antenna round, the final database, GDS, hand-off views and
-the full sign-off run are not done, so the chip is **not signed off**.
+global and detailed routing with no router violation. A saved routed
+database, the final stage, GDS, hand-off views and the full sign-off run
+are not done yet, so the chip is **not signed off**.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,7 +40,7 @@ the full sign-off run are not done, so the chip is **not signed off**.
 | cells at first synthesis | about 32,000 | 50,984 at 88 taps | runs/cells_by_unit.rst |
 | die | square, 72 pads | 3,160.08 um, core 2,419.2 um | `make check-floorplan` |
 | setup and hold after the tree and repair | met at both corners | slow setup +0.014 ns, hold +0.129 ns slow and +0.050 ns fast, estimated parasitics | `make cts`, commit f427e9a |
-| detailed routing | no violation | 0 violations, 4.35 m of wire on Metal2 to Metal5 | `make route`, commit 5f5c815, before the post-route antenna round |
+| detailed routing | no violation | 0 violations, 4.35 m of wire on Metal2 to Metal5; 0 again after the post-route antenna round, with 39 nets still over the antenna ratio | `make route`, commit 5f5c815 (database not saved, see runs/trial2_route.rst) |
 | extracted setup and hold, IR drop, antennas, DRC, LVS | sign-off | not run | open |
 
 The run table is in runs/runs.rst, with a record of each run that decided
@@ -81,10 +81,11 @@ committed files.
 
 ## Open
 
-- The re-route after the post-route antenna round (it restarts every net
-  and had not finished), fill, GDS with seal ring and fill, the hand-off
-  views, and the full sign-off run in every mode. The stages are written
-  (flow/backend.mk).
+- A routed database: the route run reached 0 router violations twice but
+  failed in its report code before saving (fixed since), and 39 nets stay
+  over the antenna ratio after one post-route round. Fill, GDS with seal
+  ring and fill, the hand-off views, and the full sign-off run in every
+  mode are still to run. The stages are written (flow/backend.mk).
 - No timing repair runs after global routing yet: setup at global route
   after the tree is -1.72 ns on the code generator's fetch path into the
   island channels, and hold -0.25 ns at the slow corner.
