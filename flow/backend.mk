@@ -22,6 +22,8 @@ export HOLD_SLACK_MARGIN ?= 0.05
 
 # ROUTE
 export DIODE_CELL ?= sg13g2_antennanp
+# Percent below the antenna ratio that repair aims for on global routes
+export ANTENNA_MARGIN ?= 30
 export DECAP_CELLS ?= sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS ?= sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
@@ -36,14 +38,17 @@ export GDS_FILES ?= $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_i
 
 CTS_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE \
   CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
-ROUTE_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL DECAP_CELLS
+GRT_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN \
+  DECAP_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+ROUTE_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL
 FINAL_VARS := FILL_CELLS RCX_RULES
 GDS_VARS := KLAYOUT_TECH_DIR LAYER_MAP GDS_FILES
 VIEWS_VARS := RCX_RULES
 
-.PHONY: cts route final gds views signoff
+.PHONY: cts grt route final gds views signoff $(FINAL_CHECKS) check-final-bad
 
 cts: $(BUILD_DIR)/cts/cts.odb
+grt: $(BUILD_DIR)/grt/grt.odb
 route: $(BUILD_DIR)/route/route.odb
 final: $(BUILD_DIR)/final/final.odb
 gds: $(BUILD_DIR)/final/final.gds
@@ -56,8 +61,15 @@ $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/place.odb FORCE
 $(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/cts.tcl)
 
-# ROUTE
-$(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/cts/cts.odb FORCE
+# GLOBAL ROUTE after the tree, repair, antennas and decap
+$(BUILD_DIR)/grt/inputs.sha256: $(BUILD_DIR)/cts/cts.odb FORCE
+	$(call stamp,flow/grt.tcl flow/backend.tcl flow/supplies.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(GRT_VARS))
+
+$(BUILD_DIR)/grt/grt.odb: $(BUILD_DIR)/grt/inputs.sha256
+	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/grt.tcl)
+
+# DETAILED ROUTE
+$(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/grt/grt.odb FORCE
 	$(call stamp,flow/route.tcl flow/backend.tcl flow/supplies.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(ROUTE_VARS))
 
 $(BUILD_DIR)/route/route.odb: $(BUILD_DIR)/route/inputs.sha256
@@ -92,5 +104,37 @@ $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views/inputs.sha256
 	$(call run,{ VIEW_CORNER=fast $(VIEWS_RUN) && VIEW_CORNER=typ $(VIEWS_RUN) && VIEW_CORNER=slow $(VIEWS_RUN); })
 
 # SIGN-OFF
-signoff: $(BUILD_DIR)/final/final.gds
-	signoff run signoff/dalhart_acq.toml --out build/signoff/$(DESIGN)
+# The command, then the project's own checks on the final database and netlist; every one runs, and
+# the target fails if any did
+DECAP_SITES ?= 4
+FINAL_CHECKS := check-final check-floorplan-final check-scan-final check-xcheck check-xcheck-synth
+
+signoff: $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/views/$(DESIGN).lef
+	@status=0; \
+	signoff run signoff/dalhart_acq.toml --out build/signoff/$(DESIGN) || status=1; \
+	for check in $(FINAL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+check-final: $(BUILD_DIR)/final/final.odb
+	ODB=$< DECAP_SITES=$(DECAP_SITES) $(OPENROAD) scripts/check_final.tcl
+
+check-final-bad:
+	@mkdir -p build/checks
+	@if ODB=tests/cases/final_bad/bad.def LEF_FILES="$(TECH_LEF) $(SC_LEF)" DECAP_SITES=$(DECAP_SITES) \
+	  $(OPENROAD) scripts/check_final.tcl > build/checks/final_bad.log 2>&1; then \
+	  cat build/checks/final_bad.log; echo "check-final-bad: the bad case passed"; exit 1; fi
+	@cat build/checks/final_bad.log
+	@for item in spares spare-ties spare-reach decap; do \
+	  grep -q "^FAIL $$item:" build/checks/final_bad.log || \
+	  { echo "check-final-bad: no miss reported for $$item"; exit 1; }; done
+	@! grep -q "^ERROR" build/checks/final_bad.log || \
+	  { echo "check-final-bad: the bad case was not read"; exit 1; }
+	@echo "check-final-bad: rejected as expected"
+
+check-floorplan-final: $(BUILD_DIR)/final/final.odb
+	ODB=$< PLAN=$(BUILD_DIR)/floorplan/plan.txt CONFIG=flow/config.mk STAGE=final \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+check-scan-final: $(BUILD_DIR)/final/final.odb
+	python3 scripts/scan_shift.py $(BUILD_DIR)/final/final.v --chains $(BUILD_DIR)/place/scan_chains.txt \
+	  --build build/checks/scan_final

@@ -1,160 +1,42 @@
 set_thread_count $::env(NUM_CORES)
 set stage_dir $::env(STAGE_DIR)
 
-read_db $::env(BUILD_DIR)/cts/cts.odb
+# Global routes, diodes and decap come from the grt stage
+read_db $::env(BUILD_DIR)/grt/grt.odb
 set ::clock_tree_built 1
 source flow/backend.tcl
-
-set block [ord::get_db_block]
 file delete -force $stage_dir/route.rpt
-
-# GLOBAL ROUTE
-foreach adjustment $::env(GRT_ADJUSTMENTS) {
-  lassign [split $adjustment :] layer value
-  set_global_routing_layer_adjustment $layer $value
-}
-
-tee -variable route_messages [list global_route -allow_congestion -verbose \
-  -congestion_report_file [file normalize $stage_dir/congestion.rpt]]
-
-if {![regexp {\nTotal\s+\S+\s+\S+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_messages -> horizontal vertical overflow]} {
-  error "no congestion summary in the global route log"
-}
-set report [open $stage_dir/route.rpt a]
-puts $report "global route overflow $overflow (horizontal $horizontal, vertical $vertical)"
-if {[regexp {\nLayer\s+Resource.*?\nTotal[^\n]*} $route_messages table]} {
-  puts $report [string trim $table]
-}
-close $report
-if {$overflow > 0} {
-  write_db $stage_dir/groute_overflow.odb
-  error "global route leaves an overflow of $overflow"
-}
-
-estimate_parasitics -global_routing
-report_corners $stage_dir/route.rpt "global route "
-
-# FENCES
-# The island regions steer global placement only. The diodes and decap added
-# here are legalized without them, which fails (DPL-0036) while they stand.
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
-
-# ANTENNAS
-repair_antennas $::env(DIODE_CELL) -iterations 5
-check_placement -verbose
-
-# DECAP
-# Every row gap of four sites or more gets decap cells, widest first, except inside the box of a
-# spare group
-array set spare_box {}
-foreach inst [$block getInsts] {
-  if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[info exists spare_box($group)]} {
-    lassign $spare_box($group) x0 y0 x1 y1
-    set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-  }
-  set spare_box($group) $corners
-}
-
-array set used {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore]} {
-    set box [$inst getBBox]
-    lappend used([$box yMin]) [list [$box xMin] [$box xMax]]
-  }
-}
-
-set decap_masters [lsort -decreasing -integer -index 0 [lmap name $::env(DECAP_CELLS) {
-  set master [[ord::get_db] findMaster $name]
-  list [$master getWidth] $master
-}]]
-set smallest [lindex $decap_masters end 0]
-set decap_count 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set y [$box yMin]
-
-  set keep_free {}
-  foreach {group corners} [array get spare_box] {
-    lassign $corners x0 y0 x1 y1
-    if {$y0 < [$box yMax] && $y1 > $y} {
-      lappend keep_free [list $x0 $x1]
-    }
-  }
-
-  set taken {}
-  if {[info exists used($y)]} {
-    set taken [lsort -integer -index 0 $used($y)]
-  }
-  lappend taken [list [$box xMax] [$box xMax]]
-  set x [$box xMin]
-  foreach span $taken {
-    lassign $span start end
-    set gap_end [expr {min($start, [$box xMax])}]
-    set free 1
-    foreach zone $keep_free {
-      if {[lindex $zone 0] < $gap_end && [lindex $zone 1] > $x} {
-        set free 0
-      }
-    }
-    if {$free && $gap_end - $x >= $smallest} {
-      foreach entry $decap_masters {
-        lassign $entry width master
-        while {$gap_end - $x >= $width} {
-          set inst [odb::dbInst_create $block $master "decap_$decap_count"]
-          $inst setOrient [$row getOrient]
-          $inst setLocation $x $y
-          $inst setPlacementStatus FIRM
-          incr decap_count
-          set x [expr {$x + $width}]
-        }
-      }
-    }
-    set x [expr {max($x, $end)}]
-  }
-}
-puts "decap: $decap_count cells"
-
-adopt_fenced_cells
-source flow/supplies.tcl
-global_connect
-check_placement -verbose
 
 # DETAILED ROUTE
 # Signal layers as set for global route, so nothing is routed above Metal5
 set route_command [list detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1]
 tee -variable route_messages $route_command
+write_db $stage_dir/route.odb
 
-# One more round where the routed wires break an antenna rule
-tee -variable antenna_messages [list check_antennas -report_file $stage_dir/antenna.rpt]
-if {[regexp {Found (\d+) net violations} $antenna_messages -> antenna_nets] && $antenna_nets > 0} {
+# Up to two more rounds where the routed wires break an antenna rule
+foreach round {1 2} {
+  tee -variable antenna_messages [list check_antennas -report_file $stage_dir/antenna.rpt]
+  if {![regexp {Found (\d+) net violations} $antenna_messages -> antenna_nets]} {
+    error "no net count in the antenna check"
+  }
+  if {$antenna_nets == 0} {
+    break
+  }
   repair_antennas $::env(DIODE_CELL) -iterations 5
-  adopt_fenced_cells
   check_placement -verbose
   tee -variable route_messages $route_command
-  check_antennas -report_file $stage_dir/antenna.rpt
+  write_db $stage_dir/route.odb
 }
-
-write_db $stage_dir/route.odb
+tee -variable antenna_messages [list check_antennas -report_file $stage_dir/antenna.rpt]
+regexp {Found (\d+) net violations} $antenna_messages -> antenna_nets
 
 # REPORTS
 # The database is saved first, so a fault below costs no routing
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $route_messages] end]
 set wire_length [lindex [regexp -all -inline {Total wire length = (\d+) um} $route_messages] end]
 set report [open $stage_dir/route.rpt a]
-puts $report "decap cells $decap_count"
 puts $report "detailed route violations $violations"
+puts $report "antenna nets after routing $antenna_nets"
 puts $report "signal wire length $wire_length um"
 close $report
 puts [read [open $stage_dir/route.rpt]]

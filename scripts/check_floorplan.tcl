@@ -138,9 +138,18 @@ foreach inst [$block getInsts] {
 }
 set actual [expr {100.0 * $cell_area / $core_area}]
 set summary "planned [format %.1f $planned]%, now [format %.1f $actual]% (macros and cells without fill or decap), target $target +- $tolerance"
+# After routing the tree and repair are in, so the figure itself must meet the target, and the
+# outline that the target gives from this area is reported
+set final [expr {[info exists ::env(STAGE)] && $::env(STAGE) eq "final"}]
+if {$final} {
+  set side [expr {sqrt($cell_area / ($target / 100.0))}]
+  append summary ", [format %.1f $target]% gives a core of [format %.1f $side] um on a side"
+}
 if {abs($planned - $target) > $tolerance} {
   report FAIL utilization $summary
-} elseif {$actual > $target + $tolerance} {
+} elseif {$final && abs($actual - $target) > $tolerance} {
+  report FAIL utilization "$summary, off the target after routing"
+} elseif {!$final && $actual > $target + $tolerance} {
   report FAIL utilization "$summary, over the target before the clock tree"
 } else {
   report PASS utilization $summary

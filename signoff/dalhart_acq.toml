@@ -48,6 +48,15 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# SCAN
+# The ports stand in the RTL with the outputs tied low; the flow adds the scan flops and stitches the
+# chains, so the functional comparison holds the enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; scan_out is rewired from the tie to the last flop of each chain"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
