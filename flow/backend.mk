@@ -1,3 +1,7 @@
+# MODES
+# Hold is also repaired in scan shift, in a session of its own
+export SHIFT_SDC ?= constraints/shift.sdc
+
 # CORNERS
 # Fast and typical views of cells, pads and SRAMs, beside the slow ones in LIB_FILES
 export FAST_LIB_FILES ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -38,7 +42,7 @@ export GDS_FILES ?= $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_i
 
 CTS_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE \
   CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
-GRT_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN \
+GRT_VARS := SHIFT_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN \
   DECAP_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ROUTE_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL
 FINAL_VARS := FILL_CELLS RCX_RULES
@@ -63,10 +67,11 @@ $(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
 
 # GLOBAL ROUTE after the tree, repair, antennas and decap
 $(BUILD_DIR)/grt/inputs.sha256: $(BUILD_DIR)/cts/cts.odb FORCE
-	$(call stamp,flow/grt.tcl flow/backend.tcl flow/supplies.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(GRT_VARS))
+	$(call stamp,flow/grt.tcl flow/grt_shift.tcl flow/backend.tcl flow/supplies.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(GRT_VARS))
 
+# Func repair first, then hold in shift in a second session, each with its own SDC
 $(BUILD_DIR)/grt/grt.odb: $(BUILD_DIR)/grt/inputs.sha256
-	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/grt.tcl)
+	$(call run,{ STAGE_DIR=$(@D) $(OPENROAD) flow/grt.tcl && STAGE_DIR=$(@D) $(OPENROAD) flow/grt_shift.tcl; })
 
 # DETAILED ROUTE
 $(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/grt/grt.odb FORCE
