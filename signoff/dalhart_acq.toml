@@ -128,6 +128,13 @@ from = ["scan_in"]
 reason = "scan inputs reach only the scan inputs of flops, which func and bist hold unused with scan_en at 0"
 
 # PORT TIMING
+# The board's 10 pF lies above the output pads' own capacitance limit (2.1 pF at the slow corner),
+# inside their tables' range
+[[timing.macro_pin]]
+name = ["pad_spi_miso/pad", "pad_clk_rpt/pad", "pad_rpt_valid/pad", "g_rpt*.pad_rpt_data/pad",
+        "g_scan*.pad_scan_out/pad"]
+reason = "board load of the interface note, 10 pF, above the pad's Liberty limit and within its delay tables"
+
 [[timing.offset]]
 name = ["u_core.u_rpt_port.rpt_valid_reg", "u_core.u_rpt_port.rpt_data*_reg"]
 reason = "the report registers launch on the falling clk_core edge through their test-mode clock mux, half a core period after clk_rpt rises, so their clock arrives apart from the clk_core mean by design"
