@@ -108,5 +108,16 @@ fill_area = region(1, 22).area() * dbu * dbu
 die_area = top.dbbox().width() * top.dbbox().height()
 started = step(f"Activ fill over {fill_area / 1e6:.2f} mm2, {100.0 * fill_area / die_area:.1f}% of the die", started)
 
+# GATPOLY FILL
+# The cells alone leave GatPoly under its 15% minimum; the kit's strips go over the same free area,
+# since the spacing rules hold them apart from drawn Activ and GatPoly, not from the Activ fill
+poly_cell = layout.create_cell("GatP_FILL_CELL")
+poly_cell.shapes(layout.layer(5, 22)).insert(pya.Box(0, 0, micron(5.0), micron(1.4)))
+footprint = pya.Box(0, micron(-1.0), micron(5.0), micron(2.4))
+top.fill_region(free, poly_cell.cell_index(), footprint, pya.Vector(micron(10.0), 0),
+                pya.Vector(micron(5.0), micron(2.5)), None, None, pya.Vector(), None, pya.Box())
+poly_area = region(5, 22).area() * dbu * dbu
+started = step(f"GatPoly fill over {poly_area / 1e6:.2f} mm2, {100.0 * poly_area / die_area:.1f}% of the die", started)
+
 layout.write(os.path.join(stage_dir, f"{design}.gds"))
 step("written", started)
