@@ -60,14 +60,14 @@ views: $(BUILD_DIR)/views/$(DESIGN).lef
 
 # CTS
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/backend.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(CTS_VARS))
+	$(call stamp,flow/cts.tcl flow/backend.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(CTS_VARS))
 
 $(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/cts.tcl)
 
 # GLOBAL ROUTE after the tree, repair, antennas and decap
 $(BUILD_DIR)/grt/inputs.sha256: $(BUILD_DIR)/cts/cts.odb FORCE
-	$(call stamp,flow/grt.tcl flow/grt_shift.tcl flow/backend.tcl flow/supplies.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(GRT_VARS))
+	$(call stamp,flow/grt.tcl flow/grt_shift.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(GRT_VARS))
 
 # Func repair first, then hold in shift in a second session, each with its own SDC
 $(BUILD_DIR)/grt/grt.odb: $(BUILD_DIR)/grt/inputs.sha256
@@ -75,14 +75,14 @@ $(BUILD_DIR)/grt/grt.odb: $(BUILD_DIR)/grt/inputs.sha256
 
 # DETAILED ROUTE
 $(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/grt/grt.odb FORCE
-	$(call stamp,flow/route.tcl flow/backend.tcl flow/supplies.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(ROUTE_VARS))
+	$(call stamp,flow/route.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(ROUTE_VARS))
 
 $(BUILD_DIR)/route/route.odb: $(BUILD_DIR)/route/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/route.tcl)
 
 # FINAL
 $(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/route/route.odb FORCE
-	$(call stamp,flow/final.tcl flow/backend.tcl flow/supplies.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(FINAL_VARS))
+	$(call stamp,flow/final.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(FINAL_VARS))
 
 $(BUILD_DIR)/final/final.odb: $(BUILD_DIR)/final/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/final.tcl)

@@ -16,6 +16,9 @@ export LIB_FILES ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
+# Wire parasitics before extraction, correlated with it
+export PLATFORM_RC ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
 # SYNTH
 # Pads stay out of mapping, or ABC takes input pads for buffers
 export DONT_USE_CELLS ?= sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
