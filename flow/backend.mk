@@ -44,7 +44,7 @@ CTS_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUF_LIST CTS_
   CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 GRT_VARS := SHIFT_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN \
   DECAP_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-ROUTE_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL
+ROUTE_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL DECAP_CELLS
 FINAL_VARS := FILL_CELLS RCX_RULES
 GDS_VARS := KLAYOUT_TECH_DIR LAYER_MAP GDS_FILES
 VIEWS_VARS := RCX_RULES
@@ -67,7 +67,7 @@ $(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
 
 # GLOBAL ROUTE after the tree, repair, antennas and decap
 $(BUILD_DIR)/grt/inputs.sha256: $(BUILD_DIR)/cts/cts.odb FORCE
-	$(call stamp,flow/grt.tcl flow/grt_shift.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(GRT_VARS))
+	$(call stamp,flow/grt.tcl flow/grt_shift.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(GRT_VARS))
 
 # Func repair first, then hold in shift in a second session, each with its own SDC
 $(BUILD_DIR)/grt/grt.odb: $(BUILD_DIR)/grt/inputs.sha256
@@ -75,7 +75,7 @@ $(BUILD_DIR)/grt/grt.odb: $(BUILD_DIR)/grt/inputs.sha256
 
 # DETAILED ROUTE
 $(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/grt/grt.odb FORCE
-	$(call stamp,flow/route.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(ROUTE_VARS))
+	$(call stamp,flow/route.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(ROUTE_VARS))
 
 $(BUILD_DIR)/route/route.odb: $(BUILD_DIR)/route/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/route.tcl)

@@ -5,6 +5,7 @@ set stage_dir $::env(STAGE_DIR)
 read_db $::env(BUILD_DIR)/grt/grt.odb
 set ::clock_tree_built 1
 source flow/backend.tcl
+source flow/decap.tcl
 file delete -force $stage_dir/route.rpt
 
 # DETAILED ROUTE
@@ -23,6 +24,10 @@ foreach round {1 2} {
     break
   }
   repair_antennas $::env(DIODE_CELL) -iterations 5
+  # The diodes' legalization removes decap from the rows it touches
+  puts "decap: [insert_decap] cells added again"
+  source flow/supplies.tcl
+  global_connect
   check_placement -verbose
   tee -variable route_messages $route_command
   write_db $stage_dir/route.odb
