@@ -17,19 +17,16 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-
 # SAMPLE PORT
-set smp_clock [at_mean_arrival clk_smp]
-set_input_delay {*}$smp_clock -max 27.0 [get_ports {smp_i[*] smp_q[*]}]
-set_input_delay {*}$smp_clock -min 0.0 [get_ports {smp_i[*] smp_q[*]}]
+# Pin timing at the pads: budgets count from the clock's edge at its own pin
+set_input_delay -clock clk_smp -max 27.0 [get_ports {smp_i[*] smp_q[*]}]
+set_input_delay -clock clk_smp -min 0.0 [get_ports {smp_i[*] smp_q[*]}]
 
 # SPI
-set spi_clock [at_mean_arrival clk_spi]
-set_input_delay {*}$spi_clock -max 25.0 [get_ports {spi_csn spi_mosi}]
-set_input_delay {*}$spi_clock -min 0.0 [get_ports {spi_csn spi_mosi}]
-set_output_delay {*}$spi_clock -max 25.0 [get_ports spi_miso]
-set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
+set_input_delay -clock clk_spi -max 25.0 [get_ports {spi_csn spi_mosi}]
+set_input_delay -clock clk_spi -min 0.0 [get_ports {spi_csn spi_mosi}]
+set_output_delay -clock clk_spi -max 25.0 [get_ports spi_miso]
+set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
 # REPORT PORT
 # Budgets count from the forwarded clock at its own pin

@@ -24,12 +24,10 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-
 # TESTER
-set test_clock [at_mean_arrival clk_core]
+# Pin timing at the pads: budgets count from clk_core's edge at its pin
 set shift_inputs [get_ports {scan_in[*] smp_rst_n smp_i[*] smp_q[*] spi_csn spi_mosi clk_smp clk_spi}]
-set_input_delay {*}$test_clock -max 25.0 $shift_inputs
-set_input_delay {*}$test_clock -min 0.0 $shift_inputs
-set_output_delay {*}$test_clock -max 25.0 [all_outputs]
-set_output_delay {*}$test_clock -min 0.0 [all_outputs]
+set_input_delay -clock clk_core -max 25.0 $shift_inputs
+set_input_delay -clock clk_core -min 0.0 $shift_inputs
+set_output_delay -clock clk_core -max 25.0 [all_outputs]
+set_output_delay -clock clk_core -min 0.0 [all_outputs]

@@ -45,7 +45,9 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
 
-# Register arrivals of each clock, and the SRAM clock pins against them
+# Register arrivals of each clock, and the SRAM clock pins against them, by the sign-off
+# command's own helper
+source /opt/signoff/sdc.tcl
 set report [open $stage_dir/clocks.rpt w]
 foreach clock {clk_core clk_smp clk_spi} {
   lassign [::clock_arrival::measure $clock] name pins means
