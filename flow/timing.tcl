@@ -15,8 +15,9 @@ foreach sdc $::env(SDC_FILES) {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
-# Per-layer resistance and capacitance correlated with extraction, read in place from the reference
-# flow's platform. The technology LEF's values give about half the extracted capacitance: the first
-# full pass met setup at global route and missed it by 4.2 ns after extraction.
-source $::env(PLATFORM_RC)
+# The technology LEF's values, about half the extracted capacitance. With the platform's correlated
+# values (backend.tcl) timing-driven global placement aborted in OpenSTA (RequiredCmp::requiredsSave);
+# the stages after placement repair with those values.
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
