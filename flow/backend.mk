@@ -49,7 +49,7 @@ FINAL_VARS := FILL_CELLS RCX_RULES
 GDS_VARS := KLAYOUT_TECH_DIR LAYER_MAP GDS_FILES
 VIEWS_VARS := RCX_RULES
 
-.PHONY: cts grt route final gds views signoff $(FINAL_CHECKS) check-final-bad
+.PHONY: cts grt route final gds views signoff $(FINAL_CHECKS) check-final-bad check-layers-bad
 
 cts: $(BUILD_DIR)/cts/cts.odb
 grt: $(BUILD_DIR)/grt/grt.odb
@@ -112,7 +112,7 @@ $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views/inputs.sha256
 # The command, then the project's own checks on the final database and netlist; every one runs, and
 # the target fails if any did
 DECAP_SITES ?= 4
-FINAL_CHECKS := check-final check-floorplan-final check-scan-final check-xcheck check-xcheck-synth
+FINAL_CHECKS := check-final check-layers-final check-floorplan-final check-scan-final check-xcheck check-xcheck-synth
 
 signoff: $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/views/$(DESIGN).lef
 	@status=0; \
@@ -135,6 +135,19 @@ check-final-bad:
 	@! grep -q "^ERROR" build/checks/final_bad.log || \
 	  { echo "check-final-bad: the bad case was not read"; exit 1; }
 	@echo "check-final-bad: rejected as expected"
+
+# Signal wires on Metal1 to Metal5; the ports are the bond pads' TopMetal2 openings
+check-layers-final: $(BUILD_DIR)/final/final.odb
+	python3 scripts/check_layers.py $(BUILD_DIR)/final/final.def
+
+check-layers-bad:
+	@mkdir -p build/checks
+	@if python3 scripts/check_layers.py tests/cases/layers_bad/bad.def > build/checks/layers_bad.log 2>&1; then \
+	  cat build/checks/layers_bad.log; echo "check-layers-bad: the bad case passed"; exit 1; fi
+	@cat build/checks/layers_bad.log
+	@grep -q "^FAIL layers: 1 of 2 .*n_high on TopMetal1" build/checks/layers_bad.log || \
+	  { echo "check-layers-bad: no miss reported for n_high"; exit 1; }
+	@echo "check-layers-bad: rejected as expected"
 
 check-floorplan-final: $(BUILD_DIR)/final/final.odb
 	ODB=$< PLAN=$(BUILD_DIR)/floorplan/plan.txt CONFIG=flow/config.mk STAGE=final \
