@@ -545,6 +545,32 @@ scan and the clock tree added, and is fixed at RTL freeze. Note that the
 estimate before growth would give inner gaps of 99 um, just below the
 100 um we need.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 5c81728, the last change to ``rtl/`` and
+``design.json``. Later RTL changes need a reason from a report, a review or
+a failing test.
+
+The first full pass to GDS (run record full pass 1) counts macros and
+standard cells other than fill and decap at 53.0% of the core after
+routing, with the clock trees and repair in. 53% of that area gives a core
+of 2,419.5 um on a side, so the outline stays as placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 2,419.2 um x 2,419.2 um (5.85 mm2)
+   * - die
+     - 3,160.08 um x 3,160.08 um (9.99 mm2)
+   * - pads
+     - 72: west 12, south 12, east 24, north 24
+
+The sign-off configuration holds the die and core sides as goals.
+
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
 

@@ -82,3 +82,30 @@ Area is the core.
      - 0
      - 0 router violations
      - 5.85
+   * - full pass 1, global route after the tree and repair
+     - 94dbcf8
+     - grt
+     - -0.006
+     - -0.01
+     - +0.050 (fast)
+     - 0
+     - not routed
+     - 5.85
+   * - full pass 1, detailed route and extraction
+     - 94dbcf8
+     - final (one post-route antenna round)
+     - -4.218
+     - -434.17
+     - -0.006 (fast)
+     - 0
+     - 0 router violations; decks in runs/full1.rst
+     - 5.85
+   * - full pass 2, clock tree with correlated wire values
+     - 2361e02
+     - cts
+     - -0.690
+     - -2.37
+     - +0.047 (fast)
+     - not routed
+     - not routed
+     - 5.85

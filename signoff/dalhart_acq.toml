@@ -48,6 +48,28 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# OUTLINE
+# Fixed at RTL freeze (plan, section RTL freeze)
+[[goal]]
+figure = "die_width_um"
+min = 3160.07
+max = 3160.09
+
+[[goal]]
+figure = "die_height_um"
+min = 3160.07
+max = 3160.09
+
+[[goal]]
+figure = "core_width_um"
+min = 2419.19
+max = 2419.21
+
+[[goal]]
+figure = "core_height_um"
+min = 2419.19
+max = 2419.21
+
 # SCAN
 # The ports stand in the RTL with the outputs tied low; the flow adds the scan flops and stitches the
 # chains, so the functional comparison holds the enable low

@@ -10,41 +10,70 @@ search 128 quarter-chip phases by four bins each. The host configures it
 over SPI on the south pads. One flat level, `dalhart_acq`, holds the 72-pad
 ring and the core `acq_core`.
 
-![Trial placement, commit ef03056](runs/place.png)
+![Final layout of full pass 1, commit ba722bc](runs/final.png)
 
-The picture is the trial placement of commit ef03056: the four SRAM rows
-with the island channels between them, the energy SRAMs at the east end of
-the spine, and the 72-pad ring.
+The picture is the routed and filled core of full pass 1 (commit ba722bc):
+the four SRAM rows with the island channels between them, the energy SRAMs
+at the east end of the spine, decap in every row gap, and the 72-pad ring.
 
 ## Status
 
-RTL, reference model and bench are complete at full size. The flow takes
-the chip through placement with stitched scan chains, clock trees, and
-global and detailed routing with no router violation. A saved routed
-database, the final stage, GDS, hand-off views and the full sign-off run
-are not done yet, so the chip is **not signed off**.
+RTL, reference model and bench are complete at full size, and the RTL is
+frozen at commit 5c81728 (outline below). The flow takes the chip to a
+sealed, filled GDS with hand-off views, and the whole sign-off ran on it
+once (full pass 1). The chip is **not signed off**: setup, slew and
+capacitance miss after extraction because the flow estimated wires at half
+their extracted capacitance, 36 nets break the antenna ratio, and the decks'
+findings are listed in signoff/pending. A second pass with correlated wire
+values and pin timing at the pads is running from the clock tree
+(runs/full1.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, commit 5c81728 |
 | report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, commit 5c81728 |
-| bench on the RTL | every run passes | 12 of 12 | `signoff --only bench`, commit 5c81728 |
-| line and branch coverage | 90% | 99.2% and 98.5% | `signoff --only coverage`, commit 5c81728 |
-| mutants caught | 85% general, 70% control | 86.7% (26 of 30), 80% (16 of 20) | `signoff --only mutants`, commit 5c81728 |
-| crossings listed with a scheme | all | 15 of 15 items | `signoff --only crossings` on an early trial placement, before the chains |
-| constraints against the limits | early sign-off | constrained, exceptions and sdc pass | `signoff --early` on the trial 2 placement with the SDC of commit 15e9a2a |
-| placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.207 ns (TNS -2.96 ns) | trial 2, commit ef03056 |
-| global route overflow | 0 | 0 | trial 2, commit ef03056 |
-| scan chains | 8, shift through each | 8 of 892 to 893 flops, all shift | `make check-scan`, trial 2 |
-| core utilization | 53% | 52.0% placed (planned 53.3%) | `make check-floorplan`, trial 2 |
+| bench on the RTL | every run passes | 17 of 17 items | sign-off of full pass 1, commit ba722bc |
+| bench on the synthesized and final netlists (gatesim, BIST run included) | every run passes | 24 of 24 items | sign-off of full pass 1 |
+| line and branch coverage | 90% | 99.2% and 98.5% | `signoff --only coverage`, commit 5c81728; passes again in full pass 1 |
+| mutants caught | 85% general, 70% control | 86.7% (26 of 30), 80% (16 of 20) | `signoff --only mutants`, commit 5c81728; passes again in full pass 1 |
+| equivalence, RTL match, structure, crossings | pass | pass (6, 6, 6 and 16 items) | sign-off of full pass 1 |
+| crossings listed with a scheme | all | 16 of 16 items | sign-off of full pass 1 |
+| constraints: constrained, exceptions | pass | 26 of 26, 3 of 3 | sign-off of full pass 1 |
+| port budgets (sdc) | pin timing at the pads | 25 of 31 items: six budgets counted from the mean arrival | sign-off of full pass 1; fixed in commit 4a5d4ec, not yet through a layout |
+| extracted setup, slow corner, func and bist | WNS 0 | -5.116 ns (356 of 16,460 endpoints) | sign-off of full pass 1 |
+| extracted recovery, slow corner | 0 | -3.424 ns (141 endpoints) | sign-off of full pass 1 |
+| extracted hold, every mode and corner, shift included | 0 | met | sign-off of full pass 1 |
+| slew, capacitance | Liberty's limits | 1,175 slew and 90 capacitance misses (slow corner) | sign-off of full pass 1 |
+| clock slew | 150 ps at typical | 175.94 ps on 8 of 7,143 pins | sign-off of full pass 1 |
+| placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.207 ns (TNS -2.96 ns) | trial 2, commit ef03056; same in full pass 1 |
+| setup after global-route repair (estimated wires) | met | -0.006 ns slow, hold +0.050 ns fast, shift hold +0.050 ns | full pass 1, commit ba722bc |
+| global route overflow | 0 | 0 | full pass 1 |
+| detailed route | no violation | 0 router violations, 4.36 m of wire on Metal2 to Metal5 | full pass 1 |
+| routing (sign-off's own checker, opens, shorts) | no marker | router 0 markers, no open or short; 48 port nets fail the top-layer item on their bond-pad pins (TopMetal2), listed as a tool row; every signal wire on Metal1 to Metal5 (`make check-layers-final`) | sign-off of full pass 1 |
+| antennas | none | 36 nets after one post-route round | sign-off of full pass 1 |
+| power at the workload | figure | 78.3 mW, 10.2 mW of it in the pads | sign-off of full pass 1 |
+| static IR drop | 1.6% at the measured power (2% at 1.25 times) | VDD 0.53% (6.3 mV), VSS 0.43% (5.1 mV), at 68.0 mW without the pads | sign-off of full pass 1 |
+| DRC (kit's deck, density included) | no marker | not finished when this was written (kit deck with its extra rules; a trial stream before routing read GatPoly density at 14.46%, now filled) | sign-off of full pass 1 |
+| LVS | no open, short or port error | pass, 23 of 23 items (SRAMs and pads as the kit's black boxes) | sign-off of full pass 1 |
+| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift | `make check-scan`, trial 2; `make check-scan-final`, full pass 1: all 8 shift |
+| four-state reset check | no control output unknown after reset | pass | `make test`, commit 2361e02 |
+| core utilization | 53% | 53.0% after routing (planned 53.3%) | `make check-floorplan-final`, full pass 1 |
+| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.57%, all tied, 168 um | `make check-final`, full pass 1 |
+| decap in every row gap of 4 sites or more | all | 84 gaps left after the post-route diodes | `make check-final`, full pass 1; fixed in commit bc0d541 |
+| die | square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um | `make check-floorplan-final`, full pass 1 |
 | cells at first synthesis | about 32,000 | 50,984 at 88 taps | runs/cells_by_unit.rst |
-| die | square, 72 pads | 3,160.08 um, core 2,419.2 um | `make check-floorplan` |
-| setup and hold after the tree and repair | met at both corners | slow setup +0.014 ns, hold +0.129 ns slow and +0.050 ns fast, estimated parasitics | `make cts`, commit f427e9a |
-| detailed routing | no violation | 0 violations, 4.35 m of wire on Metal2 to Metal5; 0 again after the post-route antenna round, with 39 nets still over the antenna ratio | `make route`, commit 5f5c815 (database not saved, see runs/trial2_route.rst) |
-| extracted setup and hold, IR drop, antennas, DRC, LVS | sign-off | not run | open |
+
 
 The run table is in runs/runs.rst, with a record of each run that decided
 something. Timing before the clock tree is with ideal clocks.
+
+### RTL freeze and outline
+
+RTL freeze is at commit 5c81728. After routing, macros and standard cells
+other than fill and decap take 53.0% of the core (`make check-floorplan-final`,
+full pass 1), and 53% gives a core of 2,419.5 um, so the outline stays:
+core 2,419.2 um square, die 3,160.08 um square, 72 pads (west 12, south
+12, east 24, north 24). The sign-off configuration holds the sides as goals.
 
 ## Repository
 
@@ -65,32 +94,45 @@ something. Timing before the clock tree is with ideal clocks.
 
 The project needs Yosys with read_slang, OpenROAD, Verilator, Icarus
 Verilog, KLayout, Python 3, GNU make, the IHP SG13G2 kit under `$PDK_ROOT`,
-and the sign-off command `signoff`, which judges every check of the chip.
+the reference flow's IHP platform under `$FLOW_HOME` (bond pad views and
+correlated wire values, read in place), and the sign-off command
+`signoff`, which judges every check of the chip.
 
     make test          # the landing checks; ends with "N passed, N failed"
     make place         # synthesis, floorplan, scan flops, power grid, placement, chains
-    make groute        # trial global route
-    make cts route final gds views    # back end; final, gds and views not yet run
-    signoff run signoff/dalhart_acq.toml --only lock,design,bench
+    make groute        # trial global route before the tree
+    make cts grt route final    # tree, global route with repair and antennas, detailed route, fill
+    make gds views     # sealed, filled GDS; LEF, Liberty per corner, netlist, SPEF, SDC
+    make signoff       # the whole sign-off run, then the own checks on the final database
 
 `make test` runs the bench, coverage and mutants through `signoff`, the
 four-state reset check and the bad cases of the own checks, the flow through
 placement with its placement and floorplan checks, and `signoff --early` on
-the placed database. `build/` holds every result and is rebuilt from the
-committed files.
+the placed database. `make signoff` runs `signoff run` on the final
+database and GDS, then `check-final` (spares, ties, reach, decap),
+`check-layers-final`, `check-floorplan-final` (outline, utilization,
+pads, chains), `check-scan-final` (shift through every chain of the final
+netlist) and the four-state reset check on the RTL and the synthesized
+netlist; the target fails if any of them does. IR drop per rail is
+`signoff`'s own figure. `build/` holds every result and is rebuilt from
+the committed files.
 
 ## Open
 
-- A routed database: the route run reached 0 router violations twice but
-  failed in its report code before saving (fixed since), and 39 nets stay
-  over the antenna ratio after one post-route round. Fill, GDS with seal
-  ring and fill, the hand-off views, and the full sign-off run in every
-  mode are still to run. The stages are written (flow/backend.mk).
-- No timing repair runs after global routing yet: setup at global route
-  after the tree is -1.72 ns on the code generator's fetch path into the
-  island channels, and hold -0.25 ns at the slow corner.
+- Not signed off. Misses of full pass 1 stand in signoff/pending: setup
+  (-5.116 ns), recovery, slew, capacitance and clock slew from wire
+  estimates at half the extracted capacitance; 36 antenna nets; one spare
+  tie net without parasitics; port budgets against the mean arrival; 84
+  row gaps without decap. The flow, constraints and decap fixes are in
+  (commits d9e240d to 2361e02) and a second pass runs from the clock tree:
+  after the tree, slow setup is -0.690 ns, and global-route repair leaves
+  -0.955 ns on the code generator's shadow_p registers, the next timing
+  work.
+- The top-layer item of sign-off's routing check counts the 48 signal
+  ports, which are the bond pads' TopMetal2 openings; it stays open as a
+  tool row, with `make check-layers-final` standing in.
+- DRC of full pass 1 had not finished when this was written.
 - Metal5 straps across the logic are not built (PDN-0179 with the Metal1
-  follow-pins); the logic is fed from TopMetal1 through the follow-pins.
-- Hold and shift-mode timing have not been run on a placed design.
+  follow-pins); static drop is 0.53% without them.
 - Four BIST mutants survive because no fault-free SRAM model can show them
   (design review, found during design).
