@@ -23,8 +23,9 @@ frozen at commit 5c81728 (outline below). The flow takes the chip to a
 sealed, filled GDS with hand-off views, and the whole sign-off ran on it
 once (full pass 1). The chip is **not signed off**: setup, slew and
 capacitance miss after extraction because the flow estimated wires at half
-their extracted capacitance, 36 nets break the antenna ratio, and the decks'
-findings are listed in signoff/pending. A second pass with correlated wire
+their extracted capacitance and 36 nets break the antenna ratio; every miss
+stands in signoff/pending. LVS passes; DRC had not finished when this was
+written. A second pass with correlated wire
 values and pin timing at the pads is running from the clock tree
 (runs/full1.rst).
 
@@ -39,10 +40,10 @@ values and pin timing at the pads is running from the clock tree
 | equivalence, RTL match, structure, crossings | pass | pass (6, 6, 6 and 16 items) | sign-off of full pass 1 |
 | crossings listed with a scheme | all | 16 of 16 items | sign-off of full pass 1 |
 | constraints: constrained, exceptions | pass | 26 of 26, 3 of 3 | sign-off of full pass 1 |
-| port budgets (sdc) | pin timing at the pads | 25 of 31 items: six budgets counted from the mean arrival | sign-off of full pass 1; fixed in commit 4a5d4ec, not yet through a layout |
+| port budgets (sdc) | pin timing at the pads | 25 of 31 items: six budgets counted from the mean arrival | sign-off of full pass 1; pin timing since commit 4a5d4ec: 31 of 31 items in `signoff --early` on the placement of full pass 1 with the constraints of commit feb5bdb, not yet through a routed layout |
 | extracted setup, slow corner, func and bist | WNS 0 | -5.116 ns (356 of 16,460 endpoints) | sign-off of full pass 1 |
 | extracted recovery, slow corner | 0 | -3.424 ns (141 endpoints) | sign-off of full pass 1 |
-| extracted hold, every mode and corner, shift included | 0 | met | sign-off of full pass 1 |
+| extracted hold, every mode and corner, shift included | 0 | met, worst +0.039 ns (shift, fast) | sign-off of full pass 1 |
 | slew, capacitance | Liberty's limits | 1,175 slew and 90 capacitance misses (slow corner) | sign-off of full pass 1 |
 | clock slew | 150 ps at typical | 175.94 ps on 8 of 7,143 pins | sign-off of full pass 1 |
 | placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.207 ns (TNS -2.96 ns) | trial 2, commit ef03056; same in full pass 1 |
