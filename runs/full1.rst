@@ -178,8 +178,16 @@ build/signoff/dalhart_acq_layout and build/signoff/dalhart_acq_decks:
    * - LVS
      - pass, 23 of 23 items, 44 min
      - SRAMs and pads are the kit's black boxes
-   * - DRC, kit deck with its extra rules and density
-     - not finished when this record was written
+   * - DRC density
+     - Metal2 34.10% of the die against 35% (M2.j); 800 um windows under
+       25% over the logic: M2Fil.h 12, M3Fil.h 10, M4Fil.h 9, M5Fil.h 13
+       (worst 14.4%); Activ 41.07%, GatPoly 19.08%, Metal1 45.88% pass
+     - the kit's metal fill needs wide free areas and finds little room
+       between the routes; a trial stream before routing had Metal2 at
+       42%, with the fill where the wires now run
+   * - DRC, rest of the kit deck with its extra rules
+     - extra parts 1, 2 and 4 without a marker; the main deck had not
+       finished when this record was written
      -
    * - placement, macros, grid, corners, constrained, exceptions, goals
      - pass (utilization 53.0%, 64,584 placed cells, 4.36 m of wire,
@@ -224,7 +232,9 @@ Violations by class
      - 0 (0.53% worst)
    * - decap gaps (own)
      - 84
-   * - DRC and density
+   * - density (DRC)
+     - 1 global, 44 windows
+   * - DRC, other rules
      - not finished when written
 
 Second pass
