@@ -186,8 +186,10 @@ build/signoff/dalhart_acq_layout and build/signoff/dalhart_acq_decks:
        between the routes; a trial stream before routing had Metal2 at
        42%, with the fill where the wires now run
    * - DRC, rest of the kit deck with its extra rules
-     - extra parts 1, 2 and 4 without a marker; the main deck had not
-       finished when this record was written
+     - deck reports: front end 0, wells 0, back end 960 markers all
+       Pad.fR (the kit's bond pad against its I/O cell, which sign-off
+       notes and does not count), extra parts 1 to 5 0; part 0 and the
+       check's verdict were still running when this record was written
      -
    * - placement, macros, grid, corners, constrained, exceptions, goals
      - pass (utilization 53.0%, 64,584 placed cells, 4.36 m of wire,
@@ -235,7 +237,7 @@ Violations by class
    * - density (DRC)
      - 1 global, 44 windows
    * - DRC, other rules
-     - not finished when written
+     - 0 counted in the reports read so far; verdict pending
 
 Second pass
 -----------

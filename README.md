@@ -25,8 +25,9 @@ once (full pass 1). The chip is **not signed off**: setup, slew and
 capacitance miss after extraction because the flow estimated wires at half
 their extracted capacitance and 36 nets break the antenna ratio; every miss
 stands in signoff/pending. LVS passes; the density rules miss on Metal2 to
-Metal5 over the logic, and the rest of DRC had not finished when this was
-written. A second pass with correlated wire
+Metal5 over the logic, the other deck reports so far show no marker that
+sign-off counts, and the drc check's own verdict was still running when
+this was written. A second pass with correlated wire
 values and pin timing at the pads is running from the clock tree
 (runs/full1.rst).
 
@@ -55,7 +56,7 @@ values and pin timing at the pads is running from the clock tree
 | antennas | none | 36 nets after one post-route round | sign-off of full pass 1 |
 | power at the workload | figure | 78.3 mW, 10.2 mW of it in the pads | sign-off of full pass 1 |
 | static IR drop | 1.6% at the measured power (2% at 1.25 times) | VDD 0.53% (6.3 mV), VSS 0.43% (5.1 mV), at 68.0 mW without the pads | sign-off of full pass 1 |
-| DRC (kit's deck, density included) | no marker | density: Metal2 34.10% of the die (35% minimum) and 44 windows of 800 um under 25% on Metal2 to Metal5 over the logic; Activ 41.07%, GatPoly 19.08%; the main deck had not finished when this was written | sign-off of full pass 1 |
+| DRC (kit's deck, density included) | no marker | density: Metal2 34.10% of the die (35% minimum) and 44 windows of 800 um under 25% on Metal2 to Metal5 over the logic; Activ 41.07%, GatPoly 19.08%. Deck reports before the check's verdict: front end and wells 0 markers, back end only the kit's bond-pad Pad.fR markers (which sign-off does not count), extra parts 1 to 5 0; part 0 still running | sign-off of full pass 1 |
 | LVS | no open, short or port error | pass, 23 of 23 items (SRAMs and pads as the kit's black boxes) | sign-off of full pass 1 |
 | scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift | `make check-scan`, trial 2; `make check-scan-final`, full pass 1: all 8 shift |
 | four-state reset check | no control output unknown after reset | pass | `make test`, commit 2361e02 |
@@ -135,8 +136,9 @@ the committed files.
   tool row, with `make check-layers-final` standing in.
 - Metal density over the logic: the kit's metal fill finds little room
   between routes, so Metal2 to Metal5 stay under 25% in 800 um windows
-  there; a finer fill of our own is the next step. The rest of DRC of full
-  pass 1 had not finished when this was written.
+  there; a finer fill of our own is the next step. The drc check of full
+  pass 1 had not printed its verdict when this was written (one part of
+  the extra rules still running).
 - Metal5 straps across the logic are not built (PDN-0179 with the Metal1
   follow-pins); static drop is 0.53% without them.
 - Four BIST mutants survive because no fault-free SRAM model can show them
