@@ -98,7 +98,7 @@ $(BUILD_DIR)/pdn/pdn.odb: $(BUILD_DIR)/pdn/inputs.sha256
 
 # PLACE
 $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/pdn/pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/stitch.tcl flow/timing.tcl flow/supplies.tcl $< $(SDC_INPUTS) $(LIB_FILES),$(PLACE_VARS))
+	$(call stamp,flow/place.tcl flow/stitch.tcl flow/timing.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES),$(PLACE_VARS))
 
 $(BUILD_DIR)/place/place.odb: $(BUILD_DIR)/place/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/place.tcl)

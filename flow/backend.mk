@@ -23,16 +23,21 @@ export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 60
 export CTS_BUF_DISTANCE ?= 200
 export HOLD_SLACK_MARGIN ?= 0.05
+# Timing repair passes on global-route parasitics
+export GRT_REPAIR_PASSES ?= 150
 
 # ROUTE
 export DIODE_CELL ?= sg13g2_antennanp
-# Percent below the antenna ratio that repair aims for on global routes
-export ANTENNA_MARGIN ?= 30
+# Percent below the antenna ratio that repair aims for on global routes. At 30 the first full
+# pass left 141 nets over the ratio after detailed routing, and each round after it costs a reroute
+export ANTENNA_MARGIN ?= 50
 export DECAP_CELLS ?= sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS ?= sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # GDS
+# A Python with KLayout's module, for the metal fill's worker processes
+export PYTHON ?= $(or $(PYTHON_EXE),python3)
 export KLAYOUT_TECH_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 export LAYER_MAP ?= $(KLAYOUT_TECH_DIR)/tech/sg13g2.map
 export GDS_FILES ?= $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
@@ -41,9 +46,9 @@ export GDS_FILES ?= $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_i
   $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
 
 CTS_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE \
-  CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+  CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MACRO_HALO
 GRT_VARS := SHIFT_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN \
-  DECAP_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+  DECAP_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_REPAIR_PASSES
 ROUTE_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL DECAP_CELLS
 FINAL_VARS := FILL_CELLS RCX_RULES
 GDS_VARS := KLAYOUT_TECH_DIR LAYER_MAP GDS_FILES
@@ -90,7 +95,7 @@ $(BUILD_DIR)/final/final.odb: $(BUILD_DIR)/final/inputs.sha256
 # GDS
 # Built in its own folder, then copied to where sign-off reads it
 $(BUILD_DIR)/gds/inputs.sha256: $(BUILD_DIR)/final/final.odb FORCE
-	$(call stamp,flow/gds.py $(BUILD_DIR)/final/final.def $(GDS_FILES) $(LEF_FILES),$(GDS_VARS))
+	$(call stamp,flow/gds.py flow/metal_fill.py $(BUILD_DIR)/final/final.def $(GDS_FILES) $(LEF_FILES),$(GDS_VARS))
 
 $(BUILD_DIR)/gds/$(DESIGN).gds: $(BUILD_DIR)/gds/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH_DIR) klayout -n sg13g2 -zz -r flow/gds.py)

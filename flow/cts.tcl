@@ -16,6 +16,96 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -dont_use_dummy_load
 report_cts
 
+# SRAM CLOCK BUFFERS
+# The builder centres a macro's own tree buffers on its sink box, which can fall beyond the SRAM:
+# the clock wire then runs round the macro. The second pass read one SRAM clock 1.8 ns later at
+# global route than after the tree, and hold at its data pins -1.4 ns. A buffer that drives only
+# one SRAM's clock pins moves beside them, on the logic side; one that drives only moved buffers
+# moves beside its own driver.
+proc macro_side_point {iterm} {
+  set macro [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set gap [expr {round(($::env(MACRO_HALO) + 2) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+    return [list $x [expr {[$macro yMin] - $gap}]]
+  }
+  return [list $x [expr {[$macro yMax] + $gap}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pull_macro_clock_buffers {} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match *_CLK [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set own 1
+      foreach sink [$net getITerms] {
+        if {$sink ne $driver && [$sink getInst] ne $inst} {
+          set own 0
+        }
+      }
+      set buffer [$driver getInst]
+      if {$own && [lsearch -exact $moved [$buffer getName]] < 0} {
+        lassign [macro_side_point $iterm] x y
+        $buffer setLocation $x $y
+        lappend moved [$buffer getName]
+      }
+    }
+  }
+  set leaves [llength $moved]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach name $moved {
+      set input [[$block findInst $name] findITerm A]
+      set driver [net_driver [$input getNet]]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set buffer [$driver getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || \
+        [lsearch -exact $moved [$buffer getName]] >= 0} {
+        continue
+      }
+      set own 1
+      foreach sink [[$driver getNet] getITerms] {
+        if {$sink ne $driver && [lsearch -exact $moved [[$sink getInst] getName]] < 0} {
+          set own 0
+        }
+      }
+      set source [net_driver [[$buffer findITerm A] getNet]]
+      if {$own && $source ne "NULL" && ![[[$source getInst] getMaster] isBlock] && \
+        ![[[$source getInst] getMaster] isPad]} {
+        $buffer setLocation {*}[[$source getInst] getLocation]
+        lappend moved [$buffer getName]
+        set changed 1
+      }
+    }
+  }
+  puts "SRAM clock buffers moved: $leaves beside their pins, [expr {[llength $moved] - $leaves}] beside their drivers"
+}
+pull_macro_clock_buffers
+
 # The SDC takes its port budgets from the built tree, so it is read again
 set ::clock_tree_built 1
 read_constraints

@@ -47,14 +47,18 @@ report_corners $stage_dir/grt.rpt "global route "
 # REPAIR on global-route parasitics
 # Wires that the router detours read longer here than at the tree; cells that repair adds or
 # resizes are legalized and their nets routed again
+# No slew margin here: on global-route parasitics each new buffer reroutes its nets, and with a
+# margin of 40% repair had not ended after 30 minutes
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file normalize $stage_dir/congestion_design.rpt]
 
+# Each move reroutes its nets, so the passes are bounded: unbounded, setup repair from -2.0 ns had
+# not printed its first progress line after 100 minutes
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(GRT_REPAIR_PASSES)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes $::env(GRT_REPAIR_PASSES)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file normalize $stage_dir/congestion_timing.rpt]

@@ -214,6 +214,10 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 source flow/stitch.tcl
 
 # REPAIR at the slow corner
+# With the correlated wire values from here on: at the technology LEF's, repair spaced buffers on
+# long nets for half their capacitance, and the second pass read slews of 1.8 ns on them at
+# global route
+source $::env(PLATFORM_RC)
 # Repair skips nets held constant, so the SDC's case analysis on test inputs would leave the scan
 # enable as one net of every flop; the cases are lifted for repair_design and restored after it
 set cases {}

@@ -23,8 +23,17 @@ foreach round {1 2} {
   if {$antenna_nets == 0} {
     break
   }
+  # Decap out first: with every row gap filled, the first full pass found no room for diodes
+  # beside 36 of the gates, and their nets stayed over the ratio
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::env(DECAP_CELLS) [[$inst getMaster] getName]] >= 0} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "decap: $removed cells removed"
   repair_antennas $::env(DIODE_CELL) -iterations 5
-  # The diodes' legalization removes decap from the rows it touches
   puts "decap: [insert_decap] cells added again"
   source flow/supplies.tcl
   global_connect

@@ -17,7 +17,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # PARASITICS
 # The technology LEF's values, about half the extracted capacitance. With the platform's correlated
 # values (backend.tcl) timing-driven global placement aborted in OpenSTA (RequiredCmp::requiredsSave);
-# the stages after placement repair with those values.
+# repair after global placement and the later stages use those values.
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
