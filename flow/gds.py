@@ -62,18 +62,24 @@ kit_script("sealring.py", "-rd", f"width={die.width():.3f}", "-rd", f"height={di
            "-rd", f"input={streamed}", "-rd", f"output={sealed}")
 started = step("seal ring", started)
 
-# METAL FILL
+# TOPMETAL FILL
 # The kit's Activ and GatPoly fill works on the whole flat layout, far too slowly for a die of this
-# size, so Activ is filled below instead
+# size, and its Metal1 to Metal5 squares (1 um at a 3 um pitch) left 800 um windows over the logic
+# at 14 to 21%, against 25%: those layers are filled below instead
 filled = os.path.join(stage_dir, "metal_filled.gds")
-kit_script("filler.py", "-rd", f"output_file={filled}", "-rd", "no_activ", sealed)
-started = step("metal fill", started)
+kit_script("filler.py", "-rd", f"output_file={filled}", "-rd", "no_activ", "-rd", "no_metal", sealed)
+started = step("TopMetal fill", started)
 
-# ACTIV FILL
-# The kit's pattern inside the seal ring, placed only outside every cell's outline: sign-off allows
-# no device layer over a cell, and the margin keeps it clear of the cells' wells and diffusion
+# METAL1 TO METAL5 FILL, in a Python of its own, one process a core
+metal_filled = os.path.join(stage_dir, "own_filled.gds")
+command = [os.environ["PYTHON"], "flow/metal_fill.py", filled, metal_filled, os.environ["NUM_CORES"]]
+print(" ".join(command), flush=True)
+subprocess.run(command, check=True)
+started = step("Metal1 to Metal5 fill", started)
+
+# ACTIV AND GATPOLY FILL
 layout = pya.Layout()
-layout.read(filled)
+layout.read(metal_filled)
 top = layout.cell(design)
 dbu = layout.dbu
 
@@ -88,6 +94,9 @@ def micron(value):
     return int(round(value / dbu))
 
 
+# ACTIV FILL
+# The kit's pattern inside the seal ring, placed only outside every cell's outline: sign-off allows
+# no device layer over a cell, and the margin keeps it clear of the cells' wells and diffusion
 outlines = pya.Region()
 for instance in top.each_inst():
     if instance.cell.name.startswith(("sg13g2_", "RM_IHPSG13_", "bondpad_")):

@@ -1,0 +1,125 @@
+import multiprocessing
+import os
+import sys
+import time
+
+import pya
+
+# METAL FILL
+# Rectangles of 1 um by 3 um along the layer's direction, then 1 um squares, on lattices that sit
+# between the routing tracks (0.48 um in x, 0.42 um in y from the die's origin), several phases
+# each, 0.44 um clear of the layer's shapes and of each other (the kit asks 0.42) and 1 um clear of
+# TRANS. The kit's own squares (1 um at a 3 um pitch) left 800 um windows over the logic at 14 to
+# 21%, against 25%, and one lattice phase for the whole die 23%.
+SPACE = 0.44
+TILE = 100.0
+# Squares alone on the upper layers: with rectangles there, Metal4 came to 60.4% of the die, over
+# its 60% maximum
+LAYERS = (("Metal1", 8, False, (1.0,)), ("Metal2", 10, True, (3.0, 1.0)), ("Metal3", 30, False, (3.0, 1.0)),
+          ("Metal4", 50, True, (1.0,)), ("Metal5", 67, False, (1.0,)))
+TRACK_X = 0.48
+TRACK_Y = 0.42
+# Lattice offsets from a track that leave 0.54 um to a wire of 0.2 um on either side
+OFFSET_X = 0.22
+OFFSET_Y = 0.13
+
+
+def micron(value):
+    return int(round(value / dbu))
+
+
+def region(number, datatype, box):
+    shapes = pya.Region(top.begin_shapes_rec_touching(layout.layer(number, datatype), box))
+    shapes.merged_semantics = True
+    return shapes
+
+
+def lattices(vertical, lengths):
+    # (width, height, pitch x, pitch y, phases x, phases y), longest first
+    result = []
+    for length in lengths:
+        if vertical:
+            pitch_x, pitch_y = 3 * TRACK_X, length + SPACE
+            phases_x = [OFFSET_X + i * TRACK_X for i in range(3)]
+            phases_y = [round(j * pitch_y / 3, 3) for j in range(3)]
+            result.append((1.0, length, pitch_x, pitch_y, phases_x, phases_y))
+        else:
+            pitch_x, pitch_y = length + SPACE, 4 * TRACK_Y
+            phases_x = [round(i * pitch_x / 3, 3) for i in range(3)]
+            phases_y = [OFFSET_Y + j * TRACK_Y for j in range(4)]
+            result.append((length, 1.0, pitch_x, pitch_y, phases_x, phases_y))
+    return result
+
+
+def corners(tile, pitch_x, pitch_y, phase_x, phase_y):
+    step_x, step_y = micron(pitch_x), micron(pitch_y)
+    x0, y0 = micron(phase_x), micron(phase_y)
+    points = pya.Region()
+    for i in range((tile.left - x0) // step_x, (tile.right - x0) // step_x + 1):
+        for j in range((tile.bottom - y0) // step_y, (tile.top - y0) // step_y + 1):
+            x, y = x0 + i * step_x, y0 + j * step_y
+            points.insert(pya.Box(x, y, x + 1, y + 1))
+    return points
+
+
+def fill_tile(job):
+    number, vertical, lengths, box = job
+    tile = pya.Box(*box)
+    near = tile.enlarged(micron(2.0), micron(2.0))
+    # half the spacing in from the tile's edges, so shapes of neighbouring tiles keep it too
+    core = tile.enlarged(-micron(SPACE / 2), -micron(SPACE / 2))
+    free = (inside & pya.Region(core)) - region(number, 0, near).sized(micron(SPACE)) \
+        - region(number, 23, near) - region(number, 24, near) \
+        - region(26, 0, near).sized(micron(1.0)) - region(160, 0, near)
+    shapes = []
+    for width, height, pitch_x, pitch_y, phases_x, phases_y in lattices(vertical, lengths):
+        for phase_x in phases_x:
+            for phase_y in phases_y:
+                if free.is_empty():
+                    return shapes
+                # lower-left corners at which the shape fits
+                fits = free.sized(-micron(width / 2), -micron(height / 2), 2).moved(
+                    -micron(width / 2), -micron(height / 2))
+                points = corners(tile, pitch_x, pitch_y, phase_x, phase_y) & fits
+                placed = pya.Region()
+                for point in points.each():
+                    corner = point.bbox().p1
+                    shape = (corner.x, corner.y, corner.x + micron(width), corner.y + micron(height))
+                    placed.insert(pya.Box(*shape))
+                    shapes.append(shape)
+                free -= placed.sized(micron(SPACE))
+    return shapes
+
+
+started = time.time()
+source, target_file, processes = sys.argv[1], sys.argv[2], int(sys.argv[3])
+layout = pya.Layout()
+layout.read(source)
+top = layout.cell(os.environ["DESIGN"])
+dbu = layout.dbu
+inside = pya.Region(top.begin_shapes_rec(layout.layer(39, 0))).holes().sized(micron(-2.0))
+bounds = inside.bbox()
+step = micron(TILE)
+tiles = [(x, y, min(x + step, bounds.right), min(y + step, bounds.top))
+         for y in range(bounds.bottom, bounds.top, step) for x in range(bounds.left, bounds.right, step)]
+# Each shape is an instance of a fill cell, which keeps the GDS near half the size of plain boxes
+fill_cells = {}
+with multiprocessing.get_context("fork").Pool(processes) as pool:
+    for name, number, vertical, lengths in LAYERS:
+        layer_started = time.time()
+        count = 0
+        jobs = [(number, vertical, lengths, tile) for tile in tiles]
+        for boxes in pool.imap(fill_tile, jobs, chunksize=4):
+            for left, bottom, right, top_edge in boxes:
+                key = (number, right - left, top_edge - bottom)
+                if key not in fill_cells:
+                    cell = layout.create_cell(f"{name}_FILL_{key[1]}x{key[2]}")
+                    cell.shapes(layout.layer(number, 22)).insert(pya.Box(0, 0, key[1], key[2]))
+                    fill_cells[key] = cell.cell_index()
+                top.insert(pya.CellInstArray(fill_cells[key], pya.Trans(pya.Vector(left, bottom))))
+            count += len(boxes)
+        area = pya.Region(top.begin_shapes_rec(layout.layer(number, 22))).area() * dbu * dbu
+        print(f"metal fill: {name} {count} shapes over {area / 1e6:.2f} mm2 in "
+              f"{time.time() - layer_started:.0f} s", flush=True)
+layout.write(target_file)
+print(f"metal fill: written in {time.time() - started:.0f} s", flush=True)
