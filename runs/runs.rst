@@ -109,3 +109,39 @@ Area is the core.
      - not routed
      - not routed
      - 5.85
+   * - full pass 2, first attempt, global route before repair
+     - 2361e02
+     - grt (hold repair stopped)
+     - -3.124
+     - -246.53
+     - -1.435 (slow)
+     - 0
+     - not routed
+     - 5.85
+   * - full pass 2, placement with correlated wire values in repair
+     - fe00e14
+     - place
+     - -0.310
+     - -5.20
+     - not timed
+     - not routed
+     - not routed
+     - 5.85
+   * - full pass 2, clock tree, SRAM clock buffers beside their pins
+     - fe00e14
+     - cts
+     - -0.730
+     - -2.59
+     - +0.047 (fast)
+     - not routed
+     - not routed
+     - 5.85
+   * - full pass 2, global route before repair (runs/pass2.rst)
+     - fe00e14
+     - grt (setup repair stopped)
+     - -3.083
+     - -211.04
+     - -0.558 (fast)
+     - 0
+     - not routed
+     - 5.85

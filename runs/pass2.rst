@@ -1,0 +1,138 @@
+Full pass 2: placement to global route with correlated wire values
+==================================================================
+
+The second pass rebuilds placement, the clock trees and global route with
+the platform's correlated wire values, pin timing at the pads (commit
+4a5d4ec) and the fixes below. It reached the timing repair after global
+route; detailed routing, fill, views and sign-off of this pass are still
+to run. Every figure is the stage's own report at 8 threads, slow corner,
+func, on estimated parasitics.
+
+Placement and clock trees
+-------------------------
+
+Flow of commit fe00e14. Placement repair now uses the correlated values
+(with the technology LEF's, repair spaced buffers on long nets for half
+their capacitance).
+
+.. code-block:: text
+
+   place    worst slack max -0.310   tns max -5.202
+   SRAM clock buffers moved: 20 beside their pins, 10 beside their drivers
+   tree     slow  setup wns -1.353 tns -12.741  hold wns -0.788 tns -36.596
+   repaired slow  setup wns -0.730 tns -2.590   hold worst slack 0.053
+   repaired fast  setup worst slack 1.756       hold worst slack 0.047
+   SRAM clock pins, slow: 2.719 to 3.090 ns; registers: mean 3.188 ns
+
+The worst setup endpoints after the tree are scan data pins (SCD) of the
+combiner's collar registers: the flow leaves the scan enable free so that
+shift paths get hold repair, and times those hops at the func clock.
+Sign-off holds scan_en at 0 in func.
+
+Global route
+------------
+
+.. code-block:: text
+
+   global route overflow 0 (horizontal 0, vertical 0)
+   Metal2   980235   215520   21.99%
+   Metal3  1183798   266300   22.50%
+   global route slow  setup wns -3.083 tns -211.036  hold wns -0.498 tns -25.164
+   global route fast  setup wns 0.000 tns 0.000    hold wns -0.558 tns -50.506
+   [INFO RSZ-0034] Found 245 slew violations.
+   [INFO RSZ-0038] Inserted 252 buffers in 270 nets.
+   [INFO RSZ-0094] Found 320 endpoints with setup violations.
+   0* | ... | -2.026 | -193.7 | -163.0 | 320 | u_core.u_combiner.square_in[38]_reg/D
+
+Diagnosis:
+
+* **SRAM clocks.** The first attempt of this pass (same placement flow,
+  without the buffer move) read hold -1.435 ns slow at global route, at
+  u_core.u_code_gen.g_mem[2] A_DIN. Its clock arrived at 4.886 ns there
+  against 3.065 ns after the tree: the builder had placed the SRAM's own
+  tree buffers at y = 1,108 um, beyond the macro (pins at y = 896 um), and
+  with Metal2 and Metal4 blocked over the SRAM the wire from the clock gate
+  ran round it (0.215 pF on the gate's output, 1.26 ns through the
+  sg13g2_slgcp_1). The cts stage now moves a buffer that drives only one
+  SRAM's clock pins beside them, and one that drives only moved buffers
+  beside its own driver. Hold at global route went to -0.498 ns slow and
+  -0.558 ns fast.
+* **Detours round the SRAM rows.** The worst setup path (shadow_p[63],
+  -3.083 ns) starts at u_core.u_code_gen.fetch_ch and fans out to the
+  selects of all four code memories. Nets such as the one driven by
+  place13488 (sg13g2_buf_1 at y = 782 um) have sinks on both sides of
+  g_mem[2] (y = 896 to 1,134 um) at x = 760 to 820 um, where no vertical
+  layer crosses the macro; their routes go round through the gap at x =
+  1,186 um. Those nets read 0.417, 0.294 and 0.203 pF with slews of 1.3
+  to 1.8 ns, inside the kit's 2.5 ns, so repair_design leaves them. The
+  tree's estimate, which draws straight wires over the SRAM, sees none of
+  it: -0.730 ns after the tree, -3.083 ns at global route.
+* **Repair on global-route parasitics is slow at this size.** Each move
+  reroutes its nets (FastRoute's updateDirtyRoutes under
+  estimate_parasitics). With a slew margin of 40%, repair_design had not
+  ended after 30 minutes; without it, it inserted 252 buffers and ended. Setup repair
+  from -2.026 ns printed no progress line in 100 minutes unbounded; with
+  -max_passes 150 it ran 50 minutes, legalized the design five times and
+  printed none either, and was stopped. The first attempt of this pass had
+  reached -0.955 ns after 906 moves.
+
+What comes next, each with its reason above:
+
+* Give the fetch-select logic of the code generator room on one side of
+  each SRAM, or a route channel across the SRAM column, so that no net has
+  sinks on both sides of a macro; or buffer those nets at placement with
+  the detour counted.
+* Repair setup after the tree with estimates that see the detours (global
+  route once, then repair on its parasitics in bounded rounds), so that
+  global route starts within the 0.6 ns the closing notes expect.
+
+Fill
+----
+
+Flow of commit 756f5bb, tried on full pass 1's sealed layout (its routing,
+not this pass's). The kit's metal squares are replaced by lattices of
+1 x 3 um rectangles and 1 um squares between the routing tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - worst 800 um window, kit's squares (kit deck, full pass 1)
+     - first own fill, 2 um and 1 um squares (kit deck)
+     - lattice fill (own window figures)
+     - share of the die, lattice fill
+   * - Metal1
+     - pass
+     - pass
+     - 40.0%
+     - 45.2%
+   * - Metal2
+     - 14.4%
+     - 17.6% (10 windows under 25%)
+     - 25.3%
+     - 44.1%
+   * - Metal3
+     - under 25% (10 windows)
+     - 18.0% (5 windows)
+     - 29.3%
+     - 50.2%
+   * - Metal4
+     - under 25% (9 windows)
+     - 23.8% (2 windows)
+     - 35.9%
+     - 55.0%
+   * - Metal5
+     - under 25% (13 windows)
+     - pass
+     - 35.7%
+     - 49.1%
+
+The own window figures come from a short KLayout script that sums shapes
+over the deck's 800 um windows at a 400 um step; on the first own fill it
+gave the deck's figures (17.6%, 17.7%, 18.0%). A spacing, width and
+largest-size check on the fill inside one 300 um window found no fill
+under 0.42 um from metal or fill, none under 1 um wide and none over 5 um.
+The kit's density deck on the lattice fill was started on this layout
+and had not finished when this was written. The fill gives 7.5 million
+shapes and a GDS of 478 MB (142 MB before); the gds stage took 14.5
+minutes.

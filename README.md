@@ -25,11 +25,19 @@ once (full pass 1). The chip is **not signed off**: setup, slew and
 capacitance miss after extraction because the flow estimated wires at half
 their extracted capacitance and 36 nets break the antenna ratio; every miss
 stands in signoff/pending. LVS passes; the density rules miss on Metal2 to
-Metal5 over the logic, the other deck reports so far show no marker that
-sign-off counts, and the drc check's own verdict was still running when
-this was written. A second pass with correlated wire
-values and pin timing at the pads is running from the clock tree
-(runs/full1.rst).
+Metal5 over the logic, the other deck reports show no marker that sign-off
+counts.
+
+A second pass (runs/pass2.rst, flow of commit fe00e14) rebuilt placement,
+the trees and global route with correlated wire values. Moving each SRAM's
+own clock buffers beside its pins took global-route hold from -1.435 ns to
+-0.498 ns; setup reads -3.083 ns at global route against -0.730 ns after the
+tree, because nets of the code generator with sinks on both sides of an
+SRAM are routed round the macro, and repair on global-route parasitics was
+too slow at this size to finish. The pass was stopped there; its figures
+are not sign-off figures. The own metal fill of commit 756f5bb raises the
+worst 800 um windows to 25.3% (Metal2) and above on full pass 1's layout,
+by the project's own window figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -50,6 +58,7 @@ values and pin timing at the pads is running from the clock tree
 | clock slew | 150 ps at typical | 175.94 ps on 8 of 7,143 pins | sign-off of full pass 1 |
 | placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.207 ns (TNS -2.96 ns) | trial 2, commit ef03056; same in full pass 1 |
 | setup after global-route repair (estimated wires) | met | -0.006 ns slow, hold +0.050 ns fast, shift hold +0.050 ns | full pass 1, commit ba722bc |
+| setup at global route before repair, correlated wires | reach repair within 0.6 ns of the tree | -3.083 ns (tree -0.730 ns), hold -0.558 ns fast; repair stopped | full pass 2, commit fe00e14 |
 | global route overflow | 0 | 0 | full pass 1 |
 | detailed route | no violation | 0 router violations, 4.36 m of wire on Metal2 to Metal5 | full pass 1 |
 | routing (sign-off's own checker, opens, shorts) | no marker | router 0 markers, no open or short; 48 port nets fail the top-layer item on their bond-pad pins (TopMetal2), listed as a tool row; every signal wire on Metal1 to Metal5 (`make check-layers-final`) | sign-off of full pass 1 |
@@ -57,6 +66,7 @@ values and pin timing at the pads is running from the clock tree
 | power at the workload | figure | 78.3 mW, 10.2 mW of it in the pads | sign-off of full pass 1 |
 | static IR drop | 1.6% at the measured power (2% at 1.25 times) | VDD 0.53% (6.3 mV), VSS 0.43% (5.1 mV), at 68.0 mW without the pads | sign-off of full pass 1 |
 | DRC (kit's deck, density included) | no marker | density: Metal2 34.10% of the die (35% minimum) and 44 windows of 800 um under 25% on Metal2 to Metal5 over the logic; Activ 41.07%, GatPoly 19.08%. Deck reports before the check's verdict: front end and wells 0 markers, back end only the kit's bond-pad Pad.fR markers (which sign-off does not count), extra parts 1 to 5 0; part 0 still running | sign-off of full pass 1 |
+| metal density, own fill | 25% in every 800 um window, 35 to 60% of the die | worst windows Metal2 25.3%, Metal3 29.3%, Metal4 35.9%, Metal5 35.7%; die 44.1 to 55.0% (estimate: own window script on full pass 1's layout) | commit 756f5bb, runs/pass2.rst |
 | LVS | no open, short or port error | pass, 23 of 23 items (SRAMs and pads as the kit's black boxes) | sign-off of full pass 1 |
 | scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift | `make check-scan`, trial 2; `make check-scan-final`, full pass 1: all 8 shift |
 | four-state reset check | no control output unknown after reset | pass | `make test`, commit 2361e02 |
@@ -96,7 +106,8 @@ core 2,419.2 um square, die 3,160.08 um square, 72 pads (west 12, south
 ## Use
 
 The project needs Yosys with read_slang, OpenROAD, Verilator, Icarus
-Verilog, KLayout, Python 3, GNU make, the IHP SG13G2 kit under `$PDK_ROOT`,
+Verilog, KLayout and a Python 3 with its module (`PYTHON`, for the metal
+fill), GNU make, the IHP SG13G2 kit under `$PDK_ROOT`,
 the reference flow's IHP platform under `$FLOW_HOME` (bond pad views and
 correlated wire values, read in place), and the sign-off command
 `signoff`, which judges every check of the chip.
@@ -126,19 +137,22 @@ the committed files.
   (-5.116 ns), recovery, slew, capacitance and clock slew from wire
   estimates at half the extracted capacitance; 36 antenna nets; one spare
   tie net without parasitics; port budgets against the mean arrival; 84
-  row gaps without decap. The flow, constraints and decap fixes are in
-  (commits d9e240d to 2361e02) and a second pass runs from the clock tree:
-  after the tree, slow setup is -0.690 ns, and global-route repair leaves
-  -0.955 ns on the code generator's shadow_p registers, the next timing
-  work.
+  row gaps without decap. Full pass 2 (runs/pass2.rst) stopped at global
+  route: -3.083 ns there from nets of the code generator that detour round
+  the SRAMs, and repair on global-route parasitics too slow to finish. Next:
+  keep the code generator's fetch-select logic on one side of each SRAM,
+  and repair after the tree on estimates that see the detours.
+- Antennas: the margin on global routes is 50% and decap is taken out
+  before each post-route diode round since commit fe00e14, not yet through
+  a routed layout.
 - The top-layer item of sign-off's routing check counts the 48 signal
   ports, which are the bond pads' TopMetal2 openings; it stays open as a
   tool row, with `make check-layers-final` standing in.
-- Metal density over the logic: the kit's metal fill finds little room
-  between routes, so Metal2 to Metal5 stay under 25% in 800 um windows
-  there; a finer fill of our own is the next step. The drc check of full
-  pass 1 had not printed its verdict when this was written (one part of
-  the extra rules still running).
+- Metal density over the logic: the own fill (commit 756f5bb) reaches
+  25.3% in the worst Metal2 window on full pass 1's layout, by our own
+  window figures; the kit's density deck on it and the drc verdict of a
+  whole sign-off run are still to come. The fill's 7.5 million shapes
+  make a GDS of 478 MB.
 - Metal5 straps across the logic are not built (PDN-0179 with the Metal1
   follow-pins); static drop is 0.53% without them.
 - Four BIST mutants survive because no fault-free SRAM model can show them
