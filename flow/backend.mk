@@ -23,8 +23,8 @@ export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 60
 export CTS_BUF_DISTANCE ?= 200
 export HOLD_SLACK_MARGIN ?= 0.05
-# Timing repair passes on global-route parasitics
-export GRT_REPAIR_PASSES ?= 150
+# Timing repair passes with buffers on global-route parasitics, each about ten minutes here
+export GRT_REPAIR_PASSES ?= 5
 
 # ROUTE
 export DIODE_CELL ?= sg13g2_antennanp

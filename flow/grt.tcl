@@ -54,9 +54,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file normalize $stage_dir/congestion_design.rpt]
 
-# Each move reroutes its nets, so the passes are bounded: unbounded, setup repair from -2.0 ns had
-# not printed its first progress line after 100 minutes
+# Sizing and pin swaps first: they move no cell, and took setup from -3.083 to -1.331 ns in three
+# minutes on full pass 2's routes. Each buffer after them is legalized and its nets rerouted, so
+# those passes are bounded: unbounded, setup repair with buffers from -2.0 ns had not printed its
+# first progress line after 100 minutes.
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(GRT_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes $::env(GRT_REPAIR_PASSES)
 global_route -start_incremental

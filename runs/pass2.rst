@@ -76,6 +76,14 @@ Diagnosis:
   printed none either, and was stopped. The first attempt of this pass had
   reached -0.955 ns after 906 moves.
 
+* **Sizing first.** The same global route repaired by sizing and pin swaps
+  alone (repair_timing -skip_buffering -skip_gate_cloning
+  -skip_buffer_removal, a separate session on this pass's tree database)
+  took setup from -3.083 ns (TNS -211.04) to -1.331 ns (TNS -7.63, 13
+  endpoints) in three minutes: 448 cells upsized, 149 pin swaps, no cell
+  moved. The grt stage now runs that first, then five
+  bounded passes with buffers, which had taken about ten minutes each.
+
 What comes next, each with its reason above:
 
 * Give the fetch-select logic of the code generator room on one side of
