@@ -140,7 +140,12 @@ over the deck's 800 um windows at a 400 um step; on the first own fill it
 gave the deck's figures (17.6%, 17.7%, 18.0%). A spacing, width and
 largest-size check on the fill inside one 300 um window found no fill
 under 0.42 um from metal or fill, none under 1 um wide and none over 5 um.
-The kit's density deck on the lattice fill was started on this layout
-and had not finished when this was written. The fill gives 7.5 million
+The kit's density deck (its run_drc.py with --density_only, 41 minutes at
+4 threads) then ran on the whole GDS of the gds stage of commit 756f5bb
+from full pass 1's routed DEF, and passed with no violation: Activ 41.07%,
+GatPoly 19.08%, Metal1 45.19%, Metal2 44.13%, Metal3 50.22%, Metal4 54.98%,
+Metal5 49.07%, TopMetal1 35.74%, TopMetal2 37.15% of the die, and no 800 um
+window under 25% or over 75%. The rest of the deck (the filler spacing
+and width rules among them) and sign-off's drc check have not run on it. The fill gives 7.5 million
 shapes and a GDS of 478 MB (142 MB before); the gds stage took 14.5
 minutes.

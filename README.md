@@ -35,9 +35,9 @@ own clock buffers beside its pins took global-route hold from -1.435 ns to
 tree, because nets of the code generator with sinks on both sides of an
 SRAM are routed round the macro, and repair on global-route parasitics was
 too slow at this size to finish. The pass was stopped there; its figures
-are not sign-off figures. The own metal fill of commit 756f5bb raises the
-worst 800 um windows to 25.3% (Metal2) and above on full pass 1's layout,
-by the project's own window figures.
+are not sign-off figures. With the own metal fill of commit 756f5bb, full pass 1's
+layout passes the kit's density deck (run alone, not yet through
+sign-off's drc check).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -66,7 +66,7 @@ by the project's own window figures.
 | power at the workload | figure | 78.3 mW, 10.2 mW of it in the pads | sign-off of full pass 1 |
 | static IR drop | 1.6% at the measured power (2% at 1.25 times) | VDD 0.53% (6.3 mV), VSS 0.43% (5.1 mV), at 68.0 mW without the pads | sign-off of full pass 1 |
 | DRC (kit's deck, density included) | no marker | density: Metal2 34.10% of the die (35% minimum) and 44 windows of 800 um under 25% on Metal2 to Metal5 over the logic; Activ 41.07%, GatPoly 19.08%. Deck reports before the check's verdict: front end and wells 0 markers, back end only the kit's bond-pad Pad.fR markers (which sign-off does not count), extra parts 1 to 5 0; part 0 still running | sign-off of full pass 1 |
-| metal density, own fill | 25% in every 800 um window, 35 to 60% of the die | worst windows Metal2 25.3%, Metal3 29.3%, Metal4 35.9%, Metal5 35.7%; die 44.1 to 55.0% (estimate: own window script on full pass 1's layout) | commit 756f5bb, runs/pass2.rst |
+| metal density, own fill | 25% in every 800 um window, 35 to 60% of the die | kit's density deck alone: no violation on full pass 1's layout (Metal1 to Metal5 at 44.1 to 55.0% of the die; worst windows by our own script Metal2 25.3%, Metal3 29.3%) | gds stage of commit 756f5bb, runs/pass2.rst |
 | LVS | no open, short or port error | pass, 23 of 23 items (SRAMs and pads as the kit's black boxes) | sign-off of full pass 1 |
 | scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift | `make check-scan`, trial 2; `make check-scan-final`, full pass 1: all 8 shift |
 | four-state reset check | no control output unknown after reset | pass | `make test`, commit 2361e02 |
@@ -148,11 +148,10 @@ the committed files.
 - The top-layer item of sign-off's routing check counts the 48 signal
   ports, which are the bond pads' TopMetal2 openings; it stays open as a
   tool row, with `make check-layers-final` standing in.
-- Metal density over the logic: the own fill (commit 756f5bb) reaches
-  25.3% in the worst Metal2 window on full pass 1's layout, by our own
-  window figures; the kit's density deck on it and the drc verdict of a
-  whole sign-off run are still to come. The fill's 7.5 million shapes
-  make a GDS of 478 MB.
+- Metal density: with the own fill (commit 756f5bb) full pass 1's layout
+  passes the kit's density deck run alone; sign-off's drc check (the whole
+  deck, filler spacing included) has not run on it. The fill's 7.5
+  million shapes make a GDS of 478 MB, which will lengthen the deck runs.
 - Metal5 straps across the logic are not built (PDN-0179 with the Metal1
   follow-pins); static drop is 0.53% without them.
 - Four BIST mutants survive because no fault-free SRAM model can show them
