@@ -137,11 +137,14 @@ the committed files.
   (-5.116 ns), recovery, slew, capacitance and clock slew from wire
   estimates at half the extracted capacitance; 36 antenna nets; one spare
   tie net without parasitics; port budgets against the mean arrival; 84
-  row gaps without decap. Full pass 2 (runs/pass2.rst) stopped at global
-  route: -3.083 ns there from nets of the code generator that detour round
-  the SRAMs, and repair on global-route parasitics too slow to finish. Next:
-  keep the code generator's fetch-select logic on one side of each SRAM,
-  and repair after the tree on estimates that see the detours.
+  row gaps without decap. Full pass 2 (runs/pass2.rst) reads -3.083 ns
+  at global route from nets of the code generator that detour round the
+  SRAMs; repair with buffers on global-route parasitics is too slow to
+  finish, and sizing first (commit 6f963ca) takes it to -1.319 ns on 17
+  endpoints. The global and detailed route of that commit had not finished
+  when this was written, so pass 2 has no routed figure. Next: keep the code
+  generator's fetch-select logic on one side of each SRAM, and repair
+  after the tree on estimates that see the detours.
 - Antennas: the margin on global routes is 50% and decap is taken out
   before each post-route diode round since commit fe00e14, not yet through
   a routed layout.
