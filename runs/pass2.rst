@@ -84,6 +84,13 @@ Diagnosis:
   moved. The grt stage now runs that first, then five
   bounded passes with buffers, which had taken about ten minutes each.
 
+  In the grt stage of commit 6f963ca, after repair_design, sizing took
+  setup to -1.319 ns (17 endpoints, 383 cells upsized, 116 pin swaps), and
+  the five passes with buffers to -1.330 ns (TNS -6.6 ns, 9 endpoints; 24
+  buffers), all on u_core.u_code_gen.shadow_p and its neighbours. Hold
+  repair then found 432 endpoints, worst -0.558 ns fast at an SRAM's BIST
+  write enable; the stage had not ended when this was written.
+
 What comes next, each with its reason above:
 
 * Give the fetch-select logic of the code generator room on one side of

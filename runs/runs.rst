@@ -145,3 +145,12 @@ Area is the core.
      - 0
      - not routed
      - 5.85
+   * - full pass 2, global route, sizing then five passes with buffers
+     - 6f963ca
+     - grt (hold repair running when recorded)
+     - -1.330
+     - -6.6
+     - -0.558 (fast, before hold repair)
+     - 0
+     - not routed
+     - 5.85
