@@ -89,7 +89,20 @@ Diagnosis:
   the five passes with buffers to -1.330 ns (TNS -6.6 ns, 9 endpoints; 24
   buffers), all on u_core.u_code_gen.shadow_p and its neighbours. Hold
   repair then found 432 endpoints, worst -0.558 ns fast at an SRAM's BIST
-  write enable; the stage had not ended when this was written.
+  write enable, and its five passes left -0.347 ns (TNS -2.05 ns). The
+  stage took 48.5 minutes:
+
+  .. code-block:: text
+
+     repaired slow  setup wns -1.330 tns -7.036  hold worst slack 0.036
+     repaired fast  setup worst slack 1.742      hold wns -0.347 tns -2.054
+     shift    slow  hold wns -2.964 tns -31.865
+     shift repaired slow  hold worst slack 0.164
+     shift repaired fast  hold wns -0.171 tns -0.228
+     decap cells 168781
+
+  Detailed routing of this stage's database had started and not ended
+  when this was written.
 
 What comes next, each with its reason above:
 

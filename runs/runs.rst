@@ -147,10 +147,10 @@ Area is the core.
      - 5.85
    * - full pass 2, global route, sizing then five passes with buffers
      - 6f963ca
-     - grt (hold repair running when recorded)
+     - grt
      - -1.330
-     - -6.6
-     - -0.558 (fast, before hold repair)
+     - -7.04
+     - -0.347 (fast); shift -0.171 (fast)
      - 0
      - not routed
      - 5.85

@@ -58,7 +58,7 @@ sign-off's drc check).
 | clock slew | 150 ps at typical | 175.94 ps on 8 of 7,143 pins | sign-off of full pass 1 |
 | placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.207 ns (TNS -2.96 ns) | trial 2, commit ef03056; same in full pass 1 |
 | setup after global-route repair (estimated wires) | met | -0.006 ns slow, hold +0.050 ns fast, shift hold +0.050 ns | full pass 1, commit ba722bc |
-| setup at global route before repair, correlated wires | reach repair within 0.6 ns of the tree | -3.083 ns (tree -0.730 ns), hold -0.558 ns fast; repair stopped | full pass 2, commit fe00e14 |
+| setup at global route, correlated wires | met | before repair -3.083 ns (tree -0.730 ns); after sizing and bounded repair -1.330 ns (TNS -7.04), hold -0.347 ns fast, shift hold -0.171 ns fast | full pass 2, commits fe00e14 and 6f963ca |
 | global route overflow | 0 | 0 | full pass 1 |
 | detailed route | no violation | 0 router violations, 4.36 m of wire on Metal2 to Metal5 | full pass 1 |
 | routing (sign-off's own checker, opens, shorts) | no marker | router 0 markers, no open or short; 48 port nets fail the top-layer item on their bond-pad pins (TopMetal2), listed as a tool row; every signal wire on Metal1 to Metal5 (`make check-layers-final`) | sign-off of full pass 1 |
@@ -140,9 +140,10 @@ the committed files.
   row gaps without decap. Full pass 2 (runs/pass2.rst) reads -3.083 ns
   at global route from nets of the code generator that detour round the
   SRAMs; repair with buffers on global-route parasitics is too slow to
-  finish, and sizing first (commit 6f963ca) takes it to -1.319 ns on 17
-  endpoints. The global and detailed route of that commit had not finished
-  when this was written, so pass 2 has no routed figure. Next: keep the code
+  finish, and sizing first (commit 6f963ca) takes it to -1.330 ns (TNS
+  -7.04 ns) after the stage's repair, with hold -0.347 ns fast and -0.171
+  ns in shift still open. Its detailed route had not finished when this
+  was written, so pass 2 has no routed figure. Next: keep the code
   generator's fetch-select logic on one side of each SRAM, and repair
   after the tree on estimates that see the detours.
 - Antennas: the margin on global routes is 50% and decap is taken out
