@@ -33,9 +33,10 @@ the trees and global route with correlated wire values. Moving each SRAM's
 own clock buffers beside its pins took global-route hold from -1.435 ns to
 -0.498 ns; setup reads -3.083 ns at global route against -0.730 ns after the
 tree, because nets of the code generator with sinks on both sides of an
-SRAM are routed round the macro, and repair on global-route parasitics was
-too slow at this size to finish. The pass was stopped there; its figures
-are not sign-off figures. With the own metal fill of commit 756f5bb, full pass 1's
+SRAM are routed round the macro. Repair with buffers on global-route
+parasitics is too slow at this size; sizing first (commit 6f963ca) brings
+global route to -1.330 ns. The pass has not reached detailed routing's
+end; its figures are estimates, not sign-off figures. With the own metal fill of commit 756f5bb, full pass 1's
 layout passes the kit's density deck (run alone, not yet through
 sign-off's drc check).
 
