@@ -35,6 +35,12 @@ export DECAP_CELLS ?= sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS ?= sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
+# ECO
+# Repair passes with buffers on extracted parasitics after detailed routing
+export ECO_REPAIR_PASSES ?= 3
+# Stage whose database the final stage fills: eco, or route to leave the ECO out
+FINAL_FROM ?= eco
+
 # GDS
 # A Python with KLayout's module, for the metal fill's worker processes
 export PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -50,15 +56,18 @@ CTS_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUF_LIST CTS_
 GRT_VARS := SHIFT_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN \
   DECAP_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_REPAIR_PASSES
 ROUTE_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL DECAP_CELLS
+ECO_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL DECAP_CELLS FILL_CELLS RCX_RULES \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_REPAIR_PASSES
 FINAL_VARS := FILL_CELLS RCX_RULES
 GDS_VARS := KLAYOUT_TECH_DIR LAYER_MAP GDS_FILES
 VIEWS_VARS := RCX_RULES
 
-.PHONY: cts grt route final gds views signoff $(FINAL_CHECKS) check-final-bad check-layers-bad
+.PHONY: cts grt route eco final gds views signoff $(FINAL_CHECKS) check-final-bad check-layers-bad
 
 cts: $(BUILD_DIR)/cts/cts.odb
 grt: $(BUILD_DIR)/grt/grt.odb
 route: $(BUILD_DIR)/route/route.odb
+eco: $(BUILD_DIR)/eco/eco.odb
 final: $(BUILD_DIR)/final/final.odb
 gds: $(BUILD_DIR)/final/final.gds
 views: $(BUILD_DIR)/views/$(DESIGN).lef
@@ -85,12 +94,20 @@ $(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/grt/grt.odb FORCE
 $(BUILD_DIR)/route/route.odb: $(BUILD_DIR)/route/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/route.tcl)
 
+# ECO on the routed database, extracted in a session of its own
+ECO_RUN = STAGE_DIR=$(BUILD_DIR)/eco ECO_INPUT=$(BUILD_DIR)/route/route.odb $(OPENROAD)
+$(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/route.odb FORCE
+	$(call stamp,flow/eco_extract.tcl flow/eco.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(ECO_VARS))
+
+$(BUILD_DIR)/eco/eco.odb: $(BUILD_DIR)/eco/inputs.sha256
+	$(call run,{ $(ECO_RUN) flow/eco_extract.tcl && $(ECO_RUN) flow/eco.tcl; })
+
 # FINAL
-$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/route/route.odb FORCE
+$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/$(FINAL_FROM)/$(FINAL_FROM).odb FORCE
 	$(call stamp,flow/final.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(FINAL_VARS))
 
 $(BUILD_DIR)/final/final.odb: $(BUILD_DIR)/final/inputs.sha256
-	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/final.tcl)
+	$(call run,STAGE_DIR=$(@D) FINAL_INPUT=$(BUILD_DIR)/$(FINAL_FROM)/$(FINAL_FROM).odb $(OPENROAD) flow/final.tcl)
 
 # GDS
 # Built in its own folder, then copied to where sign-off reads it

@@ -1,7 +1,7 @@
 set_thread_count $::env(NUM_CORES)
 set stage_dir $::env(STAGE_DIR)
 
-read_db $::env(BUILD_DIR)/route/route.odb
+read_db $::env(FINAL_INPUT)
 set ::clock_tree_built 1
 source flow/backend.tcl
 

@@ -1,0 +1,168 @@
+set_thread_count $::env(NUM_CORES)
+set stage_dir $::env(STAGE_DIR)
+
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+source flow/backend.tcl
+source flow/decap.tcl
+
+set block [ord::get_db_block]
+# PARASITICS of the routed design, from the extraction session
+read_spef -corner slow $stage_dir/routed.spef
+read_spef -corner fast $stage_dir/routed.spef
+
+proc routed_nets {label} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  puts "eco: $count nets with wires $label"
+}
+routed_nets "as read"
+
+# DECAP and fill out, so resized and new cells find room beside them
+set removed 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $::env(DECAP_CELLS) $master] >= 0 || [lsearch -exact $::env(FILL_CELLS) $master] >= 0} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "decap: $removed cells removed"
+
+# Master, place and connections of each cell before repair
+proc cell_state {inst} {
+  set pins [lsort [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }]]
+  list [[$inst getMaster] getName] [$inst getLocation] $pins
+}
+array set before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore]} {
+    set before([$inst getName]) [cell_state $inst]
+  }
+}
+
+# REPAIR on extracted parasitics
+# Global routes again, for the nets that repair changes: the routed database keeps too few of them
+# for buffering (RSZ-0074)
+foreach adjustment $::env(GRT_ADJUSTMENTS) {
+  lassign [split $adjustment :] layer value
+  set_global_routing_layer_adjustment $layer $value
+}
+global_route -allow_congestion
+
+# Nets to the pads and the cells on them stay as they are: the bond-pad terminals lie above the
+# routing layers, and the global router's tree of such a net, once changed, stops repair (RSZ-0074)
+set pad_nets [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]]]
+set pad_cells [get_cells -of_objects [get_pins -of_objects $pad_nets]]
+set_dont_touch $pad_nets
+set_dont_touch $pad_cells
+puts "eco: [llength $pad_nets] pad nets and [llength $pad_cells] cells on them kept"
+
+# Sizing and pin swaps only for setup: they add no cell, and took full pass 1's routed design from
+# -4.218 to -1.070 ns. Setup buffering on these routes stops on a net whose global route misses its
+# pins (RSZ-0074); hold repair, which needs buffers, is bounded, and where it stops the same way the
+# stage goes on with what it has done, and says so.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal
+set hold_repair done
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes $::env(ECO_REPAIR_PASSES)} message]} {
+  set hold_repair "stopped: $message"
+}
+puts "eco: hold repair $hold_repair"
+routed_nets "after repair"
+unset_dont_touch $pad_nets
+unset_dont_touch $pad_cells
+
+# Only new and changed cells move in legalization
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![[$inst getMaster] isCore]} {
+    continue
+  }
+  if {[info exists before($name)] && $before($name) eq [cell_state $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] cells new or changed"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a changed cell go, and are routed again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [dict size $nets] nets to route again"
+routed_nets "before routing"
+global_route -end_incremental -congestion_report_file [file normalize $stage_dir/congestion_eco.rpt]
+
+puts "decap: [insert_decap] cells added again"
+source flow/supplies.tcl
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+set route_command [list detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1]
+tee -variable route_messages $route_command
+write_db $stage_dir/eco.odb
+
+# One diode round where the new routes break an antenna rule, decap out as in the route stage
+proc antenna_count {} {
+  tee -variable messages [list check_antennas -report_file $::stage_dir/antenna.rpt]
+  if {![regexp {Found (\d+) net violations} $messages -> count]} {
+    error "no net count in the antenna check"
+  }
+  return $count
+}
+set antenna_before [antenna_count]
+if {$antenna_before > 0} {
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $::env(DECAP_CELLS) [[$inst getMaster] getName]] >= 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  repair_antennas $::env(DIODE_CELL) -iterations 5
+  puts "decap: [insert_decap] cells added again"
+  global_connect
+  check_placement -verbose
+  tee -variable route_messages $route_command
+  write_db $stage_dir/eco.odb
+}
+set antenna_nets [antenna_count]
+
+# REPORTS
+# Timing after the ECO is the final stage's, on its own extraction
+set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $route_messages] end]
+set report [open $stage_dir/eco.rpt a]
+puts $report "hold repair $hold_repair"
+puts $report "cells new or changed [llength $changed]"
+puts $report "nets routed again [dict size $nets]"
+puts $report "detailed route violations $violations"
+puts $report "antenna nets after routing $antenna_before, after one diode round $antenna_nets"
+close $report
+puts [read [open $stage_dir/eco.rpt]]
