@@ -56,7 +56,7 @@ define run
 endef
 
 .PHONY: all synth floorplan scan pdn place groute ci-place check-floorplan check-floorplan-bad \
-  image clean test check-xcheck check-xcheck-synth check-xcheck-bad check-scan check-scan-bad FORCE
+  image image-final clean test check-xcheck check-xcheck-synth check-xcheck-bad check-scan check-scan-bad FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -140,6 +140,10 @@ ci-place: $(BUILD_DIR)/place/place.odb
 image: $(BUILD_DIR)/place/place.odb
 	STAGE_DIR=$(BUILD_DIR)/place $(OPENROAD) flow/image.tcl > $(BUILD_DIR)/place/image.log 2>&1
 	STAGE_DIR=$(BUILD_DIR)/place klayout -zz -r flow/image.py
+
+# The final stage writes its DEF
+image-final: $(BUILD_DIR)/final/final.odb
+	STAGE_DIR=$(BUILD_DIR)/final klayout -zz -r flow/image.py
 
 clean:
 	rm -rf $(BUILD_DIR)

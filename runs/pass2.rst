@@ -1,12 +1,12 @@
-Full pass 2: placement to global route with correlated wire values
-==================================================================
+Full pass 2: placement to sign-off with correlated wire values
+==============================================================
 
 The second pass rebuilds placement, the clock trees and global route with
 the platform's correlated wire values, pin timing at the pads (commit
-4a5d4ec) and the fixes below. It reached the timing repair after global
-route; detailed routing, fill, views and sign-off of this pass are still
-to run. Every figure is the stage's own report at 8 threads, slow corner,
-func, on estimated parasitics.
+4a5d4ec) and the fixes below, then routes, extracts, fills and runs
+sign-off. Figures up to global route are the stage's own report at 8
+threads, slow corner, func, on estimated parasitics; later ones say where
+they come from.
 
 Placement and clock trees
 -------------------------
@@ -101,8 +101,7 @@ Diagnosis:
      shift repaired fast  hold wns -0.171 tns -0.228
      decap cells 168781
 
-  Detailed routing of this stage's database had started and not ended
-  when this was written.
+  Detailed routing of this stage's database follows below.
 
 What comes next, each with its reason above:
 
@@ -113,6 +112,143 @@ What comes next, each with its reason above:
 * Repair setup after the tree with estimates that see the detours (global
   route once, then repair on its parasitics in bounded rounds), so that
   global route starts within the 0.6 ns the closing notes expect.
+
+Detailed route
+--------------
+
+Route stage of commit 6f963ca on the grt database above, 8 threads, the
+machine shared with other runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - router violations by iteration
+     - antenna nets after it
+     - time
+   * - first route
+     - 25,440, 9,971, 8,203, 65, 0
+     - 107
+     - 75 min
+   * - first diode round (decap out, diodes, decap in, reroute)
+     - 3,332, 457, 344, 2, 0
+     - 19
+     - 35 min
+   * - second diode round
+     - 936, 146, 108, 0
+     - 2
+     - 40 min
+
+Wire after the first route: 4.42 m on Metal2 to Metal5 (Metal2 1.61 m,
+Metal3 1.93 m, Metal4 0.52 m, Metal5 0.37 m), 446,525 vias. Full pass 1
+left 36 nets over the antenna ratio after one round at a margin of 30%;
+with 50% and decap out before the diodes the first round leaves 19 and
+the second 2. The stage took 3.0 hours (10,796 s) and ends with 0 router
+violations and 4.42 m of signal wire.
+
+Each diode round costs a full reroute here: taking out and putting back
+168,000 decap cells touches every row, and the router's first pass then
+walks the whole die again (15 to 20 minutes) before the repair passes.
+
+Extraction
+----------
+
+The final stage on the database of the first diode round (19 antenna
+nets; ``make final FINAL_FROM=route``, in a copy of the build with the
+same stamps, started while the second round ran), the kit's extraction
+rules, both corners:
+
+.. code-block:: text
+
+   extracted slow  setup wns -1.194 tns -12.775  hold wns 0.000 tns 0.000
+   extracted slow  setup worst slack -1.194  hold worst slack 0.115
+   extracted fast  setup worst slack 2.160  hold worst slack 0.024
+
+   u_core.u_combiner.square_in[37]_reg/D   -1.19 (VIOLATED)
+   u_core.u_combiner.square_in[58]_reg/D   -0.95 (VIOLATED)
+   u_core.u_combiner.square_in[38]_reg/D   -0.93 (VIOLATED)
+   u_core.u_code_gen.shadow_p[63]_reg/D    -0.90 (VIOLATED)
+   u_core.u_code_gen.shadow_d[63]_reg/D    -0.88 (VIOLATED)
+   recovery, worst: u_core.u_combiner.g_channel[1].data_pin[14]_reg/RESET_B  +0.09 (MET)
+
+Full pass 1 read -4.218 ns here, and recovery -2.63 ns. With the
+correlated values before routing, the extracted slack is 0.14 ns better
+than the global-route figure (-1.330 ns). The two worst paths are the combiner's
+squaring input (k2_scaled[34] through a 16x inverter to 40 gates of the
+adder tree) and the code generator's fetch select, which still detours
+round the SRAM.
+
+Sign-off before the ECO
+-----------------------
+
+``signoff run`` (1.6d) on the final database of the first diode round
+above, every check but drc (``--only``, 4 jobs, 4,540 s without the
+routing check), and ``--only lvs`` on its GDS (own metal fill, 2,936 s).
+Both ran from a copy of the repository, where lock has no locked folder
+to compare and reads n/a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - full pass 1
+     - full pass 2
+   * - setup, slow corner, func and bist
+     - -5.116 ns, 356 endpoints
+     - -1.851 ns, 57 of 16,456 endpoints, 28.25 ns in all
+   * - recovery, slow corner
+     - -3.424 ns, 141 endpoints
+     - -0.443 ns, 10 of 5,292 endpoints (dp_release to channel 1)
+   * - hold, every mode and corner
+     - met
+     - met
+   * - slew and capacitance, slow corner
+     - 1,175 and 90
+     - 135 and 5; worst 3.759 ns on k2_scaled[32] (limit 2.507)
+   * - SRAM input slew, typical and fast
+     - up to 0.85 ns at fast
+     - A_DIN[11] of two code memories, 0.514 ns typical (0.476) and
+       0.430 ns fast (0.38)
+   * - clock slew, typical
+     - 175.94 ps on 8 pins
+     - 210.27 ps on 9 of 7,143 pins (pilot collar, channel 1)
+   * - port budgets (sdc)
+     - 25 of 31
+     - 31 of 31, pin timing at the pads
+   * - parasitics
+     - one spare tie net in two parts
+     - pass
+   * - antenna
+     - 36 nets
+     - 19 nets, worst 404.80 on u_core.bist_bus[10] (this database;
+       the route stage's second round leaves 2)
+   * - power, IR
+     - 68.0 mW; VDD 0.53%, VSS 0.43%
+     - 68.5 mW; VDD 0.53% (6.35 mV), VSS 0.43% (5.19 mV)
+   * - LVS
+     - 23 of 23
+     - 23 of 23
+   * - bench, gatesim, coverage, mutants, equiv, rtl, structure,
+       crossings, placement, macros, grid, corners, constrained,
+       exceptions, goals
+     - pass
+     - pass
+
+Sign-off's extraction reads the long nets heavier than the flow's
+extraction with the kit's rules: -1.851 ns against -1.194 ns on the same
+path group, and slews up to 3.76 ns where the flow saw 2.41 ns. The
+worst setup path has two sg13g2_o21ai_1 (the kit's only size) each
+driving about 0.16 pF of wire: 4.2 ns of the path. Sizing cannot mend
+them; a buffer on each would.
+
+The own checks on the same database (``make check-final``,
+``check-layers-final``, ``check-floorplan-final``, ``check-scan-final``)
+all pass: 1,000 spare gates in 100 groups (1.53% of 65,312 logic cells),
+all tied, every site within 168 um of a group; 168,656 decap cells and no
+row gap of four sites or more without decap outside the spare groups;
+every signal wire on Metal1 to Metal5; die 3,160.08 um, core 2,419.2 um,
+utilization 53.5% (macros and cells without fill or decap), 72 pads on
+the plan's sides; all eight chains shift on the final netlist.
 
 Fill
 ----

@@ -10,9 +10,10 @@ search 128 quarter-chip phases by four bins each. The host configures it
 over SPI on the south pads. One flat level, `dalhart_acq`, holds the 72-pad
 ring and the core `acq_core`.
 
-![Final layout of full pass 1, commit ba722bc](runs/final.png)
+![Final layout of full pass 2, commit 6f963ca](runs/final.png)
 
-The picture is the routed and filled core of full pass 1 (commit ba722bc):
+The picture is the routed and filled core of full pass 2 (flow of commit
+6f963ca, database of the first post-route diode round, `make image-final`):
 the four SRAM rows with the island channels between them, the energy SRAMs
 at the east end of the spine, decap in every row gap, and the 72-pad ring.
 
