@@ -182,8 +182,8 @@ Sign-off before the ECO
 -----------------------
 
 ``signoff run`` (1.6d) on the final database of the first diode round
-above, every check but drc (``--only``, 4 jobs, 4,540 s without the
-routing check), and ``--only lvs`` on its GDS (own metal fill, 2,936 s).
+above, every check but drc and lvs (``--only``, 4 jobs, 98 minutes on a
+loaded machine), and ``--only lvs`` on its GDS (own metal fill, 2,936 s).
 Both ran from a copy of the repository, where lock has no locked folder
 to compare and reads n/a.
 
@@ -223,11 +223,15 @@ to compare and reads n/a.
      - 19 nets, worst 404.80 on u_core.bist_bus[10] (this database;
        the route stage's second round leaves 2)
    * - power, IR
-     - 68.0 mW; VDD 0.53%, VSS 0.43%
-     - 68.5 mW; VDD 0.53% (6.35 mV), VSS 0.43% (5.19 mV)
+     - 78.3 mW; VDD 0.53%, VSS 0.43% at 68.0 mW without the pads
+     - 78.8 mW; VDD 0.53% (6.35 mV), VSS 0.43% (5.19 mV) at 68.5 mW
+       without the pads
    * - LVS
      - 23 of 23
      - 23 of 23
+   * - routing (sign-off's checker)
+     - 5 of 6; top_layer on the 48 port nets
+     - 5 of 6; the same 48 port nets (tool row), 3,960 s
    * - bench, gatesim, coverage, mutants, equiv, rtl, structure,
        crossings, placement, macros, grid, corners, constrained,
        exceptions, goals
@@ -249,6 +253,55 @@ row gap of four sites or more without decap outside the spare groups;
 every signal wire on Metal1 to Metal5; die 3,160.08 um, core 2,419.2 um,
 utilization 53.5% (macros and cells without fill or decap), 72 pads on
 the plan's sides; all eight chains shift on the final netlist.
+
+ECO on the extracted routes
+---------------------------
+
+The eco stage (commit ba72a9e) extracts the routed database in a session
+of its own, reads that SPEF at both corners in a second session, routes
+globally again, resizes and swaps pins for setup (no buffers), repairs
+hold with at most three passes, legalizes only the new and changed cells,
+takes the wires off every net on them, reroutes, and runs one diode
+round if the new routes break an antenna rule. On pass 2's route
+database (8 threads):
+
+.. code-block:: text
+
+   routed slow  setup wns -1.194 tns -12.726  hold worst slack 0.117
+   routed fast  hold worst slack 0.024
+   setup: 35 endpoints; 101 cells upsized, 62 pin swaps; -1.025 ns, 3 endpoints on the SPEF
+   hold: 14 endpoints, 10 hold buffers, worst +0.057 ns
+   160 cells new or changed, 423 nets rerouted; router 2,005, 756, 704, 1, 0 violations, 38 min
+   antenna nets after the reroute 7 (worst 263.62 on Metal4)
+
+   final stage on that database, the flow's extraction:
+   extracted slow  setup wns -1.132 tns -3.668  hold worst slack 0.169
+   extracted fast  setup worst slack 2.260      hold worst slack 0.051
+
+Sign-off (slack, electrical, clocks, antenna and the timing checks
+beside them, ``--only``) on the final database of that ECO, before its
+diode round:
+
+.. code-block:: text
+
+   setup/func/slow     -1.7026 ns, 30 of 16,456 endpoints miss, by 10.22 ns in all (before: -1.8506, 57, 28.25)
+   recovery/func/slow  -0.4028 ns, 10 endpoints (before: -0.4429)
+   slew/func/slow      116 pins over (before: 135); capacitance 5
+   antenna             7 nets, worst 263.62 (Metal4)
+   parasitics, corners pass
+
+Findings while building the stage, on full pass 1's final database:
+
+* Extraction rewrites the wires it reads. Routed after it in the same
+  session, the router stopped on 79 non-orthogonal wires (DRT-1010).
+  Extraction now has its own session and writes the SPEF.
+* Setup repair with buffers on these routes stops with RSZ-0074 (a global
+  route that reaches one of three pins) on a report-port net, also with
+  the pad nets and their cells under dont_touch and after a fresh global
+  route. The stage sizes only; the long nets of the combiner keep their
+  single sg13g2_o21ai_1 drivers.
+* On full pass 1, sizing alone took the extracted design from -4.218 to
+  -1.070 ns (473 cells upsized, 109 pin swaps).
 
 Fill
 ----

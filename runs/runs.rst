@@ -154,3 +154,30 @@ Area is the core.
      - 0
      - not routed
      - 5.85
+   * - full pass 2, detailed route and extraction (runs/pass2.rst)
+     - 6f963ca
+     - final on the first diode round's database
+     - -1.194
+     - -12.78
+     - +0.024 (fast)
+     - 0
+     - 0 router violations
+     - 5.85
+   * - full pass 2, sign-off before the ECO
+     - 6f963ca
+     - signoff, every check but drc
+     - -1.851
+     - -28.25
+     - met
+     - 0
+     - LVS pass; drc not run
+     - 5.85
+   * - full pass 2, ECO on the extracted routes
+     - ba72a9e
+     - eco, then final
+     - -1.132
+     - -3.67
+     - +0.051 (fast)
+     - 0
+     - 0 router violations
+     - 5.85

@@ -21,61 +21,67 @@ at the east end of the spine, decap in every row gap, and the 72-pad ring.
 
 RTL, reference model and bench are complete at full size, and the RTL is
 frozen at commit 5c81728 (outline below). The flow takes the chip to a
-sealed, filled GDS with hand-off views, and the whole sign-off ran on it
-once (full pass 1). The chip is **not signed off**: setup, slew and
-capacitance miss after extraction because the flow estimated wires at half
-their extracted capacitance and 36 nets break the antenna ratio; every miss
-stands in signoff/pending. LVS passes; the density rules miss on Metal2 to
-Metal5 over the logic, the other deck reports show no marker that sign-off
-counts.
+sealed, filled GDS with hand-off views. The chip is **not signed off**;
+every miss stands in signoff/pending.
 
-A second pass (runs/pass2.rst, flow of commit fe00e14) rebuilt placement,
-the trees and global route with correlated wire values. Moving each SRAM's
-own clock buffers beside its pins took global-route hold from -1.435 ns to
--0.498 ns; setup reads -3.083 ns at global route against -0.730 ns after the
-tree, because nets of the code generator with sinks on both sides of an
-SRAM are routed round the macro. Repair with buffers on global-route
-parasitics is too slow at this size; sizing first (commit 6f963ca) brings
-global route to -1.330 ns. The pass has not reached detailed routing's
-end; its figures are estimates, not sign-off figures. With the own metal fill of commit 756f5bb, full pass 1's
-layout passes the kit's density deck (run alone, not yet through
-sign-off's drc check).
+Full pass 2 (runs/pass2.rst; flow of commit 6f963ca to detailed route)
+is the current layout. Sign-off on its routed database, every check but
+drc: setup -1.851 ns on 57 endpoints and recovery -0.443 ns on 10 at the
+slow corner, 135 slew and 5 capacitance misses, 9 clock pins over the
+clock slew limit at typical, 19 antenna nets (2 after the route stage's
+second diode round); hold, port budgets, parasitics, IR, LVS, the
+function and logic checks pass, and so do the own checks (spares, decap,
+layers, outline, utilization 53.5%, eight chains). Full pass 1 read
+-5.116 ns and 1,175 slew misses.
+
+The worst remaining paths are long nets of the combiner's squaring input
+driven by sg13g2_o21ai_1, the kit's only size, and the code generator's
+fetch select, which detours round an SRAM. The ECO stage (commit
+ba72a9e) resizes and swaps pins on the extracted routes and reroutes what
+changed; on pass 2 it took the flow's extracted setup from -1.194 ns to
+-1.132 ns (TNS -12.7 to -3.7 ns). Buffering there stops on RSZ-0074, so
+the long nets keep their single drivers.
+
+DRC: sign-off's drc check has not reached a verdict on a layout with the
+own metal fill (commit 756f5bb); the kit's density deck alone passes full
+pass 1's layout with it. Full pass 1 with the kit's fill missed density.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, commit 5c81728 |
 | report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, commit 5c81728 |
-| bench on the RTL | every run passes | 17 of 17 items | sign-off of full pass 1, commit ba722bc |
-| bench on the synthesized and final netlists (gatesim, BIST run included) | every run passes | 24 of 24 items | sign-off of full pass 1 |
-| line and branch coverage | 90% | 99.2% and 98.5% | `signoff --only coverage`, commit 5c81728; passes again in full pass 1 |
-| mutants caught | 85% general, 70% control | 86.7% (26 of 30), 80% (16 of 20) | `signoff --only mutants`, commit 5c81728; passes again in full pass 1 |
-| equivalence, RTL match, structure, crossings | pass | pass (6, 6, 6 and 16 items) | sign-off of full pass 1 |
-| crossings listed with a scheme | all | 16 of 16 items | sign-off of full pass 1 |
-| constraints: constrained, exceptions | pass | 26 of 26, 3 of 3 | sign-off of full pass 1 |
-| port budgets (sdc) | pin timing at the pads | 25 of 31 items: six budgets counted from the mean arrival | sign-off of full pass 1; pin timing since commit 4a5d4ec: 31 of 31 items in `signoff --early` on the placement of full pass 1 with the constraints of commit feb5bdb, not yet through a routed layout |
-| extracted setup, slow corner, func and bist | WNS 0 | -5.116 ns (356 of 16,460 endpoints) | sign-off of full pass 1 |
-| extracted recovery, slow corner | 0 | -3.424 ns (141 endpoints) | sign-off of full pass 1 |
-| extracted hold, every mode and corner, shift included | 0 | met, worst +0.039 ns (shift, fast) | sign-off of full pass 1 |
-| slew, capacitance | Liberty's limits | 1,175 slew and 90 capacitance misses (slow corner) | sign-off of full pass 1 |
-| clock slew | 150 ps at typical | 175.94 ps on 8 of 7,143 pins | sign-off of full pass 1 |
+| bench on the RTL | every run passes | 17 of 17 items | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
+| bench on the synthesized and final netlists (gatesim, BIST run included) | every run passes | 24 of 24 items | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
+| line and branch coverage | 90% | 99.2% and 98.5% | `signoff --only coverage`, commit 5c81728; passes again in full passes 1 and 2 |
+| mutants caught | 85% general, 70% control | 86.7% (26 of 30), 80% (16 of 20) | `signoff --only mutants`, commit 5c81728; passes again in full passes 1 and 2 |
+| equivalence, RTL match, structure, crossings | pass | pass (6, 6, 6 and 16 items) | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
+| crossings listed with a scheme | all | 16 of 16 items | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
+| constraints: constrained, exceptions | pass | 26 of 26, 3 of 3 | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
+| port budgets (sdc) | pin timing at the pads | 31 of 31 items | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst); full pass 1 had 25 of 31 |
+| extracted setup, slow corner, func and bist | WNS 0 | -1.851 ns (57 of 16,456 endpoints, 28.25 ns in all) | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst); full pass 1 -5.116 ns |
+| extracted recovery, slow corner | 0 | -0.443 ns (10 of 5,292 endpoints) | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst); full pass 1 -3.424 ns |
+| extracted hold, every mode and corner, shift included | 0 | met, worst +0.015 ns | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
+| slew, capacitance | Liberty's limits | 135 slew and 5 capacitance misses (slow corner), worst 3.759 ns; SRAM A_DIN[11] of two code memories 0.514 ns typical, 0.430 ns fast | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst); full pass 1 1,175 and 90 |
+| clock slew | 150 ps at typical | 210.27 ps on 9 of 7,143 pins | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
 | placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.207 ns (TNS -2.96 ns) | trial 2, commit ef03056; same in full pass 1 |
 | setup after global-route repair (estimated wires) | met | -0.006 ns slow, hold +0.050 ns fast, shift hold +0.050 ns | full pass 1, commit ba722bc |
+| setup after the ECO, flow's extraction (estimate) | met | -1.132 ns (TNS -3.67 ns), hold +0.051 ns fast; routed before it -1.194 ns | ECO stage of commit ba72a9e on full pass 2; sign-off on the ECO database before its diode round: setup -1.703 ns (30 endpoints, 10.22 ns in all), recovery -0.403 ns, 116 slew misses |
 | setup at global route, correlated wires | met | before repair -3.083 ns (tree -0.730 ns); after sizing and bounded repair -1.330 ns (TNS -7.04), hold -0.347 ns fast, shift hold -0.171 ns fast | full pass 2, commits fe00e14 and 6f963ca |
-| global route overflow | 0 | 0 | full pass 1 |
-| detailed route | no violation | 0 router violations, 4.36 m of wire on Metal2 to Metal5 | full pass 1 |
-| routing (sign-off's own checker, opens, shorts) | no marker | router 0 markers, no open or short; 48 port nets fail the top-layer item on their bond-pad pins (TopMetal2), listed as a tool row; every signal wire on Metal1 to Metal5 (`make check-layers-final`) | sign-off of full pass 1 |
-| antennas | none | 36 nets after one post-route round | sign-off of full pass 1 |
-| power at the workload | figure | 78.3 mW, 10.2 mW of it in the pads | sign-off of full pass 1 |
-| static IR drop | 1.6% at the measured power (2% at 1.25 times) | VDD 0.53% (6.3 mV), VSS 0.43% (5.1 mV), at 68.0 mW without the pads | sign-off of full pass 1 |
+| global route overflow | 0 | 0 | full passes 1 and 2 |
+| detailed route | no violation | 0 router violations, 4.42 m of wire on Metal2 to Metal5, after two diode rounds | full pass 2, route stage of commit 6f963ca |
+| routing (sign-off's own checker, opens, shorts) | no marker | no open or short; 48 port nets fail the top-layer item on their bond-pad pins (TopMetal2), a tool row tried again with signoff 1.6d; every signal wire on Metal1 to Metal5 (`make check-layers-final`) | sign-off of full pass 1 (6,748 s with 1.6d); full pass 2: same 48 nets, 5 of 6 items |
+| antennas | none | 19 nets in the signed database (after one diode round); the route stage leaves 2 after its second; the ECO reroute 7 before its own round | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst); ECO stage of commit ba72a9e |
+| power at the workload | figure | 78.8 mW, 68.5 mW of it without the pads | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
+| static IR drop | 1.6% at the measured power (2% at 1.25 times) | VDD 0.53% (6.35 mV), VSS 0.43% (5.19 mV), at 68.5 mW without the pads | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
 | DRC (kit's deck, density included) | no marker | density: Metal2 34.10% of the die (35% minimum) and 44 windows of 800 um under 25% on Metal2 to Metal5 over the logic; Activ 41.07%, GatPoly 19.08%. Deck reports before the check's verdict: front end and wells 0 markers, back end only the kit's bond-pad Pad.fR markers (which sign-off does not count), extra parts 1 to 5 0; part 0 still running | sign-off of full pass 1 |
 | metal density, own fill | 25% in every 800 um window, 35 to 60% of the die | kit's density deck alone: no violation on full pass 1's layout (Metal1 to Metal5 at 44.1 to 55.0% of the die; worst windows by our own script Metal2 25.3%, Metal3 29.3%) | gds stage of commit 756f5bb, runs/pass2.rst |
-| LVS | no open, short or port error | pass, 23 of 23 items (SRAMs and pads as the kit's black boxes) | sign-off of full pass 1 |
-| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift | `make check-scan`, trial 2; `make check-scan-final`, full pass 1: all 8 shift |
+| LVS | no open, short or port error | pass, 23 of 23 items (SRAMs and pads as the kit's black boxes) | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
+| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, full pass 2 |
 | four-state reset check | no control output unknown after reset | pass | `make test`, commit 2361e02 |
-| core utilization | 53% | 53.0% after routing (planned 53.3%) | `make check-floorplan-final`, full pass 1 |
-| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.57%, all tied, 168 um | `make check-final`, full pass 1 |
-| decap in every row gap of 4 sites or more | all | 84 gaps left after the post-route diodes | `make check-final`, full pass 1; fixed in commit bc0d541 |
-| die | square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um | `make check-floorplan-final`, full pass 1 |
+| core utilization | 53% | 53.5% after routing (planned 53.3%) | `make check-floorplan-final`, full pass 2 |
+| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.53%, all tied, 168 um | `make check-final`, full pass 2 |
+| decap in every row gap of 4 sites or more | all | all: 168,656 decap cells, no gap left | `make check-final`, full pass 2 |
+| die | square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um | `make check-floorplan-final`, full pass 2 |
 | cells at first synthesis | about 32,000 | 50,984 at 88 taps | runs/cells_by_unit.rst |
 
 
@@ -136,29 +142,26 @@ the committed files.
 
 ## Open
 
-- Not signed off. Misses of full pass 1 stand in signoff/pending: setup
-  (-5.116 ns), recovery, slew, capacitance and clock slew from wire
-  estimates at half the extracted capacitance; 36 antenna nets; one spare
-  tie net without parasitics; port budgets against the mean arrival; 84
-  row gaps without decap. Full pass 2 (runs/pass2.rst) reads -3.083 ns
-  at global route from nets of the code generator that detour round the
-  SRAMs; repair with buffers on global-route parasitics is too slow to
-  finish, and sizing first (commit 6f963ca) takes it to -1.330 ns (TNS
-  -7.04 ns) after the stage's repair, with hold -0.347 ns fast and -0.171
-  ns in shift still open. Its detailed route had not finished when this
-  was written, so pass 2 has no routed figure. Next: keep the code
-  generator's fetch-select logic on one side of each SRAM, and repair
-  after the tree on estimates that see the detours.
-- Antennas: the margin on global routes is 50% and decap is taken out
-  before each post-route diode round since commit fe00e14, not yet through
-  a routed layout.
+- Not signed off. Misses of full pass 2 stand in signoff/pending: setup
+  -1.851 ns and recovery -0.443 ns at the slow corner, 135 slew and 5
+  capacitance misses, 9 clock pins at 210 ps of slew at typical, antenna
+  nets. The long nets of the combiner's squaring input are driven by
+  sg13g2_o21ai_1, which no sizing mends, and sign-off's extraction reads
+  them heavier than the flow's (-1.851 against -1.194 ns). Next: buffer
+  long nets at placement and global route with a slew margin, so that
+  no net leaves repair near the 2.5 ns limit, and keep the code
+  generator's fetch select on one side of each SRAM.
+- The ECO stage sizes only: setup buffering on the extracted routes stops
+  with RSZ-0074 (runs/pass2.rst).
+- Antennas: 2 nets after the route stage's two diode rounds; the ECO's
+  reroute brings 7 and runs one round of its own.
 - The top-layer item of sign-off's routing check counts the 48 signal
   ports, which are the bond pads' TopMetal2 openings; it stays open as a
   tool row, with `make check-layers-final` standing in.
-- Metal density: with the own fill (commit 756f5bb) full pass 1's layout
-  passes the kit's density deck run alone; sign-off's drc check (the whole
-  deck, filler spacing included) has not run on it. The fill's 7.5
-  million shapes make a GDS of 478 MB, which will lengthen the deck runs.
+- DRC: with the own fill (commit 756f5bb) full pass 1's layout passes
+  the kit's density deck run alone; sign-off's drc check on a layout with
+  that fill has not reached its verdict (the deck parts run for hours on
+  the 478 MB GDS with 7.5 million fill shapes).
 - Metal5 straps across the logic are not built (PDN-0179 with the Metal1
   follow-pins); static drop is 0.53% without them.
 - Four BIST mutants survive because no fault-free SRAM model can show them
