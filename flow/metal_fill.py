@@ -28,6 +28,12 @@ def micron(value):
     return int(round(value / dbu))
 
 
+def on_grid(value):
+    # the kit's drawing grid is 5 nm: lattice phases off it gave 60,000 Offgrid markers on Metal2
+    # and Metal3
+    return round(round(value / 0.005) * 0.005, 3)
+
+
 def region(number, datatype, box):
     shapes = pya.Region(top.begin_shapes_rec_touching(layout.layer(number, datatype), box))
     shapes.merged_semantics = True
@@ -41,11 +47,11 @@ def lattices(vertical, lengths):
         if vertical:
             pitch_x, pitch_y = 3 * TRACK_X, length + SPACE
             phases_x = [OFFSET_X + i * TRACK_X for i in range(3)]
-            phases_y = [round(j * pitch_y / 3, 3) for j in range(3)]
+            phases_y = [on_grid(j * pitch_y / 3) for j in range(3)]
             result.append((1.0, length, pitch_x, pitch_y, phases_x, phases_y))
         else:
             pitch_x, pitch_y = length + SPACE, 4 * TRACK_Y
-            phases_x = [round(i * pitch_x / 3, 3) for i in range(3)]
+            phases_x = [on_grid(i * pitch_x / 3) for i in range(3)]
             phases_y = [OFFSET_Y + j * TRACK_Y for j in range(4)]
             result.append((length, 1.0, pitch_x, pitch_y, phases_x, phases_y))
     return result
@@ -70,7 +76,7 @@ def fill_tile(job):
     core = tile.enlarged(-micron(SPACE / 2), -micron(SPACE / 2))
     free = (inside & pya.Region(core)) - region(number, 0, near).sized(micron(SPACE)) \
         - region(number, 23, near) - region(number, 24, near) \
-        - region(26, 0, near).sized(micron(1.0)) - region(160, 0, near)
+        - region(26, 0, near).sized(micron(1.0)) - region(160, 0, near) - corner_cells
     shapes = []
     for width, height, pitch_x, pitch_y, phases_x, phases_y in lattices(vertical, lengths):
         for phase_x in phases_x:
@@ -99,6 +105,12 @@ top = layout.cell(os.environ["DESIGN"])
 dbu = layout.dbu
 inside = pya.Region(top.begin_shapes_rec(layout.layer(39, 0))).holes().sized(micron(-2.0))
 bounds = inside.bbox()
+# No fill in the pad ring's corner cells: against their slanted metal the fill broke MnFil.c
+# (1,555 markers, all in the four corners)
+corner_cells = pya.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith("sg13g2_Corner"):
+        corner_cells.insert(instance.bbox().enlarged(micron(2.0), micron(2.0)))
 step = micron(TILE)
 tiles = [(x, y, min(x + step, bounds.right), min(y + step, bounds.top))
          for y in range(bounds.bottom, bounds.top, step) for x in range(bounds.left, bounds.right, step)]

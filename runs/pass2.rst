@@ -272,7 +272,8 @@ database (8 threads):
    setup: 35 endpoints; 101 cells upsized, 62 pin swaps; -1.025 ns, 3 endpoints on the SPEF
    hold: 14 endpoints, 10 hold buffers, worst +0.057 ns
    160 cells new or changed, 423 nets rerouted; router 2,005, 756, 704, 1, 0 violations, 38 min
-   antenna nets after the reroute 7 (worst 263.62 on Metal4)
+   antenna nets after the reroute 7 (worst 263.62 on Metal4), after the stage's diode round 1
+   stage time 5,246 s
 
    final stage on that database, the flow's extraction:
    extracted slow  setup wns -1.132 tns -3.668  hold worst slack 0.169
@@ -358,3 +359,35 @@ window under 25% or over 75%. The rest of the deck (the filler spacing
 and width rules among them) and sign-off's drc check have not run on it. The fill gives 7.5 million
 shapes and a GDS of 478 MB (142 MB before); the gds stage took 14.5
 minutes.
+
+Sign-off's drc check on that layout, from a copy of the repository with
+full pass 1's final database and the GDS of the gds stage of commit
+756f5bb (``--only drc``, 2 jobs, started before pass 2's GDS existed).
+Deck parts that had ended when this was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - markers
+   * - density
+     - 0 (was M2.j and MnFil.h on 44 windows with the kit's fill)
+   * - front end, wells
+     - 0
+   * - back end
+     - 35,260 metal2_filler_Offgrid, 25,492 metal3_filler_Offgrid;
+       M1Fil.c 333, M3Fil.c 497, M4Fil.c 375, M5Fil.c 350; the kit's
+       Pad.fR markers at the bond pads (960)
+   * - extra
+     - still running
+
+Diagnosis: the rectangle lattices on Metal2 and Metal3 take phases of a
+third of their 3.44 um pitch (1.147 and 2.293 um), off the kit's 5 nm
+drawing grid. Every MnFil.c marker lies inside one of the four corner
+cells of the pad ring, against their slanted metal. The fill script now
+puts the phases on the 5 nm grid and keeps fill out of the corner cells.
+Run on pass 2's sealed layout (996 s at 4 processes), it gives 7.37
+million fill shapes, none off the 5 nm grid and none inside a corner cell
+(a short KLayout grid check); that fill has not been through the deck
+yet.
+

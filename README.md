@@ -42,9 +42,10 @@ changed; on pass 2 it took the flow's extracted setup from -1.194 ns to
 -1.132 ns (TNS -12.7 to -3.7 ns). Buffering there stops on RSZ-0074, so
 the long nets keep their single drivers.
 
-DRC: sign-off's drc check has not reached a verdict on a layout with the
-own metal fill (commit 756f5bb); the kit's density deck alone passes full
-pass 1's layout with it. Full pass 1 with the kit's fill missed density.
+DRC: on full pass 1's layout with the own metal fill, sign-off's drc
+check passes density, front end and wells; its back end shows off-grid
+fill on Metal2 and Metal3 and fill too close to the corner cells' metal,
+both corrected in the fill script and not yet through the deck.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -73,8 +74,8 @@ pass 1's layout with it. Full pass 1 with the kit's fill missed density.
 | antennas | none | 19 nets in the signed database (after one diode round); the route stage leaves 2 after its second; the ECO reroute 7 before its own round | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst); ECO stage of commit ba72a9e |
 | power at the workload | figure | 78.8 mW, 68.5 mW of it without the pads | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
 | static IR drop | 1.6% at the measured power (2% at 1.25 times) | VDD 0.53% (6.35 mV), VSS 0.43% (5.19 mV), at 68.5 mW without the pads | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
-| DRC (kit's deck, density included) | no marker | density: Metal2 34.10% of the die (35% minimum) and 44 windows of 800 um under 25% on Metal2 to Metal5 over the logic; Activ 41.07%, GatPoly 19.08%. Deck reports before the check's verdict: front end and wells 0 markers, back end only the kit's bond-pad Pad.fR markers (which sign-off does not count), extra parts 1 to 5 0; part 0 still running | sign-off of full pass 1 |
-| metal density, own fill | 25% in every 800 um window, 35 to 60% of the die | kit's density deck alone: no violation on full pass 1's layout (Metal1 to Metal5 at 44.1 to 55.0% of the die; worst windows by our own script Metal2 25.3%, Metal3 29.3%) | gds stage of commit 756f5bb, runs/pass2.rst |
+| DRC (kit's deck, density included) | no marker | own fill, full pass 1's layout: density, front end and wells 0; back end 60,752 off-grid fill shapes on Metal2 and Metal3, 1,555 MnFil.c in the corner cells (fill corrected since), the kit's Pad.fR at the bond pads; extra part unfinished. Kit's fill (full pass 1): density misses on Metal2 to Metal5 | `signoff --only drc` from a copy, gds stage of commit 756f5bb (runs/pass2.rst) |
+| metal density, own fill | 25% in every 800 um window, 35 to 60% of the die | sign-off's density part: 0 markers on full pass 1's layout (Metal1 to Metal5 at 44.1 to 55.0% of the die) | gds stage of commit 756f5bb, runs/pass2.rst |
 | LVS | no open, short or port error | pass, 23 of 23 items (SRAMs and pads as the kit's black boxes) | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
 | scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, full pass 2 |
 | four-state reset check | no control output unknown after reset | pass | `make test`, commit 2361e02 |
@@ -154,14 +155,16 @@ the committed files.
 - The ECO stage sizes only: setup buffering on the extracted routes stops
   with RSZ-0074 (runs/pass2.rst).
 - Antennas: 2 nets after the route stage's two diode rounds; the ECO's
-  reroute brings 7 and runs one round of its own.
+  reroute brings 7, and its own diode round leaves 1 (the stage's
+  check_antennas; sign-off has not read that database yet).
 - The top-layer item of sign-off's routing check counts the 48 signal
   ports, which are the bond pads' TopMetal2 openings; it stays open as a
   tool row, with `make check-layers-final` standing in.
-- DRC: with the own fill (commit 756f5bb) full pass 1's layout passes
-  the kit's density deck run alone; sign-off's drc check on a layout with
-  that fill has not reached its verdict (the deck parts run for hours on
-  the 478 MB GDS with 7.5 million fill shapes).
+- DRC: sign-off's drc check on full pass 1's layout with the own fill
+  (commit 756f5bb) passes density, front end and wells, and shows 60,752
+  off-grid fill shapes on Metal2 and Metal3 and 1,555 MnFil.c markers in
+  the pad ring's corner cells; the fill script is corrected for both and
+  has not been through the deck since. No drc verdict on full pass 2.
 - Metal5 straps across the logic are not built (PDN-0179 with the Metal1
   follow-pins); static drop is 0.53% without them.
 - Four BIST mutants survive because no fault-free SRAM model can show them
