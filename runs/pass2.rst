@@ -279,17 +279,20 @@ database (8 threads):
    extracted slow  setup wns -1.132 tns -3.668  hold worst slack 0.169
    extracted fast  setup worst slack 2.260      hold worst slack 0.051
 
-Sign-off (slack, electrical, clocks, antenna and the timing checks
-beside them, ``--only``) on the final database of that ECO, before its
-diode round:
+Sign-off on the final database of the ECO stage (after its diode round;
+``make final gds views`` at commit a7a1254, ``signoff run --only
+lock,slack,electrical,clocks,antenna,parasitics,corners,constrained,exceptions,sdc,placement``,
+787 s):
 
 .. code-block:: text
 
-   setup/func/slow     -1.7026 ns, 30 of 16,456 endpoints miss, by 10.22 ns in all (before: -1.8506, 57, 28.25)
-   recovery/func/slow  -0.4028 ns, 10 endpoints (before: -0.4429)
-   slew/func/slow      116 pins over (before: 135); capacitance 5
-   antenna             7 nets, worst 263.62 (Metal4)
-   parasitics, corners pass
+   setup/func/slow     -1.7026 ns, 30 of 16,456 endpoints miss, by 10.14 ns in all (before: -1.8506, 57, 28.25)
+   recovery/func/slow  -0.4029 ns, 10 endpoints (before: -0.4429)
+   hold                met, worst +0.043 ns (before: +0.015)
+   slew/func/slow      116 pins over (before: 135); capacitance 5 (5)
+   clock slew, typ     208.8 ps on 9 pins (210.27)
+   antenna             1 net, net12219 on Metal3, ratio 226.62 (before: 19)
+   lock, placement, parasitics, corners, constrained, exceptions, sdc: pass
 
 Findings while building the stage, on full pass 1's final database:
 

@@ -24,23 +24,24 @@ frozen at commit 5c81728 (outline below). The flow takes the chip to a
 sealed, filled GDS with hand-off views. The chip is **not signed off**;
 every miss stands in signoff/pending.
 
-Full pass 2 (runs/pass2.rst; flow of commit 6f963ca to detailed route)
-is the current layout. Sign-off on its routed database, every check but
-drc: setup -1.851 ns on 57 endpoints and recovery -0.443 ns on 10 at the
-slow corner, 135 slew and 5 capacitance misses, 9 clock pins over the
-clock slew limit at typical, 19 antenna nets (2 after the route stage's
-second diode round); hold, port budgets, parasitics, IR, LVS, the
-function and logic checks pass, and so do the own checks (spares, decap,
-layers, outline, utilization 53.5%, eight chains). Full pass 1 read
--5.116 ns and 1,175 slew misses.
+Full pass 2 (runs/pass2.rst) is the current layout: flow of commit
+6f963ca to detailed route, then the ECO stage (commit ba72a9e) and final,
+GDS and views at commit a7a1254. Sign-off on the routed database before
+the ECO, every check but drc: setup -1.851 ns on 57 endpoints, recovery
+-0.443 ns, 135 slew and 5 capacitance misses, 9 clock pins over the clock
+slew limit at typical, 19 antenna nets; hold, port budgets, parasitics,
+IR, LVS, the function and logic checks pass, and so do the own checks
+(spares, decap, layers, outline, utilization 53.5%, eight chains). After
+the ECO (sizing and pin swaps on the extracted routes, hold buffers,
+reroute, one diode round), sign-off's timing checks read setup -1.703 ns
+on 30 endpoints, recovery -0.403 ns, 116 slew misses, 1 antenna net; LVS
+and the rest have not been run again on the ECO's layout. Full pass 1
+read -5.116 ns and 1,175 slew misses.
 
 The worst remaining paths are long nets of the combiner's squaring input
 driven by sg13g2_o21ai_1, the kit's only size, and the code generator's
-fetch select, which detours round an SRAM. The ECO stage (commit
-ba72a9e) resizes and swaps pins on the extracted routes and reroutes what
-changed; on pass 2 it took the flow's extracted setup from -1.194 ns to
--1.132 ns (TNS -12.7 to -3.7 ns). Buffering there stops on RSZ-0074, so
-the long nets keep their single drivers.
+fetch select, which detours round an SRAM. Buffering in the ECO stops on
+RSZ-0074, so the long nets keep their single drivers.
 
 DRC: on full pass 1's layout with the own metal fill, sign-off's drc
 check passes density, front end and wells; its back end shows off-grid
@@ -66,12 +67,12 @@ both corrected in the fill script and not yet through the deck.
 | clock slew | 150 ps at typical | 210.27 ps on 9 of 7,143 pins | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
 | placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.207 ns (TNS -2.96 ns) | trial 2, commit ef03056; same in full pass 1 |
 | setup after global-route repair (estimated wires) | met | -0.006 ns slow, hold +0.050 ns fast, shift hold +0.050 ns | full pass 1, commit ba722bc |
-| setup after the ECO, flow's extraction (estimate) | met | -1.132 ns (TNS -3.67 ns), hold +0.051 ns fast; routed before it -1.194 ns | ECO stage of commit ba72a9e on full pass 2; sign-off on the ECO database before its diode round: setup -1.703 ns (30 endpoints, 10.22 ns in all), recovery -0.403 ns, 116 slew misses |
+| setup after the ECO | met | sign-off: -1.703 ns (30 endpoints, 10.14 ns in all), recovery -0.403 ns, hold met (+0.043 ns), 116 slew misses; flow's extraction -1.132 ns (estimate) | ECO stage of commit ba72a9e, final of commit a7a1254, `signoff --only` timing checks (runs/pass2.rst) |
 | setup at global route, correlated wires | met | before repair -3.083 ns (tree -0.730 ns); after sizing and bounded repair -1.330 ns (TNS -7.04), hold -0.347 ns fast, shift hold -0.171 ns fast | full pass 2, commits fe00e14 and 6f963ca |
 | global route overflow | 0 | 0 | full passes 1 and 2 |
 | detailed route | no violation | 0 router violations, 4.42 m of wire on Metal2 to Metal5, after two diode rounds | full pass 2, route stage of commit 6f963ca |
 | routing (sign-off's own checker, opens, shorts) | no marker | no open or short; 48 port nets fail the top-layer item on their bond-pad pins (TopMetal2), a tool row tried again with signoff 1.6d; every signal wire on Metal1 to Metal5 (`make check-layers-final`) | sign-off of full pass 1 (6,748 s with 1.6d); full pass 2: same 48 nets, 5 of 6 items |
-| antennas | none | 19 nets in the signed database (after one diode round); the route stage leaves 2 after its second; the ECO reroute 7 before its own round | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst); ECO stage of commit ba72a9e |
+| antennas | none | 1 net after the ECO (ratio 226.62); 19 in the database signed before it (one diode round), 2 after the route stage's second | sign-off after the ECO, commit a7a1254; sign-off of full pass 2 |
 | power at the workload | figure | 78.8 mW, 68.5 mW of it without the pads | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
 | static IR drop | 1.6% at the measured power (2% at 1.25 times) | VDD 0.53% (6.35 mV), VSS 0.43% (5.19 mV), at 68.5 mW without the pads | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
 | DRC (kit's deck, density included) | no marker | own fill, full pass 1's layout: density, front end and wells 0; back end 60,752 off-grid fill shapes on Metal2 and Metal3, 1,555 MnFil.c in the corner cells (fill corrected since), the kit's Pad.fR at the bond pads; extra part unfinished. Kit's fill (full pass 1): density misses on Metal2 to Metal5 | `signoff --only drc` from a copy, gds stage of commit 756f5bb (runs/pass2.rst) |
@@ -143,10 +144,10 @@ the committed files.
 
 ## Open
 
-- Not signed off. Misses of full pass 2 stand in signoff/pending: setup
-  -1.851 ns and recovery -0.443 ns at the slow corner, 135 slew and 5
-  capacitance misses, 9 clock pins at 210 ps of slew at typical, antenna
-  nets. The long nets of the combiner's squaring input are driven by
+- Not signed off. Misses of full pass 2 after the ECO stand in
+  signoff/pending: setup -1.703 ns and recovery -0.403 ns at the slow
+  corner, 116 slew and 5 capacitance misses, 9 clock pins at 209 ps of
+  slew at typical, 1 antenna net. The long nets of the combiner's squaring input are driven by
   sg13g2_o21ai_1, which no sizing mends, and sign-off's extraction reads
   them heavier than the flow's (-1.851 against -1.194 ns). Next: buffer
   long nets at placement and global route with a slew margin, so that
@@ -155,8 +156,10 @@ the committed files.
 - The ECO stage sizes only: setup buffering on the extracted routes stops
   with RSZ-0074 (runs/pass2.rst).
 - Antennas: 2 nets after the route stage's two diode rounds; the ECO's
-  reroute brings 7, and its own diode round leaves 1 (the stage's
-  check_antennas; sign-off has not read that database yet).
+  reroute brings 7, and its own diode round leaves 1 (226.62 against 200
+  at sign-off).
+- LVS, routing, IR and the function checks passed on the database before
+  the ECO and have not run again on the ECO's layout.
 - The top-layer item of sign-off's routing check counts the 48 signal
   ports, which are the bond pads' TopMetal2 openings; it stays open as a
   tool row, with `make check-layers-final` standing in.
