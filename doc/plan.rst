@@ -571,6 +571,11 @@ of 2,419.5 um on a side, so the outline stays as placed:
 
 The sign-off configuration holds the die and core sides as goals.
 
+Full pass 2, after its ECO, counts 53.5% (``make check-floorplan-final``
+on the final database of commit a7a1254): 53% of that area would give a
+core of 2,431.4 um, 0.5% wider than placed. That is within the one point
+that the floorplan check allows, so the outline stays.
+
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
 

@@ -294,6 +294,12 @@ lock,slack,electrical,clocks,antenna,parasitics,corners,constrained,exceptions,s
    antenna             1 net, net12219 on Metal3, ratio 226.62 (before: 19)
    lock, placement, parasitics, corners, constrained, exceptions, sdc: pass
 
+The own checks on the same final database pass: 1,000 spare gates (1.53%
+of 65,322 logic cells), all tied, 168 um reach; 168,566 decap cells and
+no row gap left; 65,237 signal nets on Metal1 to Metal5; die, pads,
+macros and chains as planned, utilization 53.5%; all eight chains shift
+on the final netlist.
+
 Findings while building the stage, on full pass 1's final database:
 
 * Extraction rewrites the wires it reads. Routed after it in the same

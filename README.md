@@ -80,7 +80,7 @@ both corrected in the fill script and not yet through the deck.
 | LVS | no open, short or port error | pass, 23 of 23 items (SRAMs and pads as the kit's black boxes) | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
 | scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, full pass 2 |
 | four-state reset check | no control output unknown after reset | pass | `make test`, commit 2361e02 |
-| core utilization | 53% | 53.5% after routing (planned 53.3%) | `make check-floorplan-final`, full pass 2 |
+| core utilization | 53% | 53.5% after routing and the ECO (planned 53.3%) | `make check-floorplan-final`, full pass 2, commit a7a1254 |
 | spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.53%, all tied, 168 um | `make check-final`, full pass 2 |
 | decap in every row gap of 4 sites or more | all | all: 168,656 decap cells, no gap left | `make check-final`, full pass 2 |
 | die | square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um | `make check-floorplan-final`, full pass 2 |
@@ -97,6 +97,8 @@ other than fill and decap take 53.0% of the core (`make check-floorplan-final`,
 full pass 1), and 53% gives a core of 2,419.5 um, so the outline stays:
 core 2,419.2 um square, die 3,160.08 um square, 72 pads (west 12, south
 12, east 24, north 24). The sign-off configuration holds the sides as goals.
+Full pass 2 after its ECO counts 53.5% (53% would give 2,431.4 um), inside
+the check's one point, so the outline stays.
 
 ## Repository
 
