@@ -181,3 +181,12 @@ Area is the core.
      - 0
      - 0 router violations
      - 5.85
+   * - full pass 2, sign-off after the ECO (timing checks)
+     - a7a1254
+     - signoff --only timing, electrical, clocks, antenna
+     - -1.703
+     - -10.14
+     - met (+0.043)
+     - 0
+     - drc not run
+     - 5.85
