@@ -293,6 +293,7 @@ lock,slack,electrical,clocks,antenna,parasitics,corners,constrained,exceptions,s
    clock slew, typ     208.8 ps on 9 pins (210.27)
    antenna             1 net, net12219 on Metal3, ratio 226.62 (before: 19)
    lock, placement, parasitics, corners, constrained, exceptions, sdc: pass
+   lvs (--only lvs on the GDS of the same commit, corrected fill): 23 of 23, 2,677 s
 
 The own checks on the same final database pass: 1,000 spare gates (1.53%
 of 65,322 logic cells), all tied, 168 um reach; 168,566 decap cells and

@@ -34,8 +34,9 @@ IR, LVS, the function and logic checks pass, and so do the own checks
 (spares, decap, layers, outline, utilization 53.5%, eight chains). After
 the ECO (sizing and pin swaps on the extracted routes, hold buffers,
 reroute, one diode round), sign-off's timing checks read setup -1.703 ns
-on 30 endpoints, recovery -0.403 ns, 116 slew misses, 1 antenna net; LVS
-and the rest have not been run again on the ECO's layout. Full pass 1
+on 30 endpoints, recovery -0.403 ns, 116 slew misses, 1 antenna net, and
+LVS passes on its GDS; routing, IR and the function checks have not been
+run again on the ECO's layout. Full pass 1
 read -5.116 ns and 1,175 slew misses.
 
 The worst remaining paths are long nets of the combiner's squaring input
@@ -77,7 +78,7 @@ both corrected in the fill script and not yet through the deck.
 | static IR drop | 1.6% at the measured power (2% at 1.25 times) | VDD 0.53% (6.35 mV), VSS 0.43% (5.19 mV), at 68.5 mW without the pads | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
 | DRC (kit's deck, density included) | no marker | own fill, full pass 1's layout: density, front end and wells 0; back end 60,752 off-grid fill shapes on Metal2 and Metal3, 1,555 MnFil.c in the corner cells (fill corrected since), the kit's Pad.fR at the bond pads; extra part unfinished. Kit's fill (full pass 1): density misses on Metal2 to Metal5 | `signoff --only drc` from a copy, gds stage of commit 756f5bb (runs/pass2.rst) |
 | metal density, own fill | 25% in every 800 um window, 35 to 60% of the die | sign-off's density part: 0 markers on full pass 1's layout (Metal1 to Metal5 at 44.1 to 55.0% of the die) | gds stage of commit 756f5bb, runs/pass2.rst |
-| LVS | no open, short or port error | pass, 23 of 23 items (SRAMs and pads as the kit's black boxes) | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
+| LVS | no open, short or port error | pass, 23 of 23 items (SRAMs and pads as the kit's black boxes) | `signoff --only lvs` on the GDS of commit a7a1254 after the ECO (2,677 s); also on full pass 2 before it |
 | scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, full pass 2 |
 | four-state reset check | no control output unknown after reset | pass | `make test`, commit 2361e02 |
 | core utilization | 53% | 53.5% after routing and the ECO (planned 53.3%) | `make check-floorplan-final`, full pass 2, commit a7a1254 |
@@ -160,8 +161,8 @@ the committed files.
 - Antennas: 2 nets after the route stage's two diode rounds; the ECO's
   reroute brings 7, and its own diode round leaves 1 (226.62 against 200
   at sign-off).
-- LVS, routing, IR and the function checks passed on the database before
-  the ECO and have not run again on the ECO's layout.
+- Routing, IR and the function checks passed on the database before the
+  ECO and have not run again on the ECO's layout (LVS has, and passes).
 - The top-layer item of sign-off's routing check counts the 48 signal
   ports, which are the bond pads' TopMetal2 openings; it stays open as a
   tool row, with `make check-layers-final` standing in.
