@@ -38,6 +38,12 @@ export RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 # ECO
 # Repair passes with buffers on extracted parasitics after detailed routing
 export ECO_REPAIR_PASSES ?= 3
+# Bounds on a driver's slowest edge at the slow corner (ns): about a third of the kit's 2.507 ns, since
+# on full pass 2 such edges cost up to 2.6 ns of an 8.51 ns path each and sign-off read them about a
+# tenth slower than the flow; 0.45 ns into an SRAM, whose inputs allow 0.38 ns at the fast corner
+export ECO_MAX_SLEW ?= 0.9
+export ECO_SRAM_SLEW ?= 0.45
+export ECO_BUFFER_CELL ?= sg13g2_buf_8
 # Stage whose database the final stage fills: eco, or route to leave the ECO out
 FINAL_FROM ?= eco
 
@@ -57,7 +63,7 @@ GRT_VARS := SHIFT_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJ
   DECAP_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_REPAIR_PASSES
 ROUTE_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL DECAP_CELLS
 ECO_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL DECAP_CELLS FILL_CELLS RCX_RULES \
-  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_REPAIR_PASSES
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_REPAIR_PASSES ECO_MAX_SLEW ECO_SRAM_SLEW ECO_BUFFER_CELL
 FINAL_VARS := FILL_CELLS RCX_RULES
 GDS_VARS := KLAYOUT_TECH_DIR LAYER_MAP GDS_FILES
 VIEWS_VARS := RCX_RULES

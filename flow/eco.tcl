@@ -61,6 +61,70 @@ global_route -allow_congestion
 # routing layers, and the global router's tree of such a net, once changed, stops repair (RSZ-0074)
 set pad_nets [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]]]
 set pad_cells [get_cells -of_objects [get_pins -of_objects $pad_nets]]
+global_route -start_incremental
+
+# SLOW EDGES
+# On full pass 2 the kit's smallest gates (sg13g2_o21ai_1 has no other size) drove up to 1 mm of
+# wire at 2.4 to 3.4 ns here and 3.8 ns at sign-off, and buf_2 cells of the reset release tree drove
+# 350 fF at 1.1 ns. A buffer or inverter with a slow edge goes up to size 8, or 16 from 8, and any
+# other driver gets a buffer beside it, placed by hand since repair's buffering stops on these routes.
+# Nets into an SRAM have a tighter bound: its inputs allow 0.476 ns typical and 0.38 ns fast.
+array set kept {}
+foreach net $pad_nets {
+  set kept([get_full_name $net]) 1
+}
+set slow_drivers {}
+foreach driver [get_pins -hierarchical * -filter "direction == output"] {
+  set slew [get_property $driver slew_max]
+  if {$slew <= $::env(ECO_SRAM_SLEW)} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq "" || [string match sg13g2_IOPad* [get_property $cell ref_name]] ||
+      [info exists kept([get_full_name $net])]} {
+    continue
+  }
+  set limit $::env(ECO_MAX_SLEW)
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[string match RM_IHPSG13* [get_property [get_cells -of_objects $load] ref_name]]} {
+      set limit $::env(ECO_SRAM_SLEW)
+    }
+  }
+  if {$slew > $limit} {
+    lappend slow_drivers [list $cell $driver]
+  }
+}
+
+# The buffer is made in the database: insert_buffer stops in naming it (signal 11)
+set buffer_master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
+set resized 0
+set buffered 0
+foreach entry $slow_drivers {
+  lassign $entry cell driver
+  set master [get_property $cell ref_name]
+  if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind size]} {
+    if {$size < 16} {
+      replace_cell $cell ${kind}_[expr {$size < 8 ? 8 : 16}]
+      incr resized
+    }
+    continue
+  }
+  set output [sta::sta_to_db_pin $driver]
+  set net [$output getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "eco_buffer_$buffered"]
+  $buffer setLocation {*}[[$output getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set input_net [odb::dbNet_create $block "eco_buffer_${buffered}_net"]
+  $output disconnect
+  $output connect $input_net
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $net
+  incr buffered
+}
+puts "eco: [llength $slow_drivers] slow drivers, $resized resized, $buffered buffered"
+
+# Pad nets and their cells kept from here on
 set_dont_touch $pad_nets
 set_dont_touch $pad_cells
 puts "eco: [llength $pad_nets] pad nets and [llength $pad_cells] cells on them kept"
@@ -69,7 +133,6 @@ puts "eco: [llength $pad_nets] pad nets and [llength $pad_cells] cells on them k
 # -4.218 to -1.070 ns. Setup buffering on these routes stops on a net whose global route misses its
 # pins (RSZ-0074); hold repair, which needs buffers, is bounded, and where it stops the same way the
 # stage goes on with what it has done, and says so.
-global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
 set hold_repair done
@@ -159,6 +222,7 @@ set antenna_nets [antenna_count]
 # Timing after the ECO is the final stage's, on its own extraction
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $route_messages] end]
 set report [open $stage_dir/eco.rpt a]
+puts $report "slow drivers [llength $slow_drivers], $resized resized, $buffered buffered"
 puts $report "hold repair $hold_repair"
 puts $report "cells new or changed [llength $changed]"
 puts $report "nets routed again [dict size $nets]"
