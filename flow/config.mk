@@ -91,6 +91,9 @@ export PLACE_DENSITY ?= 0.62
 # Highest fill of a fence by its own cells, well below the density, so the placer has room
 export FENCE_UTILIZATION ?= 0.3
 export SETUP_SLACK_MARGIN ?= 0.0
+# Repair at placement aims this far below the kit's slew and capacitance limits (percent)
+export PLACE_SLEW_MARGIN ?= 40
+export PLACE_CAP_MARGIN ?= 30
 export SPARE_PERCENT ?= 1.5
 export SPARE_MAX_DISTANCE ?= 200
 # No spare flop: with its clock tied it is an unclocked register to check_setup, and under

@@ -228,8 +228,10 @@ foreach port [all_inputs] {
     unset_case_analysis [get_ports [get_full_name $port]]
   }
 }
+# Margins below the kit's limits: on full pass 2 the smallest gates drove up to 1 mm of wire at 2.4 to
+# 3.7 ns after routing, against 2.507 ns, and the reset release tree of buf_2 cells missed recovery
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
 foreach {value name} $cases {
   set_case_analysis $value [get_ports $name]
 }
