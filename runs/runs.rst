@@ -190,3 +190,30 @@ Area is the core.
      - 0
      - drc not run
      - 5.85
+   * - full pass 3, placement repair 40% and 30% below the kit's limits (runs/pass3.rst)
+     - daed63b
+     - place
+     - -0.310
+     - -4.47
+     - not timed
+     - not routed
+     - not routed
+     - 5.85
+   * - full pass 3, clock tree and repair
+     - daed63b
+     - cts
+     - -0.718
+     - -4.28
+     - +0.047 (fast)
+     - not routed
+     - not routed
+     - 5.85
+   * - full pass 3, global route after repair
+     - daed63b
+     - grt
+     - -0.905
+     - -4.91
+     - -0.279 (fast)
+     - 0
+     - not routed
+     - 5.85
