@@ -217,3 +217,21 @@ Area is the core.
      - 0
      - not routed
      - 5.85
+   * - full pass 2, ECO with buffers beside slow edges (runs/eco_slow_edges.rst)
+     - 77f7f8e
+     - eco, then final
+     - -0.133
+     - -0.33
+     - +0.051 (fast)
+     - 0
+     - 0 router violations
+     - 5.85
+   * - full pass 2, sign-off after the slow-edge ECO (timing checks)
+     - 77f7f8e
+     - signoff --only timing, electrical, clocks, antenna
+     - -0.357
+     - -1.20
+     - met (+0.039)
+     - 0
+     - drc not run on this GDS
+     - 5.85
