@@ -401,3 +401,24 @@ million fill shapes, none off the 5 nm grid and none inside a corner cell
 (a short KLayout grid check); that fill has not been through the deck
 yet.
 
+
+Sign-off drc on pass 2
+----------------------
+
+``signoff run --only drc`` (1.6d) on the GDS of the gds stage of commit
+a7a1254 (pass 2 after the first ECO, fill on the 5 nm grid and out of the
+corner cells), from a copy of the repository with that final database,
+12,228 s with the deck's parts side by side on a shared machine:
+
+.. code-block:: text
+
+   gds/wires   pass  0 shapes of the database are missing from the GDS
+   gds/cells   pass  0 cells differ between the GDS and the database
+   deck        pass  ran 863 KLayout rules, density
+   note: not counted: 960 markers inside black boxes, where a bond pad
+         meets its I/O cell (Pad.fR_M2 ... Pad.fR_TM2)
+
+Every part of the deck reports 0 markers outside the kit's own pad cells:
+density, front end, wells, back end and the six extra parts. The off-grid
+fill and the MnFil.c markers of full pass 1 are gone. The check's only
+failing item was the pending drc row itself, which is removed.
