@@ -101,3 +101,19 @@ What is left:
   SRAM pin is what must be bounded, with the buffer near the macro.
 * Antennas: the reroute after 634 new buffers broke the rule on 109 nets,
   and one diode round left 7.
+
+The GDS and views of the same commit were built in a copy of the build
+with pass 2's stamps (gds stage 1,110 s, views 274 s). On them:
+
+.. code-block:: text
+
+   lvs (signoff --only lvs)   pass, 23 of 23 items, 3,191 s
+   make check-final           1,000 spare gates, 1.52% of 65,979, tied, 168 um reach;
+                              167,361 decap cells, no gap of 4 sites left
+   make check-layers-final    65,894 signal nets, every wire on Metal1 to Metal5
+   make check-floorplan-final die 3,160.08 um, core 2,419.2 um, utilization 53.9%
+                              (53% gives 2,438.7 um), 72 pads on their sides
+   make check-scan-final      8 chains of 892 to 893 flops shift on the final netlist
+
+Sign-off's drc check on this GDS was started beside LVS; at about 3.4
+hours on pass 2's earlier GDS, it had not ended at this commit.
