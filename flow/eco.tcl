@@ -96,6 +96,20 @@ foreach driver [get_pins -hierarchical * -filter "direction == output"] {
   }
 }
 
+# SRAM inputs whose edge is slow at the pin: the wire to the macro slows it, so the net's SRAM pins
+# move to a buffer beside the macro
+set slow_macro_nets {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13*" *] \
+    -filter "direction == input"] {
+  if {[string match *CLK [get_name $pin]] || [get_property $pin slew_max] <= $::env(ECO_SRAM_SLEW)} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && ![info exists kept([get_full_name $net])]} {
+    dict lappend slow_macro_nets [get_full_name $net] $pin
+  }
+}
+
 # The buffer is made in the database: insert_buffer stops in naming it (signal 11)
 set buffer_master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
 set resized 0
@@ -122,7 +136,25 @@ foreach entry $slow_drivers {
   [$buffer findITerm X] connect $net
   incr buffered
 }
-puts "eco: [llength $slow_drivers] slow drivers, $resized resized, $buffered buffered"
+set macro_buffered 0
+dict for {name pins} $slow_macro_nets {
+  set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+  set net [[lindex $iterms 0] getNet]
+  set box [[lindex $iterms 0] getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master "eco_macro_buffer_$macro_buffered"]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block "eco_macro_buffer_${macro_buffered}_net"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output_net
+  incr macro_buffered
+}
+puts "eco: [llength $slow_drivers] slow drivers, $resized resized, $buffered buffered;\
+  $macro_buffered SRAM nets buffered at the macro"
 
 # Pad nets and their cells kept from here on
 set_dont_touch $pad_nets
@@ -223,6 +255,7 @@ set antenna_nets [antenna_count]
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $route_messages] end]
 set report [open $stage_dir/eco.rpt a]
 puts $report "slow drivers [llength $slow_drivers], $resized resized, $buffered buffered"
+puts $report "SRAM nets buffered at the macro $macro_buffered"
 puts $report "hold repair $hold_repair"
 puts $report "cells new or changed [llength $changed]"
 puts $report "nets routed again [dict size $nets]"
