@@ -117,3 +117,11 @@ with pass 2's stamps (gds stage 1,110 s, views 274 s). On them:
 
 Sign-off's drc check on this GDS was started beside LVS; at about 3.4
 hours on pass 2's earlier GDS, it had not ended at this commit.
+
+The rest of sign-off on the same final database (``--only`` every check
+but the timing group, drc and lvs; 3,971 s): design, size, bench (17),
+coverage, mutants, gatesim (24), equiv, rtl, structure, crossings (16),
+placement, macros, grid, power (79.2 mW at the workload, 68.9 mW without
+the pads), ir (VDD 0.53%, 6.38 mV; VSS 0.43%, 5.21 mV), goals and record
+pass; antenna (7 nets) and routing's top-layer item (the 48 bond-pad
+ports, a tool row) stay open.

@@ -10,8 +10,8 @@ dalhart_acq,hold_slack_ns,0.039069
 dalhart_acq,max_delays_ns,61
 dalhart_acq,multicycles,3
 dalhart_acq,period_ns,8.51
-dalhart_acq,power_mw,78.753
+dalhart_acq,power_mw,79.2
 dalhart_acq,setup_slack_ns,-0.3567
 dalhart_acq,synth_cells,54232
 dalhart_acq,timed_endpoints,60013
-dalhart_acq,wire_length_um,4.4169e+06
+dalhart_acq,wire_length_um,4.4247e+06

@@ -35,7 +35,8 @@ misses all at SRAM inputs, no capacitance miss, 9 clock pins at 185 ps
 of slew at typical against 150 ps, and 7 antenna nets. LVS passes on its
 GDS (23 of 23 items).
 The routing, IR, power, grid and every function and logic check pass on
-it, but for the routing check's top-layer item, a tool row.
+it (power 79.2 mW at the workload, drop 0.53% on VDD), but for the
+routing check's top-layer item, a tool row.
 DRC passes on pass 2's GDS before the slow-edge ECO (commit a7a1254,
 runs/pass2.rst); on the slow-edge ECO's GDS, sign-off's drc check (about
 3.4 hours) had not ended at this commit.
@@ -52,14 +53,14 @@ the one signed.
 |---|---|---|---|
 | sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, commit 5c81728 |
 | report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, commit 5c81728 |
-| bench on the RTL | every run passes | 17 of 17 items | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
-| bench on the synthesized and final netlists (gatesim, BIST run included) | every run passes | 24 of 24 items | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
+| bench on the RTL | every run passes | 17 of 17 items | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
+| bench on the synthesized and final netlists (gatesim, BIST run included) | every run passes | 24 of 24 items | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
 | line and branch coverage | 90% | 99.2% and 98.5% | `signoff --only coverage`, commit 5c81728; passes again in full passes 1 and 2 |
 | mutants caught | 85% general, 70% control | 86.7% (26 of 30), 80% (16 of 20) | `signoff --only mutants`, commit 5c81728; passes again in full passes 1 and 2 |
-| equivalence, RTL match, structure, crossings | pass | pass (6, 6, 6 and 16 items) | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
-| crossings listed with a scheme | all | 16 of 16 items | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
-| constraints: constrained, exceptions | pass | 26 of 26, 3 of 3 | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
-| port budgets (sdc) | pin timing at the pads | 31 of 31 items | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst); full pass 1 had 25 of 31 |
+| equivalence, RTL match, structure, crossings | pass | pass (6, 6, 6 and 16 items) | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
+| crossings listed with a scheme | all | 16 of 16 items | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
+| constraints: constrained, exceptions | pass | 26 of 26, 3 of 3 | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
+| port budgets (sdc) | pin timing at the pads | 31 of 31 items | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst); full pass 1 had 25 of 31 |
 | extracted setup, slow corner, func and bist | WNS 0 | -0.357 ns (4 of 16,457 endpoints, 1.2 ns in all), on the code generator's fetch select | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst); before that ECO -1.703 ns on 30 endpoints, full pass 1 -5.116 ns |
 | extracted recovery, slow corner | 0 | -0.214 ns (3 of 5,292 endpoints), dp_release | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst); before that ECO -0.403 ns |
 | extracted hold, every mode and corner, shift included | 0 | met, worst +0.039 ns | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
@@ -71,9 +72,9 @@ the one signed.
 | setup at global route, correlated wires | met | full pass 3: before repair -2.658 ns, after repair -0.905 ns (TNS -4.91), hold -0.279 ns fast, shift hold -0.190 ns fast; full pass 2: -3.083 and -1.330 ns | full pass 3, commit daed63b (runs/pass3.rst); full pass 2, commit 6f963ca |
 | global route overflow | 0 | 0 | full passes 1 and 2 |
 | detailed route | no violation | 0 router violations, 4.42 m of wire on Metal2 to Metal5 | route stage of commit 6f963ca (two diode rounds), then the ECO stage of commit 77f7f8e (reroute of 2,567 nets and one diode round) |
-| routing (sign-off's own checker, opens, shorts) | no marker | no open or short; 48 port nets fail the top-layer item on their bond-pad pins (TopMetal2), a tool row tried again with signoff 1.6d; every signal wire on Metal1 to Metal5 (`make check-layers-final`) | sign-off of full pass 1 (6,748 s with 1.6d); full pass 2: same 48 nets, 5 of 6 items |
+| routing (sign-off's own checker, opens, shorts) | no marker | no open or short; 48 port nets fail the top-layer item on their bond-pad pins (TopMetal2), a tool row; every signal wire on Metal1 to Metal5 (`make check-layers-final`) | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst), 5 of 6 items, 3,971 s; the same on full passes 1 and 2 with 1.6d |
 | antennas | none | 7 nets, worst 1,140.79 on Metal3 (the ECO's reroute broke the rule on 109 nets, its diode round left 7); 1 after the first ECO | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
-| power at the workload | figure | 78.8 mW, 68.5 mW of it without the pads | sign-off of full pass 2, flow of commit 6f963ca (runs/pass2.rst) |
+| power at the workload | figure | 79.2 mW, 68.9 mW of it without the pads | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
 | static IR drop | 1.6% at the measured power (2% at 1.25 times) | VDD 0.53% (6.38 mV), VSS 0.43% (5.21 mV), at 68.9 mW without the pads | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
 | DRC (kit's deck, density included) | no marker | pass: 863 rules and density, 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | `signoff --only drc` on pass 2's GDS after the first ECO, commit a7a1254, 12,228 s (runs/pass2.rst); on the GDS of commit 77f7f8e not ended at this commit |
 | metal density, own fill | 25% in every 800 um window, 35 to 60% of the die | sign-off's density part: 0 markers on full pass 1's layout (Metal1 to Metal5 at 44.1 to 55.0% of the die) | gds stage of commit 756f5bb, runs/pass2.rst |
