@@ -55,8 +55,8 @@ the one signed.
 | report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, commit 5c81728 |
 | bench on the RTL | every run passes | 17 of 17 items | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
 | bench on the synthesized and final netlists (gatesim, BIST run included) | every run passes | 24 of 24 items | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
-| line and branch coverage | 90% | 99.2% and 98.5% | `signoff --only coverage`, commit 5c81728; passes again in full passes 1 and 2 |
-| mutants caught | 85% general, 70% control | 86.7% (26 of 30), 80% (16 of 20) | `signoff --only mutants`, commit 5c81728; passes again in full passes 1 and 2 |
+| line and branch coverage | 90% | 99.2% and 98.5% | `signoff --only coverage`, commit 5c81728; passes again in full passes 1 and 2 and after the slow-edge ECO |
+| mutants caught | 85% general, 70% control | 86.7% (26 of 30), 80% (16 of 20) | `signoff --only mutants`, commit 5c81728; passes again in full passes 1 and 2 and after the slow-edge ECO |
 | equivalence, RTL match, structure, crossings | pass | pass (6, 6, 6 and 16 items) | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
 | crossings listed with a scheme | all | 16 of 16 items | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
 | constraints: constrained, exceptions | pass | 26 of 26, 3 of 3 | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
@@ -70,14 +70,14 @@ the one signed.
 | setup after global-route repair (estimated wires) | met | -0.006 ns slow, hold +0.050 ns fast, shift hold +0.050 ns | full pass 1, commit ba722bc |
 | setup after the ECO, flow's extraction | met | -0.133 ns (TNS -0.33 ns), hold +0.051 ns fast (estimate: the kit's nominal extraction rules) | final stage, commit 77f7f8e |
 | setup at global route, correlated wires | met | full pass 3: before repair -2.658 ns, after repair -0.905 ns (TNS -4.91), hold -0.279 ns fast, shift hold -0.190 ns fast; full pass 2: -3.083 and -1.330 ns | full pass 3, commit daed63b (runs/pass3.rst); full pass 2, commit 6f963ca |
-| global route overflow | 0 | 0 | full passes 1 and 2 |
+| global route overflow | 0 | 0 | full passes 1, 2 and 3 |
 | detailed route | no violation | 0 router violations, 4.42 m of wire on Metal2 to Metal5 | route stage of commit 6f963ca (two diode rounds), then the ECO stage of commit 77f7f8e (reroute of 2,567 nets and one diode round) |
 | routing (sign-off's own checker, opens, shorts) | no marker | no open or short; 48 port nets fail the top-layer item on their bond-pad pins (TopMetal2), a tool row; every signal wire on Metal1 to Metal5 (`make check-layers-final`) | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst), 5 of 6 items, 3,971 s; the same on full passes 1 and 2 with 1.6d |
 | antennas | none | 7 nets, worst 1,140.79 on Metal3 (the ECO's reroute broke the rule on 109 nets, its diode round left 7); 1 after the first ECO | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
 | power at the workload | figure | 79.2 mW, 68.9 mW of it without the pads | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
 | static IR drop | 1.6% at the measured power (2% at 1.25 times) | VDD 0.53% (6.38 mV), VSS 0.43% (5.21 mV), at 68.9 mW without the pads | sign-off after the slow-edge ECO, commit 77f7f8e (runs/eco_slow_edges.rst) |
 | DRC (kit's deck, density included) | no marker | pass: 863 rules and density, 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | `signoff --only drc` on pass 2's GDS after the first ECO, commit a7a1254, 12,228 s (runs/pass2.rst); on the GDS of commit 77f7f8e not ended at this commit |
-| metal density, own fill | 25% in every 800 um window, 35 to 60% of the die | sign-off's density part: 0 markers on full pass 1's layout (Metal1 to Metal5 at 44.1 to 55.0% of the die) | gds stage of commit 756f5bb, runs/pass2.rst |
+| metal density, own fill | 25% in every 800 um window, 35 to 60% of the die | sign-off's density part: 0 markers on full pass 1's layout (Metal1 to Metal5 at 44.1 to 55.0% of the die), and 0 on pass 2's GDS of commit a7a1254 | gds stage of commit 756f5bb, runs/pass2.rst |
 | LVS | no open, short or port error | pass, 23 of 23 items (SRAMs and pads as the kit's black boxes) | `signoff --only lvs` on the GDS of commit 77f7f8e after the slow-edge ECO (3,191 s); also on pass 2's earlier GDS |
 | scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, commit 77f7f8e |
 | four-state reset check | no control output unknown after reset | pass | `make test`, commit 2361e02 |
