@@ -42,10 +42,11 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK PINS
-# A register clock pin slower than ECO_CLOCK_SLEW at the slow corner moves to the nearest leaf buffer
-# under the same clock gate with fewer than eight sinks. On full pass 3 the ECO's own rule, which
-# looks only at buffers on the register's net, had left two matched-filter registers on a leaf 250
-# to 340 um away, at 183 ps of slew at the typical corner against 150
+# A register clock pin slower than ECO_CLOCK_SLEW at the slow corner moves to the leaf buffer under
+# the same clock gate, with fewer than eight sinks, whose net stays shortest with the pin added. On
+# full pass 3 the ECO's own rule, which looks only at buffers on the register's net, had left two
+# matched-filter registers on a leaf 250 to 340 um away, at 183 ps of slew at the typical corner
+# against 150; the nearest leaf then chosen ran 500 um to the clk_smp mux and left 152 ps
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -76,6 +77,23 @@ proc leaf_buffers {net} {
   }
   return $leaves
 }
+# Half perimeter of a net's pins, with one more point if given
+proc net_hpwl {net {point {}}} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$point ne ""} {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
+}
 set clock_moved 0
 set clock_nets {}
 foreach pin [get_pins -hierarchical */CLK] {
@@ -97,22 +115,49 @@ foreach pin [get_pins -hierarchical */CLK] {
     if {[llength [$out getITerms]] > 8 || $out eq [$iterm getNet]} {
       continue
     }
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
+    set length [net_hpwl $out [list $x $y]]
+    if {$best eq "" || $length < $best} {
+      set best $length
       set nearest $out
     }
   }
-  lassign [[net_driver [$iterm getNet]] getLocation] dx dy
-  if {$nearest ne "" && $best < abs($dx - $x) + abs($dy - $y)} {
+  if {$nearest ne "" && $best < [net_hpwl [$iterm getNet]]} {
     lappend clock_nets [$iterm getNet]
     $iterm disconnect
     $iterm connect $nearest
     incr clock_moved
   }
 }
-puts "trim: $clock_moved register clock pins moved to a nearer leaf"
+puts "trim: $clock_moved register clock pins moved to a shorter leaf"
+
+# TIE CELLS
+# A tie cell whose net is open moves to the middle of its loads, so that its net routes anew. On full
+# pass 3 the reroute of spare_55_tie4_net gave the same wire, which LVS finds whole and extraction in
+# two: the a21oi's three inputs apart from the tie cell, at a point where a wire ends on a pin's via
+set ties_moved 0
+foreach name $open_nets {
+  set net [$block findNet $name]
+  set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+  if {$driver eq "" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set xs 0
+  set ys 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr xs $x
+      incr ys $y
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    $driver setLocation [expr {$xs / $loads}] [expr {$ys / $loads}]
+    incr ties_moved
+  }
+}
+puts "trim: $ties_moved tie cells moved to their loads"
 
 # REPAIR
 # Global routes again for the nets that repair changes (RSZ-0074), as in the ECO
@@ -223,15 +268,140 @@ while {$antenna_nets > 0 && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
   set antenna_nets [antenna_count]
 }
 
+# GATES
+# A pin still over the ratio after the diode rounds gets a larger cell of its kind, whose gate area
+# brings the ratio under the limit with a fifth to spare. On full pass 3 a diode beside
+# fanout17196 (buf_1) was joined to the net on Metal3 and left its input at 258 against 200 on Metal2
+proc gate_areas {} {
+  set areas {}
+  foreach lef $::env(LEF_FILES) {
+    set macro ""
+    set pin ""
+    foreach line [split [read [set file [open $lef]]] \n] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        set pin ""
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([\d.]+)} $line -> area]} {
+        dict incr areas $macro/$pin 0
+        dict set areas $macro/$pin [expr {[dict get $areas $macro/$pin] + $area}]
+      }
+    }
+    close $file
+  }
+  return $areas
+}
+proc antenna_pins {} {
+  set pins {}
+  set pin ""
+  foreach line [split [read [set file [open $::stage_dir/antenna.rpt]]] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
+    } elseif {[regexp {ratio:\s+([\d.]+)\s*$} $line -> ratio]} {
+    } elseif {[regexp {Required ratio:\s+([\d.]+).*VIOLATED} $line -> limit]} {
+      if {$pin eq ""} {
+        error "antenna report: a violation before any pin"
+      }
+      set factor [expr {$ratio / $limit}]
+      if {![dict exists $pins $pin] || [dict get $pins $pin] < $factor} {
+        dict set pins $pin $factor
+      }
+    }
+  }
+  close $file
+  return $pins
+}
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set gates_sized 0
+if {$antenna_nets > 0} {
+  set areas [gate_areas]
+  set sized {}
+  foreach {pin factor} [antenna_pins] {
+    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    set term [file tail $pin]
+    if {$inst eq "NULL"} {
+      error "antenna report: no instance for $pin"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> kind drive] || ![dict exists $areas $master/$term]} {
+      puts "trim: no larger cell for $pin ($master)"
+      continue
+    }
+    set need [expr {[dict get $areas $master/$term] * $factor * 1.2}]
+    set choice ""
+    foreach size {2 4 8 16} {
+      set candidate [[ord::get_db] findMaster $kind$size]
+      if {$size > $drive && $candidate ne "NULL" && [dict exists $areas $kind$size/$term] &&
+          [dict get $areas $kind$size/$term] >= $need && ![dont_use $kind$size]} {
+        set choice $candidate
+        break
+      }
+    }
+    if {$choice eq ""} {
+      puts "trim: no larger cell for $pin ($master)"
+      continue
+    }
+    dict set sized $inst $choice
+  }
+  if {[llength $sized] > 0} {
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $::env(DECAP_CELLS) [[$inst getMaster] getName]] >= 0} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set resized {}
+    foreach {inst master} $sized {
+      puts "trim: [$inst getName] [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+      $inst setPlacementStatus PLACED
+      lappend resized $inst
+      incr gates_sized
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $resized {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental
+    puts "decap: [insert_decap] cells added again"
+    global_connect
+    check_placement -verbose
+    tee -variable route_messages $route_command
+    write_db $stage_dir/trim.odb
+    set antenna_nets [antenna_count]
+  }
+}
+
 # REPORTS
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $route_messages] end]
 set report [open $stage_dir/trim.rpt a]
 puts $report "open nets routed again [llength $open_nets]"
-puts $report "register clock pins moved to a nearer leaf $clock_moved"
+puts $report "register clock pins moved to a shorter leaf $clock_moved"
+puts $report "tie cells moved to their loads $ties_moved"
 puts $report "hold repair $hold_repair"
 puts $report "cells new or changed [llength $changed]"
 puts $report "nets routed again [dict size $nets]"
 puts $report "detailed route violations $violations"
-puts $report "antenna nets after routing $antenna_before, after $antenna_rounds diode rounds $antenna_nets"
+puts $report "antenna nets after routing $antenna_before, after $antenna_rounds diode rounds and $gates_sized larger gates $antenna_nets"
 close $report
 puts [read [open $stage_dir/trim.rpt]]
