@@ -282,8 +282,10 @@ proc gate_areas {} {
         set pin ""
       } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
       } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([\d.]+)} $line -> area]} {
-        dict incr areas $macro/$pin 0
-        dict set areas $macro/$pin [expr {[dict get $areas $macro/$pin] + $area}]
+        if {[dict exists $areas $macro/$pin]} {
+          set area [expr {[dict get $areas $macro/$pin] + $area}]
+        }
+        dict set areas $macro/$pin $area
       }
     }
     close $file
