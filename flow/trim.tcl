@@ -122,13 +122,31 @@ foreach pin [get_pins -hierarchical */CLK] {
     }
   }
   if {$nearest ne "" && $best < [net_hpwl [$iterm getNet]]} {
-    lappend clock_nets [$iterm getNet]
+    lappend clock_nets [$iterm getNet] $nearest
     $iterm disconnect
     $iterm connect $nearest
     incr clock_moved
   }
 }
 puts "trim: $clock_moved register clock pins moved to a shorter leaf"
+
+# A leaf left with no sink goes, and the net above it routes again (DRT-0222 on its lone driver)
+set leaves_removed 0
+set routed_again {}
+foreach net [lsort -unique $clock_nets] {
+  set driver [net_driver $net]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && $driver ne "" &&
+      [is_clock_buffer $driver]} {
+    lappend routed_again [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr leaves_removed
+  } else {
+    lappend routed_again $net
+  }
+}
+set clock_nets [lsort -unique $routed_again]
+puts "trim: $leaves_removed clock leaves left without sinks removed"
 
 # TIE CELLS
 # A tie cell whose net is open moves to the middle of its loads, so that its net routes anew. On full
@@ -399,6 +417,7 @@ set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $rout
 set report [open $stage_dir/trim.rpt a]
 puts $report "open nets routed again [llength $open_nets]"
 puts $report "register clock pins moved to a shorter leaf $clock_moved"
+puts $report "clock leaves left without sinks removed $leaves_removed"
 puts $report "tie cells moved to their loads $ties_moved"
 puts $report "hold repair $hold_repair"
 puts $report "cells new or changed [llength $changed]"
