@@ -259,7 +259,11 @@ set route_command [list detailed_route -output_drc $stage_dir/trim_drc.rpt -verb
 tee -variable route_messages $route_command
 write_db $stage_dir/trim.odb
 
-# DIODES, decap out for room as in the ECO
+# ANTENNA ROUNDS
+# Each round gives a pin over the ratio a larger cell of its kind where one has the gate area to
+# bring the ratio under the limit with a fifth to spare, a diode elsewhere, and routes again, with
+# decap out for room as in the ECO. On full pass 3 a diode beside fanout17196 (buf_1) was joined to
+# the net on Metal3 and left its input at 258 against 200 on Metal2 through two diode rounds
 proc antenna_count {} {
   tee -variable messages [list check_antennas -report_file $::stage_dir/antenna.rpt]
   if {![regexp {Found (\d+) net violations} $messages -> count]} {
@@ -267,29 +271,6 @@ proc antenna_count {} {
   }
   return $count
 }
-set antenna_before [antenna_count]
-set antenna_nets $antenna_before
-set antenna_rounds 0
-while {$antenna_nets > 0 && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $::env(DECAP_CELLS) [[$inst getMaster] getName]] >= 0} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  repair_antennas $::env(DIODE_CELL)
-  puts "decap: [insert_decap] cells added again"
-  global_connect
-  check_placement -verbose
-  tee -variable route_messages $route_command
-  write_db $stage_dir/trim.odb
-  incr antenna_rounds
-  set antenna_nets [antenna_count]
-}
-
-# GATES
-# A pin still over the ratio after the diode rounds gets a larger cell of its kind, whose gate area
-# brings the ratio under the limit with a fifth to spare. On full pass 3 a diode beside
-# fanout17196 (buf_1) was joined to the net on Metal3 and left its input at 258 against 200 on Metal2
 proc gate_areas {} {
   set areas {}
   foreach lef $::env(LEF_FILES) {
@@ -337,79 +318,83 @@ proc dont_use {name} {
   }
   return 0
 }
-set gates_sized 0
-if {$antenna_nets > 0} {
-  set areas [gate_areas]
+proc larger_gates {areas} {
   set sized {}
   foreach {pin factor} [antenna_pins] {
-    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} [file dirname $pin]]]
     set term [file tail $pin]
     if {$inst eq "NULL"} {
       error "antenna report: no instance for $pin"
     }
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_)(\d+)$} $master -> kind drive] || ![dict exists $areas $master/$term]} {
-      puts "trim: no larger cell for $pin ($master)"
       continue
     }
     set need [expr {[dict get $areas $master/$term] * $factor * 1.2}]
-    set choice ""
     foreach size {2 4 8 16} {
       set candidate [[ord::get_db] findMaster $kind$size]
       if {$size > $drive && $candidate ne "NULL" && [dict exists $areas $kind$size/$term] &&
           [dict get $areas $kind$size/$term] >= $need && ![dont_use $kind$size]} {
-        set choice $candidate
+        dict set sized $inst $candidate
         break
       }
     }
-    if {$choice eq ""} {
-      puts "trim: no larger cell for $pin ($master)"
-      continue
-    }
-    dict set sized $inst $choice
   }
-  if {[llength $sized] > 0} {
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact $::env(DECAP_CELLS) [[$inst getMaster] getName]] >= 0} {
-        odb::dbInst_destroy $inst
-      }
+  return $sized
+}
+proc resize_gates {sized} {
+  global_route -start_incremental
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    global_route -start_incremental
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    set resized {}
-    foreach {inst master} $sized {
-      puts "trim: [$inst getName] [[$inst getMaster] getName] to [$master getName]"
-      $inst swapMaster $master
-      $inst setPlacementStatus PLACED
-      lappend resized $inst
-      incr gates_sized
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    foreach inst $resized {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-    global_route -end_incremental
-    puts "decap: [insert_decap] cells added again"
-    global_connect
-    check_placement -verbose
-    tee -variable route_messages $route_command
-    write_db $stage_dir/trim.odb
-    set antenna_nets [antenna_count]
   }
+  foreach {inst master} $sized {
+    puts "trim: [$inst getName] [[$inst getMaster] getName] to [$master getName]"
+    $inst swapMaster $master
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach {inst master} $sized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+}
+set areas [gate_areas]
+set antenna_before [antenna_count]
+set antenna_nets $antenna_before
+set antenna_rounds 0
+set gates_sized 0
+while {$antenna_nets > 0 && $antenna_rounds < $::env(TRIM_ANTENNA_ROUNDS)} {
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $::env(DECAP_CELLS) [[$inst getMaster] getName]] >= 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  # Sized cells' nets are unrouted here, so the diode repair sees only the other nets
+  set sized [larger_gates $areas]
+  if {[dict size $sized] > 0} {
+    resize_gates $sized
+    incr gates_sized [dict size $sized]
+  }
+  repair_antennas $::env(DIODE_CELL)
+  puts "decap: [insert_decap] cells added again"
+  global_connect
+  check_placement -verbose
+  tee -variable route_messages $route_command
+  write_db $stage_dir/trim.odb
+  incr antenna_rounds
+  set antenna_nets [antenna_count]
 }
 
 # REPORTS
@@ -423,6 +408,6 @@ puts $report "hold repair $hold_repair"
 puts $report "cells new or changed [llength $changed]"
 puts $report "nets routed again [dict size $nets]"
 puts $report "detailed route violations $violations"
-puts $report "antenna nets after routing $antenna_before, after $antenna_rounds diode rounds and $gates_sized larger gates $antenna_nets"
+puts $report "antenna nets after routing $antenna_before, after $antenna_rounds rounds ($gates_sized larger gates) $antenna_nets"
 close $report
 puts [read [open $stage_dir/trim.rpt]]
