@@ -321,7 +321,12 @@ proc dont_use {name} {
 proc larger_gates {areas} {
   set sized {}
   foreach {pin factor} [antenna_pins] {
-    set inst [[ord::get_db_block] findInst [string map {\\ {}} [file dirname $pin]]]
+    # Names in the report keep the database's escapes, but not always
+    set name [file dirname $pin]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+    }
     set term [file tail $pin]
     if {$inst eq "NULL"} {
       error "antenna report: no instance for $pin"
