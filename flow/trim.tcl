@@ -260,8 +260,8 @@ tee -variable route_messages $route_command
 write_db $stage_dir/trim.odb
 
 # ANTENNA ROUNDS
-# Each round gives a pin over the ratio a larger cell of its kind where one has the gate area to
-# bring the ratio under the limit with a fifth to spare, a diode elsewhere, and routes again, with
+# A round gives each pin over the ratio a larger cell of its kind where one has the gate area to
+# bring the ratio under the limit with a fifth to spare, or else diodes, and routes again, with
 # decap out for room as in the ECO. On full pass 3 a diode beside fanout17196 (buf_1) was joined to
 # the net on Metal3 and left its input at 258 against 200 on Metal2 through two diode rounds
 proc antenna_count {} {
@@ -386,13 +386,15 @@ while {$antenna_nets > 0 && $antenna_rounds < $::env(TRIM_ANTENNA_ROUNDS)} {
       odb::dbInst_destroy $inst
     }
   }
-  # Sized cells' nets are unrouted here, so the diode repair sees only the other nets
+  # Larger gates first, diodes in a round without them: the diode repair makes wires from the global
+  # routes of nets left unrouted, and the router then kept them (RCX-0114 at a resized buffer)
   set sized [larger_gates $areas]
   if {[dict size $sized] > 0} {
     resize_gates $sized
     incr gates_sized [dict size $sized]
+  } else {
+    repair_antennas $::env(DIODE_CELL)
   }
-  repair_antennas $::env(DIODE_CELL)
   puts "decap: [insert_decap] cells added again"
   global_connect
   check_placement -verbose
