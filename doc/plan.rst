@@ -577,7 +577,8 @@ core of 2,431.4 um, 0.5% wider than placed. That is within the one point
 that the floorplan check allows, so the outline stays. After the
 slow-edge ECO (commit 77f7f8e, 634 buffers more) it counts 53.9%, and 53%
 would give 2,438.7 um, 0.8% wider, still within the point. Full pass 3
-after its ECO and trim (commit 6184469) counts 54.0%, and 53% would give
+after its ECO and trim (commit 6184469, and again with the trim of commit
+965b0fe) counts 54.0%, and 53% would give
 2,441.1 um, 0.9% wider, still within the point.
 
 Macro arrangement

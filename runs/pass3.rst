@@ -311,3 +311,139 @@ them, as on pass 2.
 DRC on the trimmed GDS (commit 6184469; ``--only drc``, 4 jobs, 5,980 s):
 pass, 3 of 3 items, density included, the same 960 uncounted Pad.fR
 markers inside the pad cells.
+
+Trim, second version
+--------------------
+
+The three misses left by the trim of commit 6184469 had one cause each in
+the trim itself, and the stage was changed for each; the ECO's database is
+the same (commit cb1c7e8's flow), so only the trim and later stages ran.
+
+- Clock pin: the leaf is now the one under the same gate whose net stays
+  shortest (half perimeter) with the pin added, not the nearest buffer;
+  a leaf that loses its last sink is removed, and the old and new leaf
+  nets route again.
+- Tie net: a tie cell whose net the extraction reads open moves to the
+  middle of its loads before the reroute, so the net routes anew.
+- Antenna: each round gives a pin over the ratio a larger cell of its
+  kind where one has the gate area to bring the ratio under the limit
+  with a fifth to spare, or else diodes, and routes again; up to three
+  rounds (TRIM_ANTENNA_ROUNDS).
+
+Tests before the run, on the trimmed database of commit 6184469, each in
+a session of its own (4 to 6 threads):
+
+.. code-block:: text
+
+   tie cell moved from x 1,691.52 to 1,711.20 um, net routed again:
+     0 router violations; extraction 0 open nets of 66,430
+   larger gate: fanout17196 buf_1 to buf_4 cleared net17197, but its
+     reroute left an SRAM BIST clock pin at 846 against 200 on Metal3
+
+Four starts of the stage stopped or were stopped before the one kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - what stopped it
+     - fix
+   * - fe1187e
+     - a test of the gate round stopped on ``dict incr`` of a real gate
+       area (0.1378); stopped by hand
+     - 032b57a: areas summed as reals
+   * - 032b57a
+     - DRT-0222 at clkbuf_leaf_964_core_clk_core_regs/X: all five
+       registers on that leaf (three code generator pins, two matched
+       filter stage1 registers) moved away and left its driver alone
+     - 87b6b8a: an emptied leaf is removed and the net above it routes again
+   * - 52de22b
+     - ``antenna report: no instance for
+       u_core.u_combiner.g_channel\[0\].u_pilot_sram.u_macro/A_ADDR[1]``:
+       the name was looked up without its escapes
+     - ef9fadc: escaped name first
+   * - ef9fadc
+     - ran to the end (1,361 s) with 0 antenna nets, but sign-off read
+       net17190 and net17197 partial: RCX-0114 at fanout17191, whose
+       nets, unrouted after the resize, the diode repair of the same
+       round had given wires from their global routes; the router kept
+       them and its via sits 1.44 um left of the cell
+     - 965b0fe: a round with larger gates places no diodes
+
+The kept run, commit 965b0fe, 14 threads (1,479 s):
+
+.. code-block:: text
+
+   trim: 1 open nets: spare_55_tie4_net
+   trim: 5 register clock pins moved to a shorter leaf
+   trim: 1 clock leaves left without sinks removed
+   trim: 1 tie cells moved to their loads
+   setup repair  7 endpoints, -0.059 to +0.142 ns (13 cells upsized, 14 pin swaps)
+   hold repair   2 endpoints, +0.049 to +0.051 ns, 2 buffers
+   35 cells new or changed, 105 nets routed again
+   reroute       766, 291, 287, 12, 0 violations
+   antenna       3 nets; round 1: wire16236 buf_2 to buf_8, fanout17191
+                 buf_1 to buf_4, reroute 30, 0; 1 net; round 2: 1 diode,
+                 reroute 0; 0 nets
+   wire          4.44 m, 453,951 vias
+
+   final (flow's extraction, scaled corners), 45 s
+   extracted slow  setup -0.113 ns (TNS -0.25 ns)
+   extracted fast  hold +0.053 ns
+   flow/spef_opens.py on final.spef: 66,428 nets, 0 open
+
+Final 45 s, GDS 194 s, views 105 s.
+
+Sign-off of the timing group on this final database (same ``--only``
+list, 3 jobs beside the drc and lvs runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - trim of 6184469
+     - trim of 965b0fe
+   * - setup, slow
+     - +0.062 ns
+     - +0.071 ns (shadow_p[63] from fetch_ch[1])
+   * - recovery, slow
+     - +0.410 ns
+     - +0.390 ns
+   * - hold, every mode and corner
+     - +0.035 ns
+     - +0.071 ns (fast, SRAM B_BIST_ADDR[2] from addr_q[2])
+   * - clock slew, typical
+     - 151.99 ps on 1 pin
+     - pass, worst 138.7 ps, 0 of 7,143 pins over 150
+   * - antenna
+     - 1 net
+     - pass, 0 nets
+   * - parasitics
+     - spare_55_tie4_net partial
+     - pass, 0 of 66,428 nets at each corner
+   * - slew, capacitance, fanout, corners, constrained, sdc, exceptions,
+       placement, lock
+     - pass
+     - pass
+
+The three rows of antenna, clocks and parasitics then failed only on
+their pending rows, which were removed. ``--only slack --record``
+renewed runs/signoff.csv (setup 0.071446 ns, hold 0.07089 ns).
+
+The open-net finder reads the SPEF alone: it did not see the pins that
+the extraction of commit ef9fadc dropped from net17190 and net17197
+(RCX-0114), because the SPEF then lists neither; sign-off's parasitics
+check found them. It stays a weakness of the trim's own finder.
+
+Own checks on this final database (``make check-final
+check-layers-final check-floorplan-final check-scan-final``, 109 s):
+
+.. code-block:: text
+
+   spares        1,000 gates in 100 groups, 1.50% of 66,513 logic cells,
+                 every input tied, every sampled site within 168.05 um
+   decap         166,933 decap cells, 62,543 fill cells, no gap of 4 sites left
+   layers        66,428 routed signal nets, every wire on Metal1 to Metal5
+   floorplan     die 3,160.08 um, core 2,419.2 um, utilization 54.0%
+                 (53% gives 2,441.1 um), 72 pads on their sides, 14 SRAMs
+   scan          8 chains of 892 to 893 flops shift on the final netlist
