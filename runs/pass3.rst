@@ -447,3 +447,23 @@ check-layers-final check-floorplan-final check-scan-final``, 109 s):
    floorplan     die 3,160.08 um, core 2,419.2 um, utilization 54.0%
                  (53% gives 2,441.1 um), 72 pads on their sides, 14 SRAMs
    scan          8 chains of 892 to 893 flops shift on the final netlist
+
+The rest of sign-off on this final database (``--only`` placement and
+every check outside the timing group, drc and lvs; 5 jobs beside the lvs
+and drc runs, 1,271 s):
+
+.. code-block:: text
+
+   PASS  design 14, size 2, bench 17, structure 6, placement 3, crossings 16,
+         equiv 6, coverage 3, gatesim 24, grid 11, macros 11, rtl 6,
+         power 5, mutants 2, ir 2, goals 10, record 9
+   N/A   frozen, rebuilt, levels, faults (nothing listed for them)
+   OPEN  routing      5 of 6: top_layer, the 48 bond-pad ports (tool row)
+   power          79.4 mW at the workload (10.2 mW of it in the pads)
+   ir             VDD 0.53% (6.38 mV), VSS 0.43% (5.21 mV), against 1.6%
+   wire           4.44 m
+
+With the placement check in the same run, the goals pass all ten items,
+outline and bench alike.
+
+LVS on this GDS (``--only lvs``, 1,477 s): pass, 23 of 23 items.

@@ -298,3 +298,21 @@ Area is the core.
      - 0
      - drc pass on this GDS
      - 5.85
+   * - full pass 3, second trim on the ECO's routes
+     - 965b0fe
+     - trim, then final
+     - -0.113
+     - -0.25
+     - +0.053 (fast)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 5.85
+   * - full pass 3, sign-off after the second trim (timing checks)
+     - 965b0fe
+     - signoff --only timing, electrical, clocks, antenna, parasitics
+     - +0.071 (setup), +0.390 (recovery)
+     - 0
+     - met (+0.071)
+     - 0
+     - lvs pass; drc running
+     - 5.85
