@@ -427,7 +427,9 @@ list, 3 jobs beside the drc and lvs runs):
      - pass
 
 The three rows of antenna, clocks and parasitics then failed only on
-their pending rows, which were removed. ``--only slack --record``
+their pending rows, which were removed; the same ``--only`` list run
+again with that pending list (commit 06621c8, 136 s) passes all 11
+checks. ``--only slack --record``
 renewed runs/signoff.csv (setup 0.071446 ns, hold 0.07089 ns).
 
 The open-net finder reads the SPEF alone: it did not see the pins that
