@@ -207,8 +207,8 @@ check-layers-final: $(BUILD_DIR)/final/final.odb
 check-spef-opens-bad:
 	@mkdir -p build/checks
 	@python3 flow/spef_opens.py tests/cases/spef_opens/open.spef build/checks/spef_opens.txt
-	@test "$$(cat build/checks/spef_opens.txt)" = split || \
-	  { echo "check-spef-opens-bad: the split net was not found"; exit 1; }
+	@test "$$(cat build/checks/spef_opens.txt | tr '\n' ' ')" = "split headless " || \
+	  { echo "check-spef-opens-bad: the split or the headless net was not found"; exit 1; }
 	@if python3 flow/spef_opens.py tests/cases/spef_opens/unparsed.spef build/checks/spef_unparsed.txt; then \
 	  echo "check-spef-opens-bad: the cut line was read"; exit 1; fi
 	@echo "check-spef-opens-bad: rejected as expected"

@@ -1,4 +1,4 @@
-"""Nets whose extracted wire falls into pieces: pins of a net not joined by its resistors."""
+"""Nets whose extracted wire falls into pieces, or that lost their driver (RCX-0114)."""
 import sys
 
 if len(sys.argv) != 3:
@@ -17,9 +17,9 @@ def find(parent, x):
     return x
 
 
-def close_net(net, pins, parent):
+def close_net(net, pins, parent, driven):
     roots = {find(parent, p) for p in pins}
-    if len(roots) > 1:
+    if len(roots) > 1 or not driven:
         opens.append(names.get(net, net))
 
 
@@ -33,7 +33,7 @@ with open(spef) as f:
             section = "ports"
         elif line.startswith("*D_NET"):
             net = line.split()[1]
-            pins, parent = [], {}
+            pins, parent, driven = [], {}, False
             section = "net"
             nets += 1
         elif line.startswith("*CONN"):
@@ -43,14 +43,19 @@ with open(spef) as f:
         elif line.startswith("*RES"):
             section = "res"
         elif line.startswith("*END"):
-            close_net(net, pins, parent)
+            close_net(net, pins, parent, driven)
             net = None
             section = None
         elif section == "map" and line.startswith("*"):
             key, name = line.split()[:2]
             names[key] = name.replace("\\", "")
         elif section == "conn" and line.startswith(("*I", "*P")):
-            pins.append(line.split()[1])
+            fields = line.split()
+            if len(fields) < 3:
+                sys.exit(f"unparsed pin line in {net}: {line.strip()}")
+            pins.append(fields[1])
+            # Cell outputs and input ports drive
+            driven |= fields[2] == "B" or fields[2] == ("O" if fields[0] == "*I" else "I")
         elif section == "res" and line.strip():
             fields = line.split()
             if len(fields) != 4:

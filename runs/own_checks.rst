@@ -35,6 +35,8 @@ are committed under tests/cases/ and run in ``make test``.
        clk_rpt rises`` in ten runs
    * - open-net finder of the trim stage (``make check-spef-opens-bad``)
      - tests/cases/spef_opens: a SPEF with one net whose resistors leave a
-       pin apart, and a copy with one resistor line cut short
-     - lists ``split`` and no other net; the cut line stops it with
-       ``unparsed resistor line``
+       pin apart and one net with no driver in its pins (as RCX-0114
+       leaves it), and a copy with one resistor line cut short
+     - lists ``split`` and ``headless`` and no other net; the cut line
+       stops it with ``unparsed resistor line``; with the driver test
+       taken out of a scratch copy, the check fails on ``headless``

@@ -161,10 +161,13 @@ the committed files.
   once its tie cell sits among its loads; why the extraction kept two
   Metal2 paths of the old wire apart, which LVS finds joined, is not
   known.
-- The trim's own open-net finder reads only the SPEF: a pin that the
-  extraction drops from a net (RCX-0114, seen on a resized buffer in a
-  trim start of commit ef9fadc) leaves the SPEF consistent and is not
-  found; sign-off's parasitics check found it.
+- The trim's own open-net finder reads only the SPEF. It now lists a net
+  whose driver the extraction drops (RCX-0114, seen on a resized buffer
+  in a trim start of commit ef9fadc, which sign-off's parasitics check
+  found), but an input pin dropped the same way leaves the SPEF
+  consistent and is still not found. The layout of commit 965b0fe was
+  made before this change; on its SPEFs the finder lists the same nets
+  as before (the ECO's tie net, and none after the trim).
 - The ECO's clock rule moves a register to the nearest buffer on its net
   without comparing that distance with the present one; on pass 3 it put
   five registers on one leaf far from them. The trim moves them to the
