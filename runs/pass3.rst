@@ -469,3 +469,17 @@ With the placement check in the same run, the goals pass all ten items,
 outline and bench alike.
 
 LVS on this GDS (``--only lvs``, 1,477 s): pass, 23 of 23 items.
+
+A whole ``make signoff`` on this layout (commit 06621c8, 4 threads),
+started beside the drc run, was stopped by the kernel's out-of-memory
+killer after 30 minutes: its sign-off process had reached 13.5 GB while
+the two DRC runs' KLayout jobs held 7 GB each. By then it had passed 25
+checks (lock, design, size, bench, structure, placement, crossings,
+equiv, coverage, gatesim, grid, macros, rtl, power, mutants, ir,
+antenna, parasitics, electrical, slack, corners, constrained, clocks,
+sdc, exceptions; frozen and rebuilt N/A); routing, drc, lvs, goals,
+record, levels and faults had not ended. The own checks that the target
+runs after it all passed (final, layers, floorplan, scan shift on eight
+chains, four-state reset check on the RTL and the synthesized netlist).
+A whole run needs the machine to itself; the figures above come from the
+four partial runs.
