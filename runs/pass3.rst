@@ -470,6 +470,10 @@ outline and bench alike.
 
 LVS on this GDS (``--only lvs``, 1,477 s): pass, 23 of 23 items.
 
+DRC on this GDS (``--only drc``, 4,302 s, beside the other runs): pass, 3
+of 3 items, density included, the same 960 uncounted Pad.fR markers
+inside the kit's pad cells.
+
 A whole ``make signoff`` on this layout (commit 06621c8, 4 threads),
 started beside the drc run, was stopped by the kernel's out-of-memory
 killer after 30 minutes: its sign-off process had reached 13.5 GB while

@@ -314,5 +314,5 @@ Area is the core.
      - 0
      - met (+0.071)
      - 0
-     - lvs pass; drc running
+     - drc pass on this GDS, lvs pass
      - 5.85

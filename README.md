@@ -30,7 +30,8 @@ synthesis: placement repair 40% below the kit's slew limit and 30% below
 its capacitance limits, the ECO stage timed on sign-off's RC corners
 (extraction times 1.12 and 0.88), and a trim stage on the ECO's routes
 (commit 965b0fe). Every check of `signoff run` passes on it except one
-item, run in four parts (timing group; every other check; lvs; drc):
+item, run in four parts (timing group; every other check; lvs; drc; a
+whole run beside the drc run ran out of memory, runs/pass3.rst):
 
 - setup met, +0.071 ns at the slow corner (the code generator's fetch
   select), recovery met, +0.390 ns; hold met in every mode and corner,
@@ -42,16 +43,14 @@ item, run in four parts (timing group; every other check; lvs; drc):
 - design, size, bench (17 items), coverage, mutants, gatesim (24), equiv,
   rtl, structure, crossings (16), macros, grid, power (79.4 mW at the
   workload), ir (VDD 0.53%, VSS 0.43%), goals (10) and record pass
-- LVS passes, 23 of 23 items
+- LVS passes, 23 of 23 items; DRC passes, 3 of 3 items, density
+  included, no marker outside the kit's pad cells
 - open: routing's top-layer item, which counts the 48 bond-pad ports on
   TopMetal2 as nets above Metal5; a tool row in signoff/pending, with
   `make check-layers-final` standing in
 
 The chip is therefore **not signed off**: the verdict of a whole run
 would be SIGNOFF OPEN, not PASS, for the tool row alone.
-DRC on this GDS is running; it passed on the first trim's GDS (commit
-6184469) and on the ECO's GDS before it (commit cb1c7e8): the kit's deck
-with density finds no marker outside the kit's pad cells.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -81,8 +80,8 @@ with density finds no marker outside the kit's pad cells.
 | antennas | none | 0 nets (the ECO's reroute broke the rule on 189 nets and its two diode rounds left 2; the trim's reroute left 3, cleared by two larger buffers and one diode) | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
 | power at the workload | figure | 79.4 mW, 69.2 mW of it without the pads | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
 | static IR drop | 1.6% at the measured power (2% at 1.25 times) | VDD 0.53% (6.38 mV), VSS 0.43% (5.21 mV) | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
-| DRC (kit's deck, density included) | no marker | pass: 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | `signoff --only drc` on the GDS of full pass 3 after the trim, commit 6184469, 5,980 s (runs/pass3.rst); also on the ECO's GDS of commit cb1c7e8 and on pass 2's GDS of commit a7a1254 |
-| metal density, own fill | 25% in every 800 um window, 35 to 60% of the die | sign-off's density part: 0 markers on pass 3's GDS of commits 6184469 and cb1c7e8, and on full passes 1 and 2 | `signoff --only drc`, commit 6184469 (runs/pass3.rst) |
+| DRC (kit's deck, density included) | no marker | pass: 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | `signoff --only drc` on the GDS of full pass 3 after the trim, commit 965b0fe, 4,302 s (runs/pass3.rst); also on the first trim's GDS (commit 6184469), the ECO's GDS of commit cb1c7e8 and pass 2's GDS of commit a7a1254 |
+| metal density, own fill | 25% in every 800 um window, 35 to 60% of the die | sign-off's density part: 0 markers on pass 3's GDS of commits 965b0fe, 6184469 and cb1c7e8, and on full passes 1 and 2 | `signoff --only drc`, commit 965b0fe (runs/pass3.rst) |
 | LVS | no open, short or port error | pass, 23 of 23 items (SRAMs and pads as the kit's black boxes) | `signoff --only lvs` on the GDS of full pass 3 after the trim, commit 965b0fe (1,477 s); also on the first trim's GDS (commit 6184469) and on pass 2's GDS |
 | scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, commit 965b0fe |
 | four-state reset check | no control output unknown after reset | pass | `make test`, commit 2361e02 |
