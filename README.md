@@ -49,8 +49,8 @@ whole run beside the drc run ran out of memory, runs/pass3.rst):
   TopMetal2 as nets above Metal5; a tool row in signoff/pending, with
   `make check-layers-final` standing in
 
-The chip is therefore **not signed off**: the verdict of a whole run
-would be SIGNOFF OPEN, not PASS, for the tool row alone.
+The chip is therefore **not signed off**: with the tool row open, a
+whole run can reach SIGNOFF OPEN at best, not PASS.
 
 | target | limit | measured | run |
 |---|---|---|---|
