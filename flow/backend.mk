@@ -175,11 +175,13 @@ $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views/inputs.sha256
 # The command, then the project's own checks on the final database and netlist; every one runs, and
 # the target fails if any did
 DECAP_SITES ?= 4
+# --record renews runs/signoff.csv after a rebuild that moves the main figures
+SIGNOFF_FLAGS ?=
 FINAL_CHECKS := check-final check-layers-final check-floorplan-final check-scan-final check-xcheck check-xcheck-synth
 
 signoff: $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/views/$(DESIGN).lef
 	@status=0; \
-	signoff run signoff/dalhart_acq.toml --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/dalhart_acq.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	for check in $(FINAL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
