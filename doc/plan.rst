@@ -569,7 +569,8 @@ of 2,419.5 um on a side, so the outline stays as placed:
    * - pads
      - 72: west 12, south 12, east 24, north 24
 
-The sign-off configuration holds the die and core sides as goals.
+The sign-off configuration holds the die and core sides as goals, and the
+locked limits hold the die area (9,986,100 to 9,986,110 um2).
 
 Full pass 2, after its ECO, counts 53.5% (``make check-floorplan-final``
 on the final database of commit a7a1254): 53% of that area would give a
@@ -657,7 +658,11 @@ Power
   Metal1 follow-pins they stop the grid generator (PDN-0179), and the
   logic is fed from TopMetal1 through the follow-pins for now.
 * Metal1 follow-pins along the standard-cell rows.
-* Signals route on Metal1 to Metal5.
+* Signals route on Metal1 to Metal5. This is measured by
+  ``make check-layers-final`` on the final database, which is part of
+  ``make signoff``. The sign-off command's routing check does not judge
+  it, since every signal port of the chip is a bond pad of the kit's pad
+  ring, drawn on TopMetal2.
 
 Spare cells
 ~~~~~~~~~~~
