@@ -56,7 +56,7 @@ define run
 endef
 
 .PHONY: all synth floorplan scan pdn place groute ci-place check-floorplan check-floorplan-bad \
-  image image-final clean test check-xcheck check-xcheck-synth check-xcheck-bad check-scan check-scan-bad FORCE
+  image image-final image-units clean test check-xcheck check-xcheck-synth check-xcheck-bad check-scan check-scan-bad FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -144,6 +144,9 @@ image: $(BUILD_DIR)/place/place.odb
 # The final stage writes its DEF
 image-final: $(BUILD_DIR)/final/final.odb
 	STAGE_DIR=$(BUILD_DIR)/final klayout -zz -r flow/image.py
+
+image-units: $(BUILD_DIR)/final/final.def
+	STAGE_DIR=$(BUILD_DIR)/final klayout -zz -r flow/unit_image.py
 
 clean:
 	rm -rf $(BUILD_DIR)
