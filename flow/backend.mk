@@ -87,7 +87,7 @@ TRIM_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS 
   RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR HOLD_SLACK_MARGIN ECO_REPAIR_PASSES ECO_SETUP_MARGIN TRIM_ANTENNA_ROUNDS
 FINAL_VARS := FILL_CELLS RCX_RULES RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR
 GDS_VARS := KLAYOUT_TECH_DIR LAYER_MAP GDS_FILES
-VIEWS_VARS := RCX_RULES
+VIEWS_VARS := SDC_FILES SHIFT_SDC RCX_RULES RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR
 
 .PHONY: cts grt route eco trim final gds views signoff $(FINAL_CHECKS) check-final-bad check-layers-bad \
   check-spef-opens-bad
@@ -163,13 +163,17 @@ $(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/gds/$(DESIGN).gds
 
 # VIEWS
 $(BUILD_DIR)/views/inputs.sha256: $(BUILD_DIR)/final/final.odb FORCE
-	$(call stamp,flow/views.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES),$(VIEWS_VARS))
+	$(call stamp,flow/views.tcl flow/rc_corners.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES),$(VIEWS_VARS))
 
-# One session a corner, the slow one last since it writes the abstract
+# One session a corner and mode. The typical one comes first since it extracts and writes the three
+# SPEF files; the slow functional one comes last since it writes the abstract
+VIEW_SESSIONS := typ:func fast:func fast:bist fast:shift slow:bist slow:shift slow:func
 VIEWS_RUN = STAGE_DIR=$(BUILD_DIR)/views $(OPENROAD) flow/views.tcl
+view_session = VIEW_CORNER=$(word 1,$(subst :, ,$(1))) VIEW_MODE=$(word 2,$(subst :, ,$(1))) $(VIEWS_RUN)
 
 $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views/inputs.sha256
-	$(call run,{ VIEW_CORNER=fast $(VIEWS_RUN) && VIEW_CORNER=typ $(VIEWS_RUN) && VIEW_CORNER=slow $(VIEWS_RUN); })
+	@rm -f $(@D)/$(DESIGN).sdc $(@D)/$(DESIGN)_*.spef
+	$(call run,{ $(foreach session,$(VIEW_SESSIONS),$(call view_session,$(session)) &&) true; })
 
 # SIGN-OFF
 # The command, then the project's own checks on the final database and netlist; every one runs, and

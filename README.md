@@ -134,7 +134,7 @@ correlated wire values, read in place), and the sign-off command
     make groute        # trial global route before the tree
     make cts grt route eco trim final   # tree, global route with repair and antennas, detailed route,
                                         # ECO on the extracted routes, last fixes, fill
-    make gds views     # sealed, filled GDS; LEF, Liberty per corner, netlist, SPEF, SDC
+    make gds views     # sealed, filled GDS; LEF, netlist, Liberty and SPEF per corner, SDC per mode
     make signoff       # the whole sign-off run, then the own checks on the final database
 
 `make test` runs the bench, coverage and mutants through `signoff`, the
