@@ -90,7 +90,7 @@ GDS_VARS := KLAYOUT_TECH_DIR LAYER_MAP GDS_FILES
 VIEWS_VARS := SDC_FILES SHIFT_SDC RCX_RULES RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR
 
 .PHONY: cts grt route eco trim final gds views signoff $(FINAL_CHECKS) check-final-bad check-layers-bad \
-  check-spef-opens-bad
+  check-spef-opens-bad check-grid-current-bad
 
 cts: $(BUILD_DIR)/cts/cts.odb
 grt: $(BUILD_DIR)/grt/grt.odb
@@ -181,7 +181,8 @@ $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views/inputs.sha256
 DECAP_SITES ?= 4
 # --record renews runs/signoff.csv after a rebuild that moves the main figures
 SIGNOFF_FLAGS ?=
-FINAL_CHECKS := check-final check-layers-final check-floorplan-final check-scan-final check-xcheck check-xcheck-synth
+FINAL_CHECKS := check-final check-layers-final check-floorplan-final check-scan-final check-xcheck check-xcheck-synth \
+  check-grid-current
 
 signoff: $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/views/$(DESIGN).lef
 	@status=0; \
@@ -227,6 +228,27 @@ check-layers-bad:
 	@grep -q "^FAIL layers: 1 of 2 .*n_high on TopMetal1" build/checks/layers_bad.log || \
 	  { echo "check-layers-bad: no miss reported for n_high"; exit 1; }
 	@echo "check-layers-bad: rejected as expected"
+
+# Current of every grid strap and via in sign-off's IR run against the kit's DC limits, on the DEF of
+# the layout that the run analysed
+IR_DIR ?= build/signoff/$(DESIGN)/ir
+GRID_DEF ?= $(BUILD_DIR)/final/final.def
+check-grid-current:
+	python3 scripts/grid_current.py $(IR_DIR) --def $(GRID_DEF) --tech-lef $(TECH_LEF) \
+	  --cell-lef $(IO_LEF) $(SRAM_LEFS) $(BONDPAD_LEF)
+
+# Over-limit strap and via, an unread line, a layer without limit, and no VSS file
+check-grid-current-bad:
+	@mkdir -p build/checks
+	@if python3 scripts/grid_current.py tests/cases/grid_current --def tests/cases/grid_current/bad.def \
+	  --tech-lef $(TECH_LEF) > build/checks/grid_current_bad.log 2>&1; then \
+	  cat build/checks/grid_current_bad.log; echo "check-grid-current-bad: the bad case passed"; exit 1; fi
+	@cat build/checks/grid_current_bad.log
+	@for miss in "VDD strap Metal1: .* over" "VDD via Via1: .* over" "VDD.current.csv:8: line not understood" \
+	  "VDD GatPoly: no DC current limit" "VSS.current.csv: missing"; do \
+	  grep -q "^FAIL grid-current: .*$$miss" build/checks/grid_current_bad.log || \
+	  { echo "check-grid-current-bad: no miss reported for $$miss"; exit 1; }; done
+	@echo "check-grid-current-bad: rejected as expected"
 
 check-floorplan-final: $(BUILD_DIR)/final/final.odb
 	ODB=$< PLAN=$(BUILD_DIR)/floorplan/plan.txt CONFIG=flow/config.mk STAGE=final \
