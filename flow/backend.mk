@@ -90,7 +90,7 @@ GDS_VARS := KLAYOUT_TECH_DIR LAYER_MAP GDS_FILES
 VIEWS_VARS := SDC_FILES SHIFT_SDC RCX_RULES RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR
 
 .PHONY: cts grt route eco trim final gds views signoff $(FINAL_CHECKS) check-final-bad check-layers-bad \
-  check-spef-opens-bad check-grid-current-bad
+  check-spef-opens-bad check-grid-current-bad decap-estimate
 
 cts: $(BUILD_DIR)/cts/cts.odb
 grt: $(BUILD_DIR)/grt/grt.odb
@@ -231,10 +231,11 @@ check-layers-bad:
 
 # Current of every grid strap and via in sign-off's IR run against the kit's DC limits, on the DEF of
 # the layout that the run analysed
-IR_DIR ?= build/signoff/$(DESIGN)/ir
-GRID_DEF ?= $(BUILD_DIR)/final/final.def
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+IR_DIR ?= $(SIGNOFF_DIR)/ir
+FINAL_DEF ?= $(BUILD_DIR)/final/final.def
 check-grid-current:
-	python3 scripts/grid_current.py $(IR_DIR) --def $(GRID_DEF) --tech-lef $(TECH_LEF) \
+	python3 scripts/grid_current.py $(IR_DIR) --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
 	  --cell-lef $(IO_LEF) $(SRAM_LEFS) $(BONDPAD_LEF)
 
 # Over-limit strap and via, an unread line, a layer without limit, and no VSS file
@@ -249,6 +250,12 @@ check-grid-current-bad:
 	  grep -q "^FAIL grid-current: .*$$miss" build/checks/grid_current_bad.log || \
 	  { echo "check-grid-current-bad: no miss reported for $$miss"; exit 1; }; done
 	@echo "check-grid-current-bad: rejected as expected"
+
+# Decap between the rails, the current step from idle to a sweep and the first droop, all estimates at
+# the typical corner, from the final DEF and sign-off's power check
+decap-estimate:
+	python3 scripts/decap_estimate.py --def $(FINAL_DEF) --spice $(KIT)/sg13g2_stdcell/spice/sg13g2_stdcell.spice \
+	  --signoff $(SIGNOFF_DIR)
 
 check-floorplan-final: $(BUILD_DIR)/final/final.odb
 	ODB=$< PLAN=$(BUILD_DIR)/floorplan/plan.txt CONFIG=flow/config.mk STAGE=final \
