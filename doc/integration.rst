@@ -255,3 +255,126 @@ The next dwell can be armed while the current one runs, with a
 than ``CONFIG`` must be written before ``ARM``, because writes to an armed
 channel are refused. Code memories cannot be reloaded while the channel is
 armed or running.
+
+Hand-off
+--------
+
+The hand-off views describe the whole chip, pads and seal-ring offset
+included, as one block. ``make views`` builds them from the final database
+in seven OpenROAD sessions, one for each corner and mode in use, because a
+session with two corners loaded mixes their clock latencies and
+``write_sdc`` writes every constraint that is loaded. The typical session
+runs first and extracts the routed wires once with the kit's extraction
+rules. The rules are nominal, so the typical SPEF is that extraction, and
+the slow and fast SPEF carry it with the capacitance scaled by 1.12 and
+0.88 (``RC_SLOW_CAP_FACTOR`` and ``RC_FAST_CAP_FACTOR``), which is how the
+final stage and sign-off time those corners. On pass 3 the build took
+149 s with two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner or mode
+     - how it is made
+   * - abstract
+     - ``dalhart_acq.lef``
+     - all
+     - ``write_abstract_lef -bloat_occupied_layers`` in the slow session:
+       a 3,160.08 um square block with 52 pins, the 48 signals on their
+       bond pads' TopMetal2 and ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``
+   * - netlist
+     - ``dalhart_acq.v``
+     - all
+     - ``write_verilog``, flat, without the cells that have no Liberty view
+       (bond pads, pad fillers, corners); decap and fill cells stay
+   * - timing model
+     - ``dalhart_acq_slow.lib``
+     - slow, 1.08 V, 125 C, func
+     - ``write_timing_model`` on the slow SPEF
+   * - timing model
+     - ``dalhart_acq_typ.lib``
+     - typical, 1.2 V, 25 C, func
+     - ``write_timing_model`` on the typical SPEF
+   * - timing model
+     - ``dalhart_acq_fast.lib``
+     - fast, 1.32 V, -40 C, func
+     - ``write_timing_model`` on the fast SPEF
+   * - parasitics
+     - ``dalhart_acq_typ.spef``
+     - typical
+     - ``extract_parasitics`` with the kit's OpenRCX rules, ``*C_UNIT 1 PF``
+   * - parasitics
+     - ``dalhart_acq_slow.spef``
+     - slow
+     - the typical extraction with ``*C_UNIT 1.12 PF``
+   * - parasitics
+     - ``dalhart_acq_fast.spef``
+     - fast
+     - the typical extraction with ``*C_UNIT 0.88 PF``
+   * - constraints
+     - ``dalhart_acq_func.sdc``
+     - func
+     - ``write_sdc`` after reading ``constraints/func.sdc`` alone, clocks
+       propagated
+   * - constraints
+     - ``dalhart_acq_bist.sdc``
+     - bist
+     - the same from ``constraints/bist.sdc``
+   * - constraints
+     - ``dalhart_acq_shift.sdc``
+     - shift
+     - the same from ``constraints/shift.sdc``
+
+The timing models cover the functional mode only. The bist mode sets the
+same case values and budgets as func, so its SDC is the same file in
+content. The shift SDC has one clock, ``clk_core`` at 50 ns, with the
+tester budgets of 25 ns on every port.
+
+What we ran on the views, on the final database of pass 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - run
+     - result
+   * - timing models
+     - the session's own timing at its corner, func, report port included
+     - slow setup -0.113 ns (TNS -0.254 ns), hold +0.231 ns; typical
+       +1.713 and +0.116 ns; fast +2.470 and +0.053 ns
+   * - SDC
+     - timing of bist and shift at the slow and fast corners in their own
+       sessions, then each written file read back into a fresh session at
+       the slow corner
+     - bist as func; shift setup +14.877 ns slow, +20.770 ns fast, hold
+       +0.231 and +0.053 ns; read back with no warning and the same worst
+       slacks
+   * - SPEF
+     - read back by the timing of each session, compared with the final
+       stage's files
+     - typical, slow and fast equal to the final stage's extraction and
+       corner files but for the date line
+   * - netlist
+     - compared with the final stage's netlist
+     - identical; sign-off's gate-level bench, equivalence and our scan
+       shift check ran on that netlist
+
+The slow model carries the flow's extraction, which reads the code
+generator's fetch select at -0.113 ns where sign-off's own extraction reads
++0.071 ns. A parent that times with this model sees the more pessimistic of
+the two.
+
+What we did not run:
+
+* No parent design has read the abstract or the timing models, so pin
+  access and the models' arcs in context are untried.
+* The models were not compared arc by arc with the flat timing. The order
+  of the arcs of ``clk_rpt`` changes from one build to the next while their
+  values stay the same.
+* Sign-off extracts its own parasitics and reads the mode SDC from
+  ``constraints/``, so it has not judged the SPEF or SDC views.
+* A reader that accepts only 1, 10 or 100 as the ``*C_UNIT`` multiplier
+  needs the slow and fast SPEF rescaled first. IEEE 1481 allows any
+  positive number there.

@@ -115,9 +115,9 @@ Full pass 3 after the ECO and trim counts 54.0% (53% would give
 | `tests/` | generated bench cases, bad inputs of the own checks |
 | `constraints/` | SDC for the modes `func`, `bist` and `shift` |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage; settings in `config.mk` and `backend.mk` |
-| `scripts/` | own checks (floorplan, four-state reset, scan shift) and the test driver |
+| `scripts/` | own checks (floorplan, four-state reset, scan shift, grid current), the decap and droop estimate, and the test driver |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | plan, interface, integration notes, design review |
+| `doc/` | plan, interface, integration notes with the hand-off views, design review, sign-off checklist |
 | `runs/` | run table, run records, layout picture |
 
 ## Use
@@ -136,6 +136,7 @@ correlated wire values, read in place), and the sign-off command
                                         # ECO on the extracted routes, last fixes, fill
     make gds views     # sealed, filled GDS; LEF, netlist, Liberty and SPEF per corner, SDC per mode
     make signoff       # the whole sign-off run, then the own checks on the final database
+    make decap-estimate   # decap between the rails, current step and first droop, estimates
 
 `make test` runs the bench, coverage and mutants through `signoff`, the
 four-state reset check and the bad cases of the own checks, the flow through
@@ -144,10 +145,12 @@ the placed database. `make signoff` runs `signoff run` on the final
 database and GDS, then `check-final` (spares, ties, reach, decap),
 `check-layers-final`, `check-floorplan-final` (outline, utilization,
 pads, chains), `check-scan-final` (shift through every chain of the final
-netlist) and the four-state reset check on the RTL and the synthesized
-netlist; the target fails if any of them does. IR drop per rail is
-`signoff`'s own figure. `build/` holds every result and is rebuilt from
-the committed files.
+netlist), the four-state reset check on the RTL and the synthesized
+netlist, and `check-grid-current` (every strap and via of sign-off's IR
+run against the kit's DC current limits); the target fails if any of them
+does. IR drop per rail is `signoff`'s own figure. The sign-off checklist
+gives the release run's targets and results. `build/` holds every result
+and is rebuilt from the committed files.
 
 ## Open
 
