@@ -181,12 +181,13 @@ $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views/inputs.sha256
 DECAP_SITES ?= 4
 # --record renews runs/signoff.csv after a rebuild that moves the main figures
 SIGNOFF_FLAGS ?=
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 FINAL_CHECKS := check-final check-layers-final check-floorplan-final check-scan-final check-xcheck check-xcheck-synth \
   check-grid-current
 
 signoff: $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/views/$(DESIGN).lef
 	@status=0; \
-	signoff run signoff/dalhart_acq.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/dalhart_acq.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	for check in $(FINAL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
@@ -231,7 +232,6 @@ check-layers-bad:
 
 # Current of every grid strap and via in sign-off's IR run against the kit's DC limits, on the DEF of
 # the layout that the run analysed
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 IR_DIR ?= $(SIGNOFF_DIR)/ir
 FINAL_DEF ?= $(BUILD_DIR)/final/final.def
 check-grid-current:
