@@ -268,8 +268,8 @@ runs first and extracts the routed wires once with the kit's extraction
 rules. The rules are nominal, so the typical SPEF is that extraction, and
 the slow and fast SPEF carry it with the capacitance scaled by 1.12 and
 0.88 (``RC_SLOW_CAP_FACTOR`` and ``RC_FAST_CAP_FACTOR``), which is how the
-final stage and sign-off time those corners. On pass 3 the build took
-149 s with two threads.
+final stage and sign-off time those corners. On pass 3 two builds with two
+threads took 149 s and 176 s.
 
 .. list-table::
    :header-rows: 1

@@ -262,7 +262,7 @@ Own checks and scripts
      - pass 3, commit 965b0fe
    * - ``views``
      - LEF, netlist, Liberty and SPEF per corner, SDC per mode
-     - built in 149 s
+     - built in 149 to 176 s
      - pass 3, commit 965b0fe
 
 IR drop per rail
