@@ -87,10 +87,10 @@ TRIM_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS 
   RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR HOLD_SLACK_MARGIN ECO_REPAIR_PASSES ECO_SETUP_MARGIN TRIM_ANTENNA_ROUNDS
 FINAL_VARS := FILL_CELLS RCX_RULES RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR
 GDS_VARS := KLAYOUT_TECH_DIR LAYER_MAP GDS_FILES
-VIEWS_VARS := RCX_RULES
+VIEWS_VARS := SDC_FILES SHIFT_SDC RCX_RULES RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR
 
 .PHONY: cts grt route eco trim final gds views signoff $(FINAL_CHECKS) check-final-bad check-layers-bad \
-  check-spef-opens-bad
+  check-spef-opens-bad check-grid-current-bad decap-estimate
 
 cts: $(BUILD_DIR)/cts/cts.odb
 grt: $(BUILD_DIR)/grt/grt.odb
@@ -163,13 +163,17 @@ $(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/gds/$(DESIGN).gds
 
 # VIEWS
 $(BUILD_DIR)/views/inputs.sha256: $(BUILD_DIR)/final/final.odb FORCE
-	$(call stamp,flow/views.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES),$(VIEWS_VARS))
+	$(call stamp,flow/views.tcl flow/rc_corners.tcl $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES),$(VIEWS_VARS))
 
-# One session a corner, the slow one last since it writes the abstract
+# One session a corner and mode. The typical one comes first since it extracts and writes the three
+# SPEF files; the slow functional one comes last since it writes the abstract
+VIEW_SESSIONS := typ:func fast:func fast:bist fast:shift slow:bist slow:shift slow:func
 VIEWS_RUN = STAGE_DIR=$(BUILD_DIR)/views $(OPENROAD) flow/views.tcl
+view_session = VIEW_CORNER=$(word 1,$(subst :, ,$(1))) VIEW_MODE=$(word 2,$(subst :, ,$(1))) $(VIEWS_RUN)
 
 $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views/inputs.sha256
-	$(call run,{ VIEW_CORNER=fast $(VIEWS_RUN) && VIEW_CORNER=typ $(VIEWS_RUN) && VIEW_CORNER=slow $(VIEWS_RUN); })
+	@rm -f $(@D)/$(DESIGN).sdc $(@D)/$(DESIGN)_*.spef
+	$(call run,{ $(foreach session,$(VIEW_SESSIONS),$(call view_session,$(session)) &&) true; })
 
 # SIGN-OFF
 # The command, then the project's own checks on the final database and netlist; every one runs, and
@@ -177,11 +181,13 @@ $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views/inputs.sha256
 DECAP_SITES ?= 4
 # --record renews runs/signoff.csv after a rebuild that moves the main figures
 SIGNOFF_FLAGS ?=
-FINAL_CHECKS := check-final check-layers-final check-floorplan-final check-scan-final check-xcheck check-xcheck-synth
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+FINAL_CHECKS := check-final check-layers-final check-floorplan-final check-scan-final check-xcheck check-xcheck-synth \
+  check-grid-current
 
 signoff: $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/views/$(DESIGN).lef
 	@status=0; \
-	signoff run signoff/dalhart_acq.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/dalhart_acq.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	for check in $(FINAL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
@@ -223,6 +229,33 @@ check-layers-bad:
 	@grep -q "^FAIL layers: 1 of 2 .*n_high on TopMetal1" build/checks/layers_bad.log || \
 	  { echo "check-layers-bad: no miss reported for n_high"; exit 1; }
 	@echo "check-layers-bad: rejected as expected"
+
+# Current of every grid strap and via in sign-off's IR run against the kit's DC limits, on the DEF of
+# the layout that the run analysed
+IR_DIR ?= $(SIGNOFF_DIR)/ir
+FINAL_DEF ?= $(BUILD_DIR)/final/final.def
+check-grid-current:
+	python3 scripts/grid_current.py $(IR_DIR) --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
+	  --cell-lef $(IO_LEF) $(SRAM_LEFS) $(BONDPAD_LEF)
+
+# Over-limit strap and via, an unread line, a layer without limit, and no VSS file
+check-grid-current-bad:
+	@mkdir -p build/checks
+	@if python3 scripts/grid_current.py tests/cases/grid_current --def tests/cases/grid_current/bad.def \
+	  --tech-lef $(TECH_LEF) > build/checks/grid_current_bad.log 2>&1; then \
+	  cat build/checks/grid_current_bad.log; echo "check-grid-current-bad: the bad case passed"; exit 1; fi
+	@cat build/checks/grid_current_bad.log
+	@for miss in "VDD strap Metal1: .* over" "VDD via Via1: .* over" "VDD.current.csv:8: line not understood" \
+	  "VDD GatPoly: no DC current limit" "VSS.current.csv: missing"; do \
+	  grep -q "^FAIL grid-current: .*$$miss" build/checks/grid_current_bad.log || \
+	  { echo "check-grid-current-bad: no miss reported for $$miss"; exit 1; }; done
+	@echo "check-grid-current-bad: rejected as expected"
+
+# Decap between the rails, the current step from idle to a sweep and the first droop, all estimates at
+# the typical corner, from the final DEF and sign-off's power check
+decap-estimate:
+	python3 scripts/decap_estimate.py --def $(FINAL_DEF) --spice $(KIT)/sg13g2_stdcell/spice/sg13g2_stdcell.spice \
+	  --signoff $(SIGNOFF_DIR)
 
 check-floorplan-final: $(BUILD_DIR)/final/final.odb
 	ODB=$< PLAN=$(BUILD_DIR)/floorplan/plan.txt CONFIG=flow/config.mk STAGE=final \
