@@ -361,10 +361,12 @@ What we ran on the views, on the final database of pass 3:
      - identical; sign-off's gate-level bench, equivalence and our scan
        shift check ran on that netlist
 
-The slow model carries the flow's extraction, which reads the code
-generator's fetch select at -0.113 ns where sign-off's own extraction reads
-+0.071 ns. A parent that times with this model sees the more pessimistic of
-the two.
+The slow model reads the code generator's fetch select at -0.113 ns,
+where sign-off reads +0.071 ns on the same parasitics. The models are
+timed with the kit's cell Liberty (revision 0.1.4), and sign-off with the
+reference flow's copy of it (revision 0.1.3), whose cells are 1 to 3%
+faster (run record, flow and sign-off timing). A parent that times with
+these models sees the more pessimistic of the two.
 
 What we did not run:
 
