@@ -339,6 +339,7 @@ class Chip:
         self.det_writes = []
         self.soft_resets = []
         self.bist_windows = []
+        self.bist_planted = []
         self.expect = {}
         self.clear_state()
         self.stopped = True
@@ -361,6 +362,7 @@ class Chip:
         self.arm_times = [None] * CHANNELS
         self.sticky = 0
         self.bist_busy = False
+        self.bist_map = 0
         self.seg_count = 0
         self.staging = None
         self.unknown = {}
@@ -373,7 +375,7 @@ class Chip:
         status = self.sticky | (BIST_BUSY if self.bist_busy else 0) | (SMP_ACTIVE if self.active else 0)
         for c in range(CHANNELS):
             status |= (int(self.running[c]) << (8 + c)) | (int(self.armed[c]) << (12 + c))
-        view = {ID: 0xDA1C, CONTROL: 0, STATUS: status, SEG_COUNT: self.seg_count, SWEEP_LEN: 0, BIST_MAP: 0,
+        view = {ID: 0xDA1C, CONTROL: 0, STATUS: status, SEG_COUNT: self.seg_count, SWEEP_LEN: 0, BIST_MAP: self.bist_map,
                 SMP_THRESH: self.glob[SMP_THRESH], DET_LO: self.glob[DET_LO], DET_HI: self.glob[DET_HI]}
         for c in range(CHANNELS):
             base = ch_addr(c, 0)
@@ -430,6 +432,7 @@ class Chip:
                 self.sticky |= BIST_REFUSED
             else:
                 self.bist_busy = True
+                self.bist_map = 0
                 self.sticky &= ~(BIST_DONE | BIST_FAIL)
                 self.bist_windows.append((t + BIST_MIN, t + BIST_MAX))
                 self.run.schedule(t + BIST_MAX, self.bist_finish)
@@ -453,6 +456,7 @@ class Chip:
         for c in range(CHANNELS):
             self.forget(ch_addr(c, CH_STATUS), 0xC)
         self.sticky &= ~(BIST_DONE | BIST_FAIL)
+        self.bist_map = 0
         self.forget(STATUS, REFUSED_BITS)
         self.seg_count = 0
         self.seg_times = {}
@@ -467,9 +471,11 @@ class Chip:
             if lo - WRITE_LAT <= t <= hi:
                 raise ModelError("access at %.3f us may or may not meet the BIST run" % (t / 1e6))
 
+    # A fault planted for a run shows in that run's BIST_MAP only
     def bist_finish(self, t):
         self.bist_busy = False
-        self.sticky |= BIST_DONE
+        self.bist_map = self.bist_planted.pop(0) if self.bist_planted else 0
+        self.sticky |= BIST_DONE | (BIST_FAIL if self.bist_map else 0)
         for c in range(CHANNELS):
             self.memory[c] = [0] * 512
         lo = t - BIST_MAX + BIST_MIN
@@ -1859,8 +1865,48 @@ def run_codeload():
     return run
 
 
+# SRAM FAULT RUNS
+# The fault bench plants one fault in the chosen macro for the first BIST run. The second
+# run finds every SRAM good again and must clear the fail bit.
+def bist_map_bit(kind, index):
+    return {"code": index, "pilot": 4 + 2 * index, "data": 5 + 2 * index, "energy": 12 + index}[kind]
+
+
+def bist_fault_run(name, seed, failing):
+    run = Run(name, seed)
+    run.bring_up()
+    for expected in (1 << failing, 0):
+        run.chip.bist_planted.append(expected)
+        run.at(run.chip.seg_count + 1, 24)
+        run.control(BIST_START)
+        status = BIST_DONE | (BIST_FAIL if expected else 0)
+        run.poll(STATUS, status, BIST_BUSY | BIST_DONE | BIST_FAIL, run.t + BIST_MAX)
+        run.wait_ptr(run.ptr + (BIST_MAX + 20000000) // SMP)
+        run.read(STATUS, expect=status, mask=BIST_BUSY | BIST_DONE | BIST_FAIL)
+        run.read(BIST_MAP, expect=expected)
+    run.end(extra_us=5)
+    return run
+
+
+def run_bist_stuck():
+    return bist_fault_run("bist_stuck", 31, bist_map_bit("code", 2))
+
+
+def run_bist_coupling():
+    return bist_fault_run("bist_coupling", 32, bist_map_bit("energy", 1))
+
+
+def run_bist_decoder():
+    return bist_fault_run("bist_decoder", 33, bist_map_bit("data", 0))
+
+
+def run_bist_port_b():
+    return bist_fault_run("bist_port_b", 34, bist_map_bit("data", 3))
+
+
 RUNS = [run_workload, run_resets, run_spi, run_bist, run_pairs, run_saturation, run_codeload, run_abort,
         run_short, run_align, run_rounding, run_stop]
+FAULT_RUNS = [run_bist_stuck, run_bist_coupling, run_bist_decoder, run_bist_port_b]
 
 
 # SELF CHECK
@@ -1902,7 +1948,7 @@ def main():
     self_check()
     verbose = "-v" in sys.argv[1:]
     names = [a for a in sys.argv[1:] if not a.startswith("-")]
-    for maker in RUNS:
+    for maker in RUNS + FAULT_RUNS:
         name = maker.__name__[4:]
         if names and name not in names:
             continue

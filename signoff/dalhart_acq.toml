@@ -35,6 +35,14 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# SRAM FAULT BENCH
+# Its runs plant faults in the kit's SRAM models, which the design's own bench may not reach into.
+# It counts for coverage and mutants, and is not run on the netlists.
+[[extra_bench]]
+top = "tb_dalhart_acq_faults"
+files = ["tb/tb_dalhart_acq.sv", "tb/tb_dalhart_acq_faults.sv"]
+plusargs = ["+test=bist_stuck", "+test=bist_coupling", "+test=bist_decoder", "+test=bist_port_b"]
+
 # MODES
 [[mode]]
 name = "func"
