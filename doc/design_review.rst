@@ -282,7 +282,70 @@ weaknesses of the plan rather than failing cases, and stay listed.
        faulty memory is detected, and the kit's SRAM models never fail, so
        no run of the bench can show them.
      - minor
-     - Kept. A memory fault model would have to replace the kit's SRAM
-       model, which the bench must not do. The mutant score still meets
-       its bar (26 of 30 and 16 of 20).
-     - none possible; listed as surviving mutants
+     - A fault bench beside the design's own plants one fault per run in
+       the kit's SRAM models, leaving the models in place, and expects
+       ``BIST_FAIL`` with only the failing macro's bit in ``BIST_MAP``,
+       then a clean second BIST run (see SRAM fault bench below). It
+       kills the port-B compare mutant (``access_b_q`` of the data collar
+       of channel 3) and the clear-phase mutant of ``bus_clear``. In the
+       present draw one collar register without reset is left,
+       ``compare_data`` of code memory 2, and it stays a survivor. It is
+       loaded on every edge that loads ``compare_read``, which has a
+       reset, so its start value never reaches the compare. The fault
+       bench does not count at a release, where the score stays at 26 of
+       30 and 16 of 20, above the bars.
+     - test=bist_stuck, test=bist_coupling, test=bist_decoder,
+       test=bist_port_b; ``compare_data`` listed as a surviving mutant
+
+SRAM fault bench
+----------------
+
+The kit's SRAM models never fail, so the design's own bench cannot show
+how BIST handles a bad memory. A second bench, ``tb_dalhart_acq_faults``,
+runs the same command files around the same bench and binds a fault
+module into every instance of the kit's single-port and two-port models.
+The fault module of the chosen macro writes the model's memory array, or
+its port B read register, by upward reference while ``BIST_EN`` is high
+for the first time. From the second BIST run on, the memory is good.
+
+We keep these runs out of the design's own bench for three reasons:
+
+- the design's bench may not reach inside the design, by path or by bind,
+- it already holds the twelve runs that sign-off allows,
+- gate simulation runs it on the netlists, where the kit models sit under
+  other instance names.
+
+Sign-off runs the fault bench in its coverage and mutant checks, which
+need every run to pass with no mutant on. Gate simulation and the bench
+check do not run it.
+
+Each run starts March C- with ``BIST_START``, polls ``STATUS`` until
+``BIST_DONE`` and ``BIST_FAIL`` are set, and reads ``BIST_MAP``, which
+must hold the failing macro's bit and no other. A second ``BIST_START``
+must then end with ``BIST_FAIL`` clear and ``BIST_MAP`` at 0, which shows
+that the open phase clears the collars' fail bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 40 16
+
+   * - run
+     - macro
+     - fault
+     - ``BIST_MAP``
+   * - test=bist_stuck
+     - code memory of channel 2
+     - bit 37 of word 0x0A5 reads 1
+     - bit 2
+   * - test=bist_coupling
+     - energy memory of pair 23
+     - a write to word 0x13C sets bit 9 of word 0x13D
+     - bit 13
+   * - test=bist_decoder
+     - data sum memory of channel 0
+     - words 0x044 and 0x144 share one row
+     - bit 5
+   * - test=bist_port_b
+     - data sum memory of channel 3
+     - bit 5 of port B's read data reads 1, while port A and the cells are good
+     - bit 11

@@ -60,6 +60,8 @@ whole run can reach SIGNOFF OPEN at best, not PASS.
 | bench on the synthesized and final netlists (gatesim, BIST run included) | every run passes | 24 of 24 items | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
 | line and branch coverage | 90% | 99.2% and 98.5% | `signoff --only coverage`, commit 5c81728; passes again in full passes 1, 2 and 3 |
 | mutants caught | 85% general, 70% control | 86.7% (26 of 30), 80% (16 of 20) | `signoff --only mutants`, commit 5c81728; the same on full pass 3 after the trim, commit 965b0fe |
+| coverage with the SRAM fault bench | 90% | 99.7% and 99.0% (the design's own bench alone 99.2% and 98.5%) | `signoff --only bench,coverage,mutants`, RTL of commit 5c81728 |
+| mutants caught with the SRAM fault bench | 85% general, 70% control | 93.3% (28 of 30), 80% (16 of 20); the design's own bench alone, which binds at a release, 86.7% and 80% | `signoff --only bench,coverage,mutants`, RTL of commit 5c81728 |
 | equivalence, RTL match, structure, crossings | pass | pass (6, 6, 6 and 16 items) | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
 | crossings listed with a scheme | all | 16 of 16 items | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
 | constraints: constrained, exceptions | pass | 26 of 26, 3 of 3 | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
@@ -110,7 +112,7 @@ Full pass 3 after the ECO and trim counts 54.0% (53% would give
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; SRAMs, clock gates, clock muxes and synchronizers behind wrappers |
-| `tb/` | self-checking top-level bench, twelve runs |
+| `tb/` | self-checking top-level bench, twelve runs, and the SRAM fault bench around it, four runs |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | generated bench cases, bad inputs of the own checks |
 | `constraints/` | SDC for the modes `func`, `bist` and `shift` |
@@ -179,5 +181,8 @@ the committed files.
   cycle more per fetch, an RTL change after freeze not made.
 - Metal5 straps across the logic are not built (PDN-0179 with the Metal1
   follow-pins).
-- Four BIST mutants survive because no fault-free SRAM model can show them
-  (design review, found during design).
+- One BIST mutant survives, a collar's `compare_data` without reset, whose
+  start value never reaches the compare. The SRAM fault bench kills the
+  port-B compare and clear-phase mutants, but sign-off counts it only
+  outside a release (design review, found during design, and SRAM fault
+  bench).
