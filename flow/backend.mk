@@ -22,6 +22,15 @@ export CTS_ROOT_BUF ?= sg13g2_buf_8
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 60
 export CTS_BUF_DISTANCE ?= 200
+# 0 gives the builder's -no_obstruction_aware
+export CTS_OBSTRUCTION_AWARE ?= 1
+# Clustering of the clock gates and muxes (the builder's macro tree); empty leaves it to the builder,
+# which takes 4 sinks and a diameter from the die (1,569 um here)
+export CTS_MACRO_CLUSTER_SIZE ?=
+export CTS_MACRO_CLUSTER_DIAMETER ?=
+# 1 splits the registers of unclustered trees again among their leaves and moves registers off branch
+# nets (flow/cts.tcl, CLOCK LEAVES)
+export CTS_REFINE_LEAVES ?= 0
 export HOLD_SLACK_MARGIN ?= 0.05
 # Timing repair passes with buffers on global-route parasitics, each about ten minutes here
 export GRT_REPAIR_PASSES ?= 5
@@ -76,7 +85,8 @@ export GDS_FILES ?= $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_i
   $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
 
 CTS_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE \
-  CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MACRO_HALO
+  CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_OBSTRUCTION_AWARE CTS_MACRO_CLUSTER_SIZE CTS_MACRO_CLUSTER_DIAMETER \
+  CTS_REFINE_LEAVES HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MACRO_HALO
 GRT_VARS := SHIFT_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN \
   DECAP_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_REPAIR_PASSES
 ROUTE_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL DECAP_CELLS ROUTE_ANTENNA_ROUNDS

@@ -9,11 +9,21 @@ file delete -force $stage_dir/timing.rpt
 
 # CLOCK TREES
 # Without -dont_use_dummy_load the builder stops on its dummy loads (CTS-0118, no physical master)
+set tree_options {}
+# The obstruction-aware legalizer puts every branch point back at its parent's segment length, moved
+# or not, so a leaf can stand hundreds of um from the registers it was built for
+if {!$::env(CTS_OBSTRUCTION_AWARE)} {
+  lappend tree_options -no_obstruction_aware
+}
+if {$::env(CTS_MACRO_CLUSTER_SIZE) ne ""} {
+  lappend tree_options -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
+    -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER)
+}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -dont_use_dummy_load
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -dont_use_dummy_load {*}$tree_options
 report_cts
 
 # SRAM CLOCK BUFFERS
@@ -105,6 +115,179 @@ proc pull_macro_clock_buffers {} {
   puts "SRAM clock buffers moved: $leaves beside their pins, [expr {[llength $moved] - $leaves}] beside their drivers"
 }
 pull_macro_clock_buffers
+
+# CLOCK LEAVES
+# Trees of fewer than 200 registers (every gated tree here) are built without sink clustering, and
+# the builder places each of their buffers one segment of its level from the parent, the segment
+# sized for the sink box. In a channel 35 um tall every other level is one wire unit long, so the
+# sixteen leaves of a channel gate sat within 19 um of their four parents while each drove registers
+# spread over 366 um of channel. Those registers are split again here by halving the longer side, and
+# each leaf moves onto its share. A register that the clustering left alone on a branch net moves to
+# the nearest leaf of its tree with room.
+proc is_clock_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc is_clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK" && \
+    [regexp {^sg13g2_(s?df|dl|s?lgcp)} [$master getName]]}]
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The net below the topmost buffer of a leaf's chain names its tree, so the builder's register and
+# macro trees under one clock stay apart
+proc tree_key {buffer} {
+  set inst $buffer
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set key [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+      break
+    }
+    set driver [net_driver $input]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      break
+    }
+    set inst [$driver getInst]
+  }
+  return [$key getName]
+}
+
+proc split_leaves {sinks leaves} {
+  if {[llength $leaves] == 1} {
+    return [list [list [lindex $leaves 0] $sinks]]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set leaves [lsort -integer -index $axis $leaves]
+  set lower [expr {[llength $leaves] / 2}]
+  set cut [expr {round(double([llength $sinks]) * $lower / [llength $leaves])}]
+  return [concat [split_leaves [lrange $sinks 0 $cut-1] [lrange $leaves 0 $lower-1]] \
+    [split_leaves [lrange $sinks $cut end] [lrange $leaves $lower end]]]
+}
+
+proc refine_clock_leaves {} {
+  set block [ord::get_db_block]
+  set size $::env(CTS_CLUSTER_SIZE)
+  set trees {}
+  foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      continue
+    }
+    set sinks {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      if {[is_clock_sink $iterm]} {
+        lappend sinks $iterm
+      } else {
+        incr others
+      }
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set kind [expr {$others == 0 ? "leaves" : "branches"}]
+    dict lappend trees [tree_key [$driver getInst]] [list $kind $net $sinks]
+  }
+
+  set moved 0
+  set placed 0
+  dict for {key nets} $trees {
+    set leaves {}
+    set sinks {}
+    set stray {}
+    foreach entry $nets {
+      lassign $entry kind net iterms
+      if {$kind eq "leaves"} {
+        lassign [[[net_driver $net] getInst] getLocation] x y
+        lappend leaves [list $net $x $y]
+        foreach iterm $iterms {
+          lappend sinks [list $iterm {*}[pin_point $iterm]]
+        }
+      } else {
+        lappend stray {*}$iterms
+      }
+    }
+    if {[llength $leaves] == 0} {
+      continue
+    }
+
+    # Split again where the builder did not cluster (the same bound as its own)
+    if {[llength $sinks] + [llength $stray] < 200 && [llength $stray] == 0 && \
+      [llength $sinks] <= $size * [llength $leaves]} {
+      foreach share [split_leaves $sinks $leaves] {
+        lassign $share leaf members
+        set net [lindex $leaf 0]
+        set cx 0.0
+        set cy 0.0
+        foreach member $members {
+          set cx [expr {$cx + [lindex $member 1] / double([llength $members])}]
+          set cy [expr {$cy + [lindex $member 2] / double([llength $members])}]
+        }
+        # The buffer takes the spot of the register nearest the centre, inside that register's fence
+        set best ""
+        foreach member $members {
+          set distance [expr {abs([lindex $member 1] - $cx) + abs([lindex $member 2] - $cy)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [lindex $member 0]]
+          }
+        }
+        [[net_driver $net] getInst] setLocation {*}[[[lindex $best 1] getInst] getLocation]
+        foreach member $members {
+          set iterm [lindex $member 0]
+          if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+        incr placed
+      }
+      continue
+    }
+
+    foreach iterm $stray {
+      lassign [pin_point $iterm] x y
+      lassign [pin_point [net_driver [$iterm getNet]]] x0 y0
+      set best ""
+      foreach leaf $leaves {
+        set net [lindex $leaf 0]
+        if {[llength [$net getITerms]] > $size} {
+          continue
+        }
+        lassign [pin_point [net_driver $net]] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $net]
+        }
+      }
+      if {$best ne "" && [lindex $best 0] < abs($x0 - $x) + abs($y0 - $y)} {
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        incr moved
+      }
+    }
+  }
+  puts "clock leaves: $placed leaves placed on their registers, $moved registers moved off branch nets"
+}
+if {$::env(CTS_REFINE_LEAVES)} {
+  refine_clock_leaves
+}
 
 # The SDC takes its port budgets from the built tree, so it is read again
 set ::clock_tree_built 1
