@@ -29,8 +29,10 @@ export CTS_OBSTRUCTION_AWARE ?= 1
 export CTS_MACRO_CLUSTER_SIZE ?=
 export CTS_MACRO_CLUSTER_DIAMETER ?=
 # 1 splits the registers of unclustered trees again among their leaves and moves registers off branch
-# nets (flow/cts.tcl, CLOCK LEAVES)
+# nets (flow/cts.tcl, CLOCK LEAVES); a share of registers wider than CTS_LEAF_SPAN (um, half perimeter)
+# gets a leaf of its own
 export CTS_REFINE_LEAVES ?= 0
+export CTS_LEAF_SPAN ?= 200
 export HOLD_SLACK_MARGIN ?= 0.05
 # Timing repair passes with buffers on global-route parasitics, each about ten minutes here
 export GRT_REPAIR_PASSES ?= 5
@@ -86,7 +88,7 @@ export GDS_FILES ?= $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_i
 
 CTS_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE \
   CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_OBSTRUCTION_AWARE CTS_MACRO_CLUSTER_SIZE CTS_MACRO_CLUSTER_DIAMETER \
-  CTS_REFINE_LEAVES HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MACRO_HALO
+  CTS_REFINE_LEAVES CTS_LEAF_SPAN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MACRO_HALO
 GRT_VARS := SHIFT_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN \
   DECAP_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_REPAIR_PASSES
 ROUTE_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL DECAP_CELLS ROUTE_ANTENNA_ROUNDS
@@ -99,7 +101,7 @@ FINAL_VARS := FILL_CELLS RCX_RULES RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR
 GDS_VARS := KLAYOUT_TECH_DIR LAYER_MAP GDS_FILES
 VIEWS_VARS := RCX_RULES
 
-.PHONY: cts grt route eco trim final gds views signoff $(FINAL_CHECKS) check-final-bad check-layers-bad \
+.PHONY: cts grt route eco trim final gds views clock-leaves signoff $(FINAL_CHECKS) check-final-bad check-layers-bad \
   check-spef-opens-bad
 
 cts: $(BUILD_DIR)/cts/cts.odb
@@ -117,6 +119,14 @@ $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/place.odb FORCE
 
 $(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/cts.tcl)
+
+# Leaf distances and clock pin slews of a database at one corner (slow, typ or fast), on placement
+# parasitics or, with CLOCK_GLOBAL_ROUTE=1, on a global route of its own
+CLOCK_ODB ?= $(BUILD_DIR)/cts/cts.odb
+CLOCK_CORNER ?= typ
+CLOCK_GLOBAL_ROUTE ?= 0
+clock-leaves:
+	ODB=$(CLOCK_ODB) CORNER=$(CLOCK_CORNER) GLOBAL_ROUTE=$(CLOCK_GLOBAL_ROUTE) $(OPENROAD) scripts/clock_leaves.tcl
 
 # GLOBAL ROUTE after the tree, repair, antennas and decap
 $(BUILD_DIR)/grt/inputs.sha256: $(BUILD_DIR)/cts/cts.odb FORCE

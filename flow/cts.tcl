@@ -121,9 +121,9 @@ pull_macro_clock_buffers
 # the builder places each of their buffers one segment of its level from the parent, the segment
 # sized for the sink box. In a channel 35 um tall every other level is one wire unit long, so the
 # sixteen leaves of a channel gate sat within 19 um of their four parents while each drove registers
-# spread over 366 um of channel. Those registers are split again here by halving the longer side, and
-# each leaf moves onto its share. A register that the clustering left alone on a branch net moves to
-# the nearest leaf of its tree with room.
+# spread over 366 um of channel. Those registers are split again here by halving the longer side, a
+# share wider than CTS_LEAF_SPAN gets a leaf of its own on the same parent while the parent has room,
+# and each leaf moves onto its share.
 proc is_clock_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
@@ -137,6 +137,25 @@ proc is_clock_sink {iterm} {
 proc pin_point {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc span {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point end-1]
+    lappend ys [lindex $point end]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [pin_point $iterm]
+  }
+  return $points
 }
 
 # The net below the topmost buffer of a leaf's chain names its tree, so the builder's register and
@@ -181,6 +200,7 @@ proc split_leaves {sinks leaves} {
 proc refine_clock_leaves {} {
   set block [ord::get_db_block]
   set size $::env(CTS_CLUSTER_SIZE)
+  set leaf_span [expr {round($::env(CTS_LEAF_SPAN) * [$block getDbUnitsPerMicron])}]
   set trees {}
   foreach net [$block getNets] {
     set driver [net_driver $net]
@@ -208,6 +228,7 @@ proc refine_clock_leaves {} {
 
   set moved 0
   set placed 0
+  set added 0
   dict for {key nets} $trees {
     set leaves {}
     set sinks {}
@@ -229,9 +250,30 @@ proc refine_clock_leaves {} {
     }
 
     # Split again where the builder did not cluster (the same bound as its own)
-    if {[llength $sinks] + [llength $stray] < 200 && [llength $stray] == 0 && \
-      [llength $sinks] <= $size * [llength $leaves]} {
-      foreach share [split_leaves $sinks $leaves] {
+    if {[llength $sinks] < 200 && [llength $stray] == 0 && [llength $sinks] <= $size * [llength $leaves]} {
+      set pending [split_leaves $sinks $leaves]
+      set shares {}
+      while {[llength $pending] > 0} {
+        set share [lindex $pending end]
+        set pending [lreplace $pending end end]
+        lassign $share leaf members
+        set driver [[net_driver [lindex $leaf 0]] getInst]
+        set parent [[$driver findITerm A] getNet]
+        if {[llength $members] > 1 && [span $members] > $leaf_span && [llength [$parent getITerms]] <= $size} {
+          incr added
+          set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_share_$added"]
+          $buffer setPlacementStatus PLACED
+          set net [odb::dbNet_create $block "clknet_share_$added"]
+          $net setSigType CLOCK
+          [$buffer findITerm A] connect $parent
+          [$buffer findITerm X] connect $net
+          lappend pending {*}[split_leaves $members [list $leaf [list $net {*}[lrange $leaf 1 2]]]]
+          continue
+        }
+        lappend shares $share
+      }
+
+      foreach share $shares {
         lassign $share leaf members
         set net [lindex $leaf 0]
         set cx 0.0
@@ -261,29 +303,32 @@ proc refine_clock_leaves {} {
       continue
     }
 
+    # A register that the clustering left on a branch net sees all of that net's wire; it moves to
+    # the leaf with room whose net stays shortest with it, if that is shorter than the branch net
     foreach iterm $stray {
-      lassign [pin_point $iterm] x y
-      lassign [pin_point [net_driver [$iterm getNet]]] x0 y0
+      set point [pin_point $iterm]
+      set branch [span [net_points [$iterm getNet]]]
       set best ""
       foreach leaf $leaves {
         set net [lindex $leaf 0]
-        if {[llength [$net getITerms]] > $size} {
+        lassign [pin_point [net_driver $net]] x y
+        if {[llength [$net getITerms]] > $size || abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) > $branch} {
           continue
         }
-        lassign [pin_point [net_driver $net]] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $net]
+        set length [span [concat [net_points $net] [list $point]]]
+        if {$best eq "" || $length < [lindex $best 0]} {
+          set best [list $length $net]
         }
       }
-      if {$best ne "" && [lindex $best 0] < abs($x0 - $x) + abs($y0 - $y)} {
+      if {$best ne "" && [lindex $best 0] < $branch} {
         $iterm disconnect
         $iterm connect [lindex $best 1]
         incr moved
       }
     }
   }
-  puts "clock leaves: $placed leaves placed on their registers, $moved registers moved off branch nets"
+  puts "clock leaves: $placed leaves placed on their registers ($added of them new),\
+    $moved registers moved off branch nets"
 }
 if {$::env(CTS_REFINE_LEAVES)} {
   refine_clock_leaves

@@ -337,6 +337,17 @@ foreach name $spares {
 # The reach is widened because the fences leave some repair buffers far from any row they may use
 adopt_fenced_cells
 detailed_placement -max_displacement {1000 600}
+
+# SPARE TIE CELLS
+# A group's tie cells serve eight inputs each across its gates and land wherever the legalizer puts
+# the group, up to 75 um from some of their loads. One of them, eight inputs on four gates, extracted
+# in two pieces on full pass 3 with no router violation. Below 8, each gate gets tie cells of its
+# own beside it, SPARE_TIE_FANOUT inputs at most each.
+if {$::env(SPARE_TIE_FANOUT) < 8} {
+  source flow/spare_ties.tcl
+  adopt_fenced_cells
+  detailed_placement -max_displacement {1000 600}
+}
 check_placement -verbose
 
 # REPORTS

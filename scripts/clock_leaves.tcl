@@ -10,13 +10,11 @@ foreach sdc $::env(SDC_FILES) {
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_RC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-if {[info exists ::env(CLOCK_LAYERS)] && $::env(CLOCK_LAYERS) ne ""} {
-  set_routing_layers -clock $::env(CLOCK_LAYERS)
-}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL ROUTE as in flow/grt.tcl, without its repair
 if {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
-  set block [ord::get_db_block]
   foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
   }
@@ -34,9 +32,6 @@ if {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
 } else {
   estimate_parasitics -placement
 }
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc centre {iterm} {
   set box [$iterm getBBox]
@@ -158,13 +153,11 @@ set shared 0
 set shared_far 0
 foreach row $leaf_rows {
   lassign $row farthest hpwl fanout net root offset registers
+  lappend farthests $farthest
   if {$fanout > $registers} {
     incr shared $registers
     incr shared_far [expr {$farthest > 100}]
   }
-}
-foreach row $leaf_rows {
-  lappend farthests [lindex $row 0]
 }
 set buffers 0
 foreach inst [$block getInsts] {
