@@ -10,8 +10,8 @@ file delete -force $stage_dir/timing.rpt
 # CLOCK TREES
 # Without -dont_use_dummy_load the builder stops on its dummy loads (CTS-0118, no physical master)
 set tree_options {}
-# The obstruction-aware legalizer puts every branch point back at its parent's segment length, moved
-# or not, so a leaf can stand hundreds of um from the registers it was built for
+# Without obstruction awareness the builder leaves branch points over macros to the legalizer after
+# it; on pass 3's placement that brought no leaf nearer its registers
 if {!$::env(CTS_OBSTRUCTION_AWARE)} {
   lappend tree_options -no_obstruction_aware
 }

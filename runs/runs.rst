@@ -316,3 +316,12 @@ Area is the core.
      - 0
      - drc pass on this GDS, lvs pass
      - 5.85
+   * - clock tree study, trial 4: leaves split and placed on their registers, gates clustered in pairs (Clock tree study)
+     - 8b3280f
+     - cts, then a global route without repair
+     - -0.837
+     - -1.93
+     - +0.050 (fast)
+     - 0
+     - not routed
+     - 5.85
