@@ -288,6 +288,8 @@ the ECO, the trim and sign-off were not run on trial 4, so its routed and
 extracted slews are not known yet. The place stage did not run with
 SPARE_TIE_FANOUT below 8; its step ran alone on a copy of the placement.
 Since flow/place.tcl and flow/cts.tcl changed, their stamps change and
-the next make starts again at placement, with today's results at the
-default values. The ECO's and the trim's clock rules stay in place; on a
+the next make starts again at placement. At the default values the
+clock-tree stage of commit dcf6637 gives today's timing and clocks
+reports digit for digit (90 s at 2 threads), and the place stage skips
+the new step. The ECO's and the trim's clock rules stay in place; on a
 tree built with these settings they should find no pin to move.
