@@ -32,6 +32,12 @@ FLOORPLAN_VARS := TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT CORE_UTILIZATION SCAN_
 SCAN_VARS := SCAN_CELLS SCAN_ENABLE_PAD
 PDN_VARS := PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_TOP_WIDTH PDN_TM1_PITCH PDN_TM2_PITCH PDN_TOP_OFFSET \
   PDN_MACRO_M5_WIDTH PDN_MACRO_M5_PITCH
+# Grid script: flow/pdn_m5.tcl adds Metal5 straps across the logic. Their settings join the stamp only
+# with that script, so a build on the released grid keeps its stamp and is not rerun.
+PDN_SCRIPT ?= flow/pdn.tcl
+ifneq ($(PDN_SCRIPT),flow/pdn.tcl)
+PDN_VARS += PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET
+endif
 PLACE_VARS := DONT_USE_CELLS PLACE_DENSITY SETUP_SLACK_MARGIN SPARE_PERCENT SPARE_MAX_DISTANCE SPARE_CELLS \
   TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS MACRO_HALO \
   FENCE_UTILIZATION SCAN_CHAINS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN
@@ -91,10 +97,10 @@ $(BUILD_DIR)/scan/scan.odb: $(BUILD_DIR)/scan/inputs.sha256
 
 # PDN
 $(BUILD_DIR)/pdn/inputs.sha256: $(BUILD_DIR)/scan/scan.odb FORCE
-	$(call stamp,flow/pdn.tcl flow/supplies.tcl $<,$(PDN_VARS))
+	$(call stamp,$(PDN_SCRIPT) flow/supplies.tcl $<,$(PDN_VARS))
 
 $(BUILD_DIR)/pdn/pdn.odb: $(BUILD_DIR)/pdn/inputs.sha256
-	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/pdn.tcl)
+	$(call run,STAGE_DIR=$(@D) $(OPENROAD) $(PDN_SCRIPT))
 
 # PLACE
 $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/pdn/pdn.odb FORCE

@@ -85,6 +85,13 @@ export PDN_TM2_PITCH ?= 75.6
 export PDN_TOP_OFFSET ?= 13.6
 export PDN_MACRO_M5_WIDTH ?= 2.0
 export PDN_MACRO_M5_PITCH ?= 20.0
+# Metal5 straps across the logic, read by flow/pdn_m5.tcl alone. A strap 1.0 um wide is the widest
+# that takes three Metal5 tracks. At three row pairs the straps take a ninth of the tracks, under the
+# router's own Metal5 reserve. The first strap lies on the fourth track above the core's bottom
+# rail, and the half pitch of three rows puts every strap at the same height in its row.
+export PDN_M5_WIDTH ?= 1.0
+export PDN_M5_PITCH ?= 22.68
+export PDN_M5_OFFSET ?= 1.68
 
 # PLACE
 export PLACE_DENSITY ?= 0.62
