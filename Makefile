@@ -61,7 +61,7 @@ define run
 	fi
 endef
 
-.PHONY: all synth floorplan scan pdn place groute ci-place check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan scan pdn place groute grid-compare ci-place check-floorplan check-floorplan-bad \
   image image-final clean test check-xcheck check-xcheck-synth check-xcheck-bad check-scan check-scan-bad FORCE
 .DELETE_ON_ERROR:
 
@@ -150,6 +150,15 @@ image: $(BUILD_DIR)/place/place.odb
 # The final stage writes its DEF
 image-final: $(BUILD_DIR)/final/final.odb
 	STAGE_DIR=$(BUILD_DIR)/final klayout -zz -r flow/image.py
+
+# The grid of PDN_SCRIPT rebuilt on a placed database, then global route, congestion and IR drop at
+# GRID_POWER (W), in build/grid/GRID_NAME. The placement is not a prerequisite: with another grid
+# script its stamp would change and the stages up to it would run again.
+GRID_NAME ?= $(basename $(notdir $(PDN_SCRIPT)))
+GRID_PLACE ?= $(BUILD_DIR)/place/place.odb
+GRID_POWER ?= 0.0794
+grid-compare:
+	bash scripts/grid_compare.sh $(GRID_NAME) $(PDN_SCRIPT) $(GRID_PLACE) $(GRID_POWER)
 
 clean:
 	rm -rf $(BUILD_DIR)
