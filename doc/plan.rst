@@ -653,10 +653,30 @@ Power
 
 * Core ring and grid on TopMetal1 and TopMetal2, fed from the six ``VDD``
   and six ``VSS`` pads.
-* Metal5 straps over every macro, down to its Metal4 supply pins. Straps
-  across the logic areas are planned but not built: parallel to the
-  Metal1 follow-pins they stop the grid generator (PDN-0179), and the
-  logic is fed from TopMetal1 through the follow-pins for now.
+* Metal5 straps over every macro, down to its Metal4 supply pins.
+* Metal5 straps across the logic, designed but not in the released
+  layout (``PDN_SCRIPT=flow/pdn_m5.tcl``, run record Metal5 straps across
+  the logic). Straps laid over follow-pins of their own net fail, since
+  the grid generator drops every Metal1 to TopMetal1 stack that meets a
+  shape in its middle layers and the rails under the straps are then left
+  unconnected (PDN-0179). The straps therefore sit inside the rows, clear
+  of the follow-pins, and connect to TopMetal1 only:
+
+  * width 1.0 um, the widest strap that takes three Metal5 tracks and
+    needs one cut. The largest strap current, 0.36 mA at 79.4 mW, needs
+    only 0.18 um at the kit's 2 mA/um.
+  * pitch 22.68 um, six row heights, so that every strap sits at the same
+    height in its row. This is the first such multiple above 16.8 um
+    (40 tracks), which keeps the straps within the 15% of Metal5 that the
+    global router already holds back.
+  * offset 1.68 um, which puts the first strap on the fourth track above
+    the core's bottom rail, 0.87 um clear of the rail's via stacks.
+
+  At global route on the pass 3 placement they take 12.3% of Metal5
+  outside the SRAMs, leave Metal2 to Metal4 and the overflow of 0 as they
+  were, and lower the estimated worst drop from 9.35 to 8.85 mV on VDD and
+  from 8.02 to 7.82 mV on VSS (estimates, typical corner). Until then the
+  logic is fed from TopMetal1 through the follow-pins.
 * Metal1 follow-pins along the standard-cell rows.
 * Signals route on Metal1 to Metal5. This is measured by
   ``make check-layers-final`` on the final database, which is part of
