@@ -325,3 +325,12 @@ Area is the core.
      - 0
      - not routed
      - 5.85
+   * - Metal5 straps across the logic, 22.68 um pitch, on pass 3's placement (Metal5 straps across the logic)
+     - 99bbc49
+     - pdn rebuilt on the placed database, then a global route without repair
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - 5.85
