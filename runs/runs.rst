@@ -334,3 +334,12 @@ Area is the core.
      - 0
      - not routed
      - 5.85
+   * - next-pass settings together: Metal5 straps, refined leaves, gate pairs, spare ties of 4 (Next-pass settings at global route)
+     - e1df93a
+     - grt (global route with repair)
+     - -0.870
+     - -7.77
+     - -0.274 (fast), shift -0.693 (fast)
+     - 0
+     - not routed
+     - 5.85

@@ -1,0 +1,85 @@
+Next-pass settings at global route
+==================================
+
+We built the chip from synthesis to the global route stage (tree, global
+route, repair, antennas and decap) with the settings that the clock tree
+study and the Metal5 grid trial recommend, all of them together, and
+compare it with the release build of commit b53a159 at the same stage.
+The trial ran at 3 threads beside the release build's ECO and trim
+(commit e1df93a, 384 s place, 88 s tree, 1,687 s global route):
+
+::
+
+   make grt PDN_SCRIPT=flow/pdn_m5.tcl CTS_REFINE_LEAVES=1 CTS_LEAF_SPAN=200 \
+     CTS_MACRO_CLUSTER_SIZE=2 CTS_MACRO_CLUSTER_DIAMETER=300 SPARE_TIE_FANOUT=4
+
+The place stage reported:
+
+::
+
+   spare ties: 1000 tie cells beside 1000 gates, at most 4 inputs each; 300 shared tie cells removed
+
+and the tree stage:
+
+::
+
+   clock leaves: 201 leaves placed on their registers (12 of them new), 28 registers moved off branch nets
+
+Clock pins were read with ``make clock-leaves CLOCK_CORNER=typ
+CLOCK_GLOBAL_ROUTE=1`` on each build's global route database. Every
+figure rests on estimated wires and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release build (b53a159)
+     - trial (e1df93a)
+   * - placed setup, slow, func (WNS, TNS)
+     - -0.310, -4.48 ns
+     - -0.416, -7.82 ns
+   * - after the tree and repair, slow setup, fast hold
+     - -0.718, +0.047 ns
+     - -0.489, +0.050 ns
+   * - global route overflow
+     - 0
+     - 0
+   * - after global-route repair, slow setup (WNS, TNS)
+     - -0.907, -12.65 ns
+     - -0.870, -7.77 ns
+   * - after global-route repair, fast hold
+     - -0.279 ns
+     - -0.274 ns
+   * - after global-route repair, shift hold slow, fast
+     - +0.203, -0.162 ns
+     - -0.580, -0.693 ns
+   * - register to leaf, p50, p90, max
+     - 20.4, 42.2, 739.6 um
+     - 19.4, 34.6, 323.0 um
+   * - registers over 200 um from their leaf
+     - 133
+     - 3
+   * - register clock pin slew, typical, worst
+     - 423.4 ps, 28 pins over 120 ps, 16 over 150 ps
+     - 70.0 ps, none over 120 ps
+   * - clock gate pin slew, typical, worst
+     - not read
+     - 72.1 ps
+   * - clock buffers
+     - 1,691
+     - 1,706
+   * - spare tie nets
+     - 300 of 6 or 8 inputs
+     - 1,000 of 1 to 4 inputs
+
+The trial meets the clock slew bound with a wide margin on global-route
+wires, without moving a clock pin after routing. The farthest register
+left, 323 um from its leaf, is a code memory collar's ``compare_data``
+register on its SRAM clock tree, which the leaf step does not treat.
+Shift-mode hold after the global-route repair is worse, by 0.78 ns at the
+slow corner. The skew that the refined leaves change in shift mode, where
+the scan path runs from register to register without logic, is the
+likely cause, and it has not been read yet.
+
+Not run on the trial: detailed routing, the ECO, the trim, extraction and
+sign-off. The release layout keeps today's settings.
