@@ -316,3 +316,30 @@ Area is the core.
      - 0
      - drc pass on this GDS, lvs pass
      - 5.85
+   * - release 1.0, global route after the tree (Release 1.0 build)
+     - b53a159
+     - grt
+     - -0.907
+     - -12.65
+     - -0.279 (fast), shift -0.162 (fast)
+     - 0
+     - not routed
+     - 5.85
+   * - release 1.0, ECO and trim, flow's extraction
+     - b53a159
+     - eco, trim, final
+     - +0.026
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 5.85
+   * - release 1.0, one whole sign-off run
+     - b53a159
+     - make signoff: SIGNOFF PASS, 29 checks, every own check
+     - +0.207 (setup), +0.395 (recovery)
+     - 0
+     - met (+0.067)
+     - 0
+     - drc pass, lvs pass
+     - 5.85
