@@ -10,89 +10,73 @@ search 128 quarter-chip phases by four bins each. The host configures it
 over SPI on the south pads. One flat level, `dalhart_acq`, holds the 72-pad
 ring and the core `acq_core`.
 
-![Final layout of full pass 3 after the ECO and trim, commit 965b0fe](runs/final.png)
+![Release 1.0 layout, standard cells coloured by unit](runs/layout_units.png)
 
-The picture is the routed and filled core of full pass 3 (flow of commit
-47d260c to detailed route, ECO of commit cb1c7e8, trim, final, GDS and
-views of commit 965b0fe, `make image-final`): the four SRAM rows with the
-island channels between them, the energy SRAMs at the east end of the
-spine, decap in every row gap, and the 72-pad ring.
+The picture is the final layout of release 1.0 (`make image-units`): the
+four SRAM rows with the island channels between them, the energy SRAMs at
+the east end of the spine, the standard cells coloured by unit, the
+Metal5 straps over the SRAMs and the TopMetal1 and TopMetal2 grid, with
+fill and decap hidden. The routed and filled picture of the same layout
+is runs/final.png.
 
-## Status
+## Release 1.0
 
-RTL, reference model and bench are complete at full size, and the RTL is
-frozen at commit 5c81728 (outline below). The flow takes the chip to a
-sealed, filled GDS with hand-off views. The chip is **not signed off**;
-every miss stands in signoff/pending.
+Release 1.0 is the layout of commit b53a159. It was built from an empty
+`build/` and signed off by one `make signoff SIGNOFF_FLAGS=--record` on a
+clean clone, with nothing else running during its sign-off part
+(runs/release1.rst):
 
-The current layout is full pass 3 (runs/pass3.rst), rebuilt from
-synthesis: placement repair 40% below the kit's slew limit and 30% below
-its capacitance limits, the ECO stage timed on sign-off's RC corners
-(extraction times 1.12 and 0.88), and a trim stage on the ECO's routes
-(commit 965b0fe). Every check of `signoff run` passes on it except one
-item, run in four parts (timing group; every other check; lvs; drc; a
-whole run beside the drc run ran out of memory, runs/pass3.rst):
+    SIGNOFF PASS dalhart_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-- setup met, +0.071 ns at the slow corner (the code generator's fetch
-  select), recovery met, +0.390 ns; hold met in every mode and corner,
-  +0.071 ns
-- slew, capacitance and fanout pass at every corner; clock slew passes,
-  worst 138.7 ps at typical against 150 ps
-- antenna: 0 nets; parasitics: every loaded net extracted whole at every
-  corner
-- design, size, bench (17 items), coverage, mutants, gatesim (24), equiv,
-  rtl, structure, crossings (16), macros, grid, power (79.4 mW at the
-  workload), ir (VDD 0.53%, VSS 0.43%), goals (10) and record pass
-- LVS passes, 23 of 23 items; DRC passes, 3 of 3 items, density
-  included, no marker outside the kit's pad cells
-- open: routing's top-layer item, which counts the 48 bond-pad ports on
-  TopMetal2 as nets above Metal5; a tool row in signoff/pending, with
-  `make check-layers-final` standing in
+Every own check that `make signoff` runs after the command passed: spares,
+ties, reach and decap, signal layers, outline, utilization, pads and
+chains, scan shift through all eight chains of the final netlist, the
+four-state reset check on the RTL and the synthesized netlist, and the
+grid current of every strap and via. @RELEASE@
 
-The chip is therefore **not signed off**: with the tool row open, a
-whole run can reach SIGNOFF OPEN at best, not PASS.
+The chip is **signed off** at the targets below. The sign-off checklist
+(doc/signoff.rst) lists every target, check and own script of the run with
+its figure, the IR drop per rail, the grid current, the decap estimate and
+what was not run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, commit 5c81728 |
-| report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, commit 5c81728 |
-| bench on the RTL | every run passes | 17 of 17 items | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
-| bench on the synthesized and final netlists (gatesim, BIST run included) | every run passes | 24 of 24 items | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
-| line and branch coverage | 90% | 99.2% and 98.5% | `signoff --only coverage`, commit 5c81728; passes again in full passes 1, 2 and 3 |
-| mutants caught | 85% general, 70% control | 86.7% (26 of 30), 80% (16 of 20) | `signoff --only mutants`, commit 5c81728; the same on full pass 3 after the trim, commit 965b0fe |
-| coverage with the SRAM fault bench | 90% | 99.7% and 99.0% (the design's own bench alone 99.2% and 98.5%) | `signoff --only bench,coverage,mutants`, RTL of commit 5c81728 |
-| mutants caught with the SRAM fault bench | 85% general, 70% control | 93.3% (28 of 30), 80% (16 of 20); the design's own bench alone, which binds at a release, 86.7% and 80% | `signoff --only bench,coverage,mutants`, RTL of commit 5c81728 |
-| equivalence, RTL match, structure, crossings | pass | pass (6, 6, 6 and 16 items) | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
-| crossings listed with a scheme | all | 16 of 16 items | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
-| constraints: constrained, exceptions | pass | 26 of 26, 3 of 3 | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
-| port budgets (sdc) | pin timing at the pads | 31 of 31 items | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst); full pass 1 had 25 of 31 |
-| extracted setup, slow corner, func and bist | WNS 0 | met, +0.071 ns (the code generator's fetch select, shadow_p[63]) | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst); +0.062 ns after the first trim (commit 6184469), +0.107 ns after the ECO before the trim; full pass 2 -0.357 ns on 4 endpoints, full pass 1 -5.116 ns |
-| extracted recovery, slow corner | 0 | met, +0.390 ns (dp_release) | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst); full pass 2 -0.214 ns |
-| extracted hold, every mode and corner, shift included | 0 | met, worst +0.071 ns (fast, an SRAM BIST address) | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
-| parasitics on every loaded net | all | all, 66,428 nets at each corner | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst); the first trim (commit 6184469) left spare_55_tie4_net in two pieces |
-| slew, capacitance | Liberty's limits | pass at every corner (28 items); no SRAM input over its limit | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst); full pass 2 after its ECO 19 slew misses at SRAM inputs, full pass 1 1,175 and 90 |
-| clock slew | 150 ps at typical | pass, worst 138.7 ps, 0 of 7,143 register pins over | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst); 151.99 ps on 1 pin after the first trim (commit 6184469), 183.41 ps on 2 pins after the ECO; full pass 2 185.19 ps on 9 |
-| placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.207 ns (TNS -2.96 ns) | trial 2, commit ef03056; same in full pass 1 |
-| setup after global-route repair (estimated wires) | met | -0.006 ns slow, hold +0.050 ns fast, shift hold +0.050 ns | full pass 1, commit ba722bc |
-| setup after the ECO and trim, flow's extraction | met | ECO -0.059 ns, trim -0.113 ns (TNS -0.25 ns), hold +0.053 ns fast (estimate: the kit's nominal rules times 1.12 and 0.88; sign-off reads the same endpoint +0.107 and +0.071 ns) | final stage, commits cb1c7e8 and 965b0fe |
-| setup at global route, correlated wires | met | full pass 3 rebuilt: before repair -2.596 ns, after repair -0.960 ns (TNS -21.32), hold -0.279 ns fast, shift hold -0.210 ns fast; first pass 3 -0.905 ns, full pass 2 -1.330 ns | full pass 3, commit 47d260c (runs/pass3.rst) |
-| global route overflow | 0 | 0 | full passes 1, 2 and 3 |
-| detailed route | no violation | 0 router violations, 4.44 m of wire on Metal2 to Metal5, 453,951 vias | route stage of commit 47d260c (no diode round), ECO of commit cb1c7e8 (reroute of 2,837 nets, two diode rounds), trim of commit 965b0fe (105 nets, two antenna rounds) |
-| routing (sign-off's own checker, opens, shorts) | no marker | no open or short; 48 port nets fail the top-layer item on their bond-pad pins (TopMetal2), a tool row; every signal wire on Metal1 to Metal5 (`make check-layers-final`) | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst), 5 of 6 items, 1,271 s; the same on the first trim (commit 6184469) and on full passes 1 and 2 with 1.6d |
-| antennas | none | 0 nets (the ECO's reroute broke the rule on 189 nets and its two diode rounds left 2; the trim's reroute left 3, cleared by two larger buffers and one diode) | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
-| power at the workload | figure | 79.4 mW, 69.2 mW of it without the pads | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
-| static IR drop | 1.6% at the measured power (2% at 1.25 times) | VDD 0.53% (6.38 mV), VSS 0.43% (5.21 mV) | sign-off on full pass 3 after the trim, commit 965b0fe (runs/pass3.rst) |
-| DRC (kit's deck, density included) | no marker | pass: 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | `signoff --only drc` on the GDS of full pass 3 after the trim, commit 965b0fe, 4,302 s (runs/pass3.rst); also on the first trim's GDS (commit 6184469), the ECO's GDS of commit cb1c7e8 and pass 2's GDS of commit a7a1254 |
-| metal density, own fill | 25% in every 800 um window, 35 to 60% of the die | sign-off's density part: 0 markers on pass 3's GDS of commits 965b0fe, 6184469 and cb1c7e8, and on full passes 1 and 2 | `signoff --only drc`, commit 965b0fe (runs/pass3.rst) |
-| LVS | no open, short or port error | pass, 23 of 23 items (SRAMs and pads as the kit's black boxes) | `signoff --only lvs` on the GDS of full pass 3 after the trim, commit 965b0fe (1,477 s); also on the first trim's GDS (commit 6184469) and on pass 2's GDS |
-| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, commit 965b0fe |
-| four-state reset check | no control output unknown after reset | pass | `make test`, commit 2361e02 |
-| core utilization | 53% | 54.0% after routing, ECO and trim (planned 53.3%) | `make check-floorplan-final`, commit 965b0fe |
-| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.50% of 66,513, all tied, 168.05 um | `make check-final`, commit 965b0fe |
-| decap in every row gap of 4 sites or more | all | all: 166,933 decap cells, no gap left | `make check-final`, commit 965b0fe |
-| die | square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um | `make check-floorplan-final`, commit 965b0fe; sign-off's goals, 10 of 10 |
+| sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, release 1.0 whole run, commit b53a159 |
+| report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, release 1.0 whole run, commit b53a159 |
+| bench on the RTL | every run passes | 17 of 17 items | release 1.0 whole run, commit b53a159 |
+| bench on the synthesized and final netlists (gatesim, BIST on all 14 SRAMs included) | every run passes | 24 of 24 items | release 1.0 whole run, commit b53a159 |
+| line and branch coverage | 90% | 99.7% and 99.0% with the SRAM fault bench; 99.2% and 98.5% by the design's own bench, which binds at a release | release 1.0 whole run, commit b53a159 |
+| mutants caught | 85% general, 70% control | 93.3% (28 of 30) and 80% (16 of 20) with the SRAM fault bench; 86.7% and 80% by the design's own bench | release 1.0 whole run, commit b53a159 |
+| equivalence, RTL match, structure, crossings | pass | 6, 6, 6 and 16 items | release 1.0 whole run, commit b53a159 |
+| constraints: constrained, exceptions, port budgets | pass | 26, 3 and 31 items | release 1.0 whole run, commit b53a159 |
+| extracted setup, slow corner, func and bist | WNS 0 | met, +0.207 ns (the code generator's fetch select, shadow_p[63]) | release 1.0 whole run, commit b53a159; pass 3 +0.071 ns |
+| extracted recovery, slow corner | 0 | met, +0.395 ns | release 1.0 whole run, commit b53a159 |
+| extracted hold, every mode and corner, shift included | 0 | met, worst +0.067 ns (fast, the pilot SRAM of channel 0) | release 1.0 whole run, commit b53a159 |
+| slew, capacitance, fanout | Liberty's limits | pass at every corner and mode (28 items) | release 1.0 whole run, commit b53a159 |
+| clock slew | 150 ps at typical | 138.8 ps, 0 of 7,143 register pins over (5 pins moved after routing by the trim) | release 1.0 whole run, commit b53a159 |
+| parasitics on every loaded net | all | all, 66,429 nets at each corner | release 1.0 whole run, commit b53a159 |
+| routing: opens, shorts, rules | none | 0 opens of 66,479 nets, 0 shorts, 0 violations; 4.44 m of wire, 453,673 vias | release 1.0 whole run, commit b53a159 |
+| signal layers | Metal1 to Metal5 | every wire of 66,429 nets | `make check-layers-final`, release 1.0 whole run, commit b53a159 |
+| antennas | none | 0 nets | release 1.0 whole run, commit b53a159 |
+| power at the workload | figure | 79.46 mW, 10.18 mW of it in the pads | release 1.0 whole run, commit b53a159 |
+| static IR drop | 2% at 1.25 times the workload's power | VDD 0.533% (6.39 mV), VSS 0.434% (5.21 mV) at the power; 0.666% and 0.543% at 1.25 times | release 1.0 whole run, commit b53a159 |
+| grid current | the kit's DC limits | worst 57.0% (a VSS Metal1 rail at the core ring), vias 17.5% at most | `make check-grid-current`, release 1.0 whole run, commit b53a159 |
+| DRC, the kit's deck with density | no marker | pass, 863 rules; 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | release 1.0 whole run, commit b53a159 |
+| LVS | no open, short or port error | 23 of 23 items (SRAMs and pads as the kit's black boxes) | release 1.0 whole run, commit b53a159 |
+| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, release 1.0 whole run, commit b53a159 |
+| four-state reset check | no control output unknown after reset | pass on the RTL and the synthesized netlist | release 1.0 whole run, commit b53a159 |
+| core utilization | 53% | 54.0% (planned 53.3%) | `make check-floorplan-final`, release 1.0 whole run, commit b53a159 |
+| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.50% of 66,514, all tied, 168.05 um | `make check-final`, release 1.0 whole run, commit b53a159 |
+| decap in every row gap of 4 sites or more | all | 166,936 cells, no gap left; 6.29 nF (estimate) | `make check-final`, `make decap-estimate`, release 1.0 whole run, commit b53a159 |
+| die | 3,160.08 um square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um, pads west 12, south 12, east 24, north 24 | goals 12 of 12 and `make check-floorplan-final`, release 1.0 whole run, commit b53a159 |
+| placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.310 ns (TNS -4.48 ns) | place stage, release 1.0 whole run, commit b53a159 |
+| global route overflow | 0 | 0 | grt stage, release 1.0 whole run, commit b53a159 |
 | cells at first synthesis | about 32,000 | 50,984 at 88 taps | runs/cells_by_unit.rst |
 
+The flow times with the kit's cell Liberty (revision 0.1.4) and reads the
+fetch select at +0.026 ns on this layout; sign-off times with the
+reference flow's copy of the same library (revision 0.1.3), whose cells
+are 1 to 3% faster, and reads +0.207 ns (runs/correlation.rst).
 
 The run table is in runs/runs.rst, with a record of each run that decided
 something. Timing before the clock tree is with ideal clocks.
@@ -104,8 +88,9 @@ other than fill and decap take 53.0% of the core (`make check-floorplan-final`,
 full pass 1), and 53% gives a core of 2,419.5 um, so the outline stays:
 core 2,419.2 um square, die 3,160.08 um square, 72 pads (west 12, south
 12, east 24, north 24). The sign-off configuration holds the sides as goals.
-Full pass 3 after the ECO and trim counts 54.0% (53% would give
-2,441.1 um), inside the check's one point, so the outline stays.
+Full pass 3 after the ECO and trim, and release 1.0, count 54.0% (53%
+would give 2,440.9 um), inside the check's one point, so the outline
+stays. The locked limits hold the die area too.
 
 ## Repository
 
@@ -156,36 +141,31 @@ and is rebuilt from the committed files.
 
 ## Open
 
-- Not signed off: the top-layer item of sign-off's routing check counts
-  the 48 signal ports, which are the bond pads' TopMetal2 openings, as
-  nets above Metal5. It stays open as a tool row in signoff/pending, with
-  `make check-layers-final` standing in; every other check passes on full
-  pass 3 after the trim of commit 965b0fe.
-- The spare tie net that the first trim left in two pieces extracts whole
-  once its tie cell sits among its loads; why the extraction kept two
-  Metal2 paths of the old wire apart, which LVS finds joined, is not
-  known.
-- The trim's own open-net finder reads only the SPEF. It now lists a net
-  whose driver the extraction drops (RCX-0114, seen on a resized buffer
-  in a trim start of commit ef9fadc, which sign-off's parasitics check
-  found), but an input pin dropped the same way leaves the SPEF
-  consistent and is still not found. The layout of commit 965b0fe was
-  made before this change; on its SPEFs the finder lists the same nets
-  as before (the ECO's tie net, and none after the trim).
-- The ECO's clock rule moves a register to the nearest buffer on its net
-  without comparing that distance with the present one; on pass 3 it put
-  five registers on one leaf far from them. The trim moves them to the
-  leaf whose net stays shortest and removes the emptied leaf; the ECO's
-  rule is not mended, since that would change the layout these figures
-  come from.
-- The fetch select (fetch_ch through the chip pick to shadow_p) meets
-  setup by 0.071 ns at sign-off, while the flow's extraction reads it at
-  -0.113 ns; a register on the picked chip would give it margin, at one
-  cycle more per fetch, an RTL change after freeze not made.
-- Metal5 straps across the logic are not built (PDN-0179 with the Metal1
-  follow-pins).
+- Clock tree: the routed tree meets the 150 ps clock slew bound (138.8 ps
+  at typical), but only after the trim stage moved five register clock
+  pins to nearer leaves after routing, and the 120 ps aim is not met.
+  Leaves of the gated trees end far from their registers because the
+  builder clusters no tree under 200 sinks. The ECO's own clock rule
+  (nearest buffer on the net, without comparing with the present
+  distance) is not mended either.
+- Metal5 straps across the logic are not in release 1.0: straps parallel
+  to the Metal1 follow-pins stopped the grid generator (PDN-0179), and the
+  logic is fed from TopMetal1 through the follow-pins. The grid meets IR
+  and current density without them.
+- Antennas: the route stage leaves 92 nets over the ratio to the ECO, and
+  the ECO's reroute leaves 2 that the trim clears with diodes; the route
+  stage does not yet clear its own.
+- The fetch select meets setup by 0.207 ns at sign-off but by 0.026 ns
+  in the flow, which times with the kit's newer cell Liberty (revision
+  0.1.4). A register on the picked chip would give it margin, an RTL
+  change after freeze not made.
 - One BIST mutant survives, a collar's `compare_data` without reset, whose
   start value never reaches the compare. The SRAM fault bench kills the
   port-B compare and clear-phase mutants, but sign-off counts it only
-  outside a release (design review, found during design, and SRAM fault
-  bench).
+  outside a release (design review, weaknesses and SRAM fault bench).
+- The trim's open-net finder reads only the SPEF, so an input pin that the
+  extraction drops is still not found; sign-off's parasitics check finds
+  it. No net extracted open on release 1.0.
+- Not run: dynamic IR, the package droop (no package inductance is
+  given), stuck-at coverage of scan patterns, and the hand-off views in a
+  parent design (sign-off checklist, Not measured).
