@@ -139,6 +139,24 @@ does. IR drop per rail is `signoff`'s own figure. The sign-off checklist
 gives the release run's targets and results. `build/` holds every result
 and is rebuilt from the committed files.
 
+## Next pass
+
+Settings that the flow now takes, with defaults that keep the release
+flow, and that were judged at global route on their own and together
+(runs/cts_study.rst, runs/grid_m5.rst, runs/next_pass_trial.rst). None is
+in release 1.0, and none has been through detailed routing or sign-off.
+
+| setting | what it does | at global route, estimated wires |
+|---|---|---|
+| `CTS_REFINE_LEAVES=1`, `CTS_LEAF_SPAN=200` | splits the registers of unclustered trees again among their leaves, moves each leaf onto its share and strays off branch nets | worst register clock slew 70.0 ps at typical, none over 120 ps (release build 423.4 ps, 28 pins over 120 ps); farthest register 323 um from its leaf (739.6 um) |
+| `CTS_MACRO_CLUSTER_SIZE=2`, `CTS_MACRO_CLUSTER_DIAMETER=300` | clusters the clock gates in pairs | gate clock pins 72.1 ps worst |
+| `SPARE_TIE_FANOUT=4` | gives each spare gate tie cells of its own beside it | 1,000 tie nets of 1 to 4 inputs instead of 300 of 6 or 8 |
+| `PDN_SCRIPT=flow/pdn_m5.tcl` | Metal5 straps across the logic, inside the rows | 12.3% of Metal5 outside the SRAMs, overflow 0, worst drop 8.85 mV against 9.35 mV (estimates) |
+
+Together they gave TNS -7.77 ns against -12.65 ns after the global-route
+repair, but shift-mode hold worse by 0.78 ns at the slow corner, which
+must be understood before the settings become the defaults.
+
 ## Open
 
 - Clock tree: the routed tree meets the 150 ps clock slew bound (138.8 ps
@@ -147,11 +165,15 @@ and is rebuilt from the committed files.
   Leaves of the gated trees end far from their registers because the
   builder clusters no tree under 200 sinks. The ECO's own clock rule
   (nearest buffer on the net, without comparing with the present
-  distance) is not mended either.
+  distance) is not mended either. Next pass: the tree stage's leaf
+  refinement and gate pairing (`CTS_REFINE_LEAVES=1`,
+  `CTS_MACRO_CLUSTER_SIZE=2`), judged at global route only (below).
 - Metal5 straps across the logic are not in release 1.0: straps parallel
   to the Metal1 follow-pins stopped the grid generator (PDN-0179), and the
   logic is fed from TopMetal1 through the follow-pins. The grid meets IR
-  and current density without them.
+  and current density without them. Next pass: straps inside the rows
+  (`PDN_SCRIPT=flow/pdn_m5.tcl`, 1.0 um wide at a 22.68 um pitch), judged
+  at global route only (below).
 - Antennas: the route stage leaves 92 nets over the ratio to the ECO, and
   the ECO's reroute leaves 2 that the trim clears with diodes; the route
   stage does not yet clear its own.
