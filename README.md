@@ -124,6 +124,9 @@ correlated wire values, read in place), and the sign-off command
     make gds views     # sealed, filled GDS; LEF, netlist, Liberty and SPEF per corner, SDC per mode
     make signoff       # the whole sign-off run, then the own checks on the final database
     make decap-estimate   # decap between the rails, current step and first droop, estimates
+    make image-units   # final layout with the cells coloured by unit
+    make clock-leaves  # leaf distances and clock pin slews of a database
+    make grid-compare PDN_SCRIPT=flow/pdn_m5.tcl   # a grid rebuilt on the placement, global route and IR
 
 `make test` runs the bench, coverage and mutants through `signoff`, the
 four-state reset check and the bad cases of the own checks, the flow through
