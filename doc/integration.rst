@@ -268,8 +268,8 @@ runs first and extracts the routed wires once with the kit's extraction
 rules. The rules are nominal, so the typical SPEF is that extraction, and
 the slow and fast SPEF carry it with the capacitance scaled by 1.12 and
 0.88 (``RC_SLOW_CAP_FACTOR`` and ``RC_FAST_CAP_FACTOR``), which is how the
-final stage and sign-off time those corners. On pass 3 two builds with two
-threads took 149 s and 176 s.
+final stage and sign-off time those corners. The views of release 1.0
+took 118 s at 12 threads.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +332,7 @@ same case values and budgets as func, so its SDC is the same file in
 content. The shift SDC has one clock, ``clk_core`` at 50 ns, with the
 tester budgets of 25 ns on every port.
 
-What we ran on the views, on the final database of pass 3:
+What we ran on the views of release 1.0 (commit b53a159):
 
 .. list-table::
    :header-rows: 1
@@ -342,18 +342,18 @@ What we ran on the views, on the final database of pass 3:
      - result
    * - timing models
      - the session's own timing at its corner, func, report port included
-     - slow setup -0.113 ns (TNS -0.254 ns), hold +0.231 ns; typical
-       +1.713 and +0.116 ns; fast +2.470 and +0.053 ns
+     - slow setup +0.026 ns, hold +0.229 ns; typical +1.776 and
+       +0.114 ns; fast +2.491 and +0.052 ns
    * - SDC
      - timing of bist and shift at the slow and fast corners in their own
-       sessions, then each written file read back into a fresh session at
-       the slow corner
-     - bist as func; shift setup +14.877 ns slow, +20.770 ns fast, hold
-       +0.231 and +0.053 ns; read back with no warning and the same worst
-       slacks
+       sessions; on pass 3's views also each written file read back into a
+       fresh session at the slow corner
+     - bist as func; shift setup +14.789 ns slow, +20.744 ns fast, hold
+       +0.229 and +0.052 ns; on pass 3 the files read back with no
+       warning and the same worst slacks (not repeated on release 1.0)
    * - SPEF
-     - read back by the timing of each session, compared with the final
-       stage's files
+     - read back by the timing of each session, compared by checksum with
+       the final stage's files
      - typical, slow and fast equal to the final stage's extraction and
        corner files but for the date line
    * - netlist
@@ -361,8 +361,8 @@ What we ran on the views, on the final database of pass 3:
      - identical; sign-off's gate-level bench, equivalence and our scan
        shift check ran on that netlist
 
-The slow model reads the code generator's fetch select at -0.113 ns,
-where sign-off reads +0.071 ns on the same parasitics. The models are
+The slow model reads the code generator's fetch select at +0.026 ns,
+where sign-off reads +0.207 ns on the same parasitics. The models are
 timed with the kit's cell Liberty (revision 0.1.4), and sign-off with the
 reference flow's copy of it (revision 0.1.3), whose cells are 1 to 3%
 faster (run record, flow and sign-off timing). A parent that times with
