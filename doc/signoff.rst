@@ -21,8 +21,11 @@ check runs, and the target fails if any did. It ended in ``SIGNOFF PASS
 dalhart_acq: 29 passed`` with every own check passing. ``signoff run
 signoff/dalhart_acq.toml --release`` then ran on the same build at the
 release commit, which adds only the recorded figures and the layout
-pictures (run record, Release 1.0 build). ``make decap-estimate`` was run
-on the same results.
+pictures (run record, Release 1.0 build). It ended in ``SIGNOFF PASS
+dalhart_acq: 30 passed``, its record check comparing 18 figures with the
+whole run's. At a release of over 10,000 cells its DRC leaves out the
+kit's extra rules, which the whole run had run and passed (863 rules).
+``make decap-estimate`` was run on the same results.
 
 Specification targets
 ---------------------
@@ -219,9 +222,10 @@ Checks of ``signoff``
      - 12 items (sweep, latency, die area, die and core sides)
      - release 1.0, b53a159
    * - record
-     - n/a in the whole run, which wrote 16 figures to runs/signoff.csv
-       with ``--record``; compared in the release run
-     - see the release run
+     - pass in the release run
+     - 18 figures within 2% of runs/signoff.csv, which the whole run wrote
+       with ``--record``
+     - release run, d32acc0
      - release 1.0, b53a159
    * - frozen, rebuilt, levels, faults
      - n/a

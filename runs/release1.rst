@@ -159,3 +159,25 @@ BY VIOLATION CLASS
 Not run on this layout: the next-pass settings (Metal5 straps across the
 logic, refined clock leaves, spare ties of four), which were judged at
 global route only, and a gate-level run of the SRAM fault bench.
+
+RELEASE RUN
+-----------
+
+The release run checked the same build at the release commit d32acc0,
+which adds runs/signoff.csv and the layout pictures to b53a159, alone on
+the machine (2,486 s):
+
+::
+
+   signoff run signoff/dalhart_acq.toml --release --out build/signoff/release
+
+   PASS  lvs          23 of 23 items passed, 1506 s
+   PASS  drc          3 of 3 items passed, 2477 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dalhart_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At a release the coverage and mutant checks count the design's own bench
+alone (lines 99.2%, branches 98.5%, mutants 86.7% and 80%), all above
+their bars.

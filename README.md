@@ -24,7 +24,7 @@ is runs/final.png.
 Release 1.0 is the layout of commit b53a159. It was built from an empty
 `build/` and signed off by one `make signoff SIGNOFF_FLAGS=--record` on a
 clean clone, with nothing else running during its sign-off part
-(runs/release1.rst):
+(runs/release1.rst, 9,482 s after a restart at the ECO):
 
     SIGNOFF PASS dalhart_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -32,7 +32,16 @@ Every own check that `make signoff` runs after the command passed: spares,
 ties, reach and decap, signal layers, outline, utilization, pads and
 chains, scan shift through all eight chains of the final netlist, the
 four-state reset check on the RTL and the synthesized netlist, and the
-grid current of every strap and via. @RELEASE@
+grid current of every strap and via. The release run,
+`signoff run signoff/dalhart_acq.toml --release` on the same build at
+commit d32acc0 (b53a159 with the recorded figures and pictures), gave
+
+    SIGNOFF PASS dalhart_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the record check comparing 18 figures against runs/signoff.csv. At a
+release of over 10,000 cells its DRC leaves out the kit's extra rules,
+which the whole run had passed. The tag `v1.0` adds only records and
+documents to commit d32acc0.
 
 The chip is **signed off** at the targets below. The sign-off checklist
 (doc/signoff.rst) lists every target, check and own script of the run with
