@@ -179,11 +179,13 @@ must be understood before the settings become the defaults.
   (nearest buffer on the net, without comparing with the present
   distance) is not mended either. Next pass: the tree stage's leaf
   refinement and gate pairing (`CTS_REFINE_LEAVES=1`,
-  `CTS_MACRO_CLUSTER_SIZE=2`), judged at global route only (below).
-- Metal5 straps across the logic are not in release 1.0: straps parallel
-  to the Metal1 follow-pins stopped the grid generator (PDN-0179), and the
-  logic is fed from TopMetal1 through the follow-pins. The grid meets IR
-  and current density without them. Next pass: straps inside the rows
+  `CTS_MACRO_CLUSTER_SIZE=2`), judged at global route only (Next pass).
+- The specification's core grid on Metal5, TopMetal1 and TopMetal2 is
+  not met across the logic: release 1.0 has Metal5 straps over the SRAMs
+  only, since straps parallel to the Metal1 follow-pins stopped the grid
+  generator (PDN-0179), and the logic is fed from TopMetal1 through the
+  follow-pins. IR drop and current density meet their limits without
+  them. Next pass: straps inside the rows
   (`PDN_SCRIPT=flow/pdn_m5.tcl`, 1.0 um wide at a 22.68 um pitch), judged
   at global route only (below).
 - Antennas: the route stage leaves 92 nets over the ratio to the ECO, and
