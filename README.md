@@ -187,7 +187,7 @@ must be understood before the settings become the defaults.
   follow-pins. IR drop and current density meet their limits without
   them. Next pass: straps inside the rows
   (`PDN_SCRIPT=flow/pdn_m5.tcl`, 1.0 um wide at a 22.68 um pitch), judged
-  at global route only (below).
+  at global route only (Next pass).
 - Antennas: the route stage leaves 92 nets over the ratio to the ECO, and
   the ECO's reroute leaves 2 that the trim clears with diodes; the route
   stage does not yet clear its own.
