@@ -43,7 +43,9 @@ release of over 10,000 cells its DRC leaves out the kit's extra rules,
 which the whole run had passed. The tag `v1.0` adds only records and
 documents to commit d32acc0.
 
-The chip is **signed off** at the targets below. The sign-off checklist
+The chip is **signed off** by the sign-off command at the targets below.
+One target of the specification is not met, the Metal5 straps of the core
+grid across the logic (Open). The sign-off checklist
 (doc/signoff.rst) lists every target, check and own script of the run with
 its figure, the IR drop per rail, the grid current, the decap estimate and
 what was not run.
@@ -157,10 +159,12 @@ and is rebuilt from the committed files.
   builder clusters no tree under 200 sinks. The ECO's own clock rule
   (nearest buffer on the net, without comparing with the present
   distance) is not mended either.
-- Metal5 straps across the logic are not in release 1.0: straps parallel
-  to the Metal1 follow-pins stopped the grid generator (PDN-0179), and the
-  logic is fed from TopMetal1 through the follow-pins. The grid meets IR
-  and current density without them.
+- The specification's core grid on Metal5, TopMetal1 and TopMetal2 is
+  not met across the logic: release 1.0 has Metal5 straps over the SRAMs
+  only, since straps parallel to the Metal1 follow-pins stopped the grid
+  generator (PDN-0179), and the logic is fed from TopMetal1 through the
+  follow-pins. IR drop and current density meet their limits without
+  them.
 - Antennas: the route stage leaves 92 nets over the ratio to the ECO, and
   the ECO's reroute leaves 2 that the trim clears with diodes; the route
   stage does not yet clear its own.
