@@ -43,7 +43,9 @@ release of over 10,000 cells its DRC leaves out the kit's extra rules,
 which the whole run had passed. The tag `v1.0` adds only records and
 documents to commit d32acc0.
 
-The chip is **signed off** at the targets below. The sign-off checklist
+The chip is **signed off** by the sign-off command at the targets below.
+One target of the specification is not met, the Metal5 straps of the core
+grid across the logic (Open). The sign-off checklist
 (doc/signoff.rst) lists every target, check and own script of the run with
 its figure, the IR drop per rail, the grid current, the decap estimate and
 what was not run.
