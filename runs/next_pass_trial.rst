@@ -77,9 +77,23 @@ wires, without moving a clock pin after routing. The farthest register
 left, 323 um from its leaf, is a code memory collar's ``compare_data``
 register on its SRAM clock tree, which the leaf step does not treat.
 Shift-mode hold after the global-route repair is worse, by 0.78 ns at the
-slow corner. The skew that the refined leaves change in shift mode, where
-the scan path runs from register to register without logic, is the
-likely cause, and it has not been read yet.
+slow corner. The worst endpoints at the fast corner are scan inputs and
+first synchronizer stages whose capture clock comes about 2 ns after the
+launch in shift mode:
+
+::
+
+   u_core.u_smp_capture.u_sync_smp_rst.stage1_reg/D (sg13g2_sdfrbpq_1)    1.99    1.29   -0.69 (VIOLATED)
+   u_core.u_mbist.port_b_reg/SCD (sg13g2_sdfrbpq_1)    1.97    1.28   -0.69 (VIOLATED)
+   u_core.u_combiner.cap_shift[3]_reg/SCD (sg13g2_sdfrbpq_1)    2.02    1.45   -0.57 (VIOLATED)
+   u_core.u_seg_buffer.held_q[35]_reg/SCD (sg13g2_sdfrbpq_1)    1.92    1.41   -0.50 (VIOLATED)
+   u_core.u_spi_slave.u_sync_csn.stage1_reg/D (sg13g2_sdfrbpq_1)    1.97    1.50   -0.48 (VIOLATED)
+
+In shift mode every register runs on ``clk_core``, so these paths cross
+from one tree to another. The refined leaves and the paired gates change
+the latency of the gated and sample-domain trees against the main one,
+and the repair of the stage did not close the difference. This has not
+been read further; the ECO's hold repair would see it again.
 
 Not run on the trial: detailed routing, the ECO, the trim, extraction and
 sign-off. The release layout keeps today's settings.
