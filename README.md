@@ -171,6 +171,19 @@ Together they gave TNS -7.77 ns against -12.65 ns after the global-route
 repair, but shift-mode hold worse by 0.78 ns at the slow corner, which
 must be understood before the settings become the defaults.
 
+## Closed
+
+- One whole sign-off run from an empty build at SIGNOFF PASS, with every
+  own check, and the release run at SIGNOFF PASS (release 1.0).
+- Routing: 5 of 5 items; the top-layer item is gone from the locked
+  limits, and the signal layers are our own check's.
+- Flow against sign-off timing: the whole difference on the fetch select
+  is the cell Liberty revision (runs/correlation.rst).
+- BIST: the port-B compare and clear-phase mutants are killed by the SRAM
+  fault bench, which names the failing macro in `BIST_MAP`.
+- Hand-off views per corner and mode, the sign-off checklist with IR per
+  rail, grid current, decap and droop estimates.
+
 ## Open
 
 - Clock tree: the routed tree meets the 150 ps clock slew bound (138.8 ps
