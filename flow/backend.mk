@@ -121,12 +121,16 @@ $(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/cts.tcl)
 
 # Leaf distances and clock pin slews of a database at one corner (slow, typ or fast), on placement
-# parasitics or, with CLOCK_GLOBAL_ROUTE=1, on a global route of its own
+# parasitics, with CLOCK_GLOBAL_ROUTE=1 on a global route of its own, or with CLOCK_EXTRACT=1 on the
+# extraction of its routes
 CLOCK_ODB ?= $(BUILD_DIR)/cts/cts.odb
 CLOCK_CORNER ?= typ
 CLOCK_GLOBAL_ROUTE ?= 0
+# 1 extracts a routed database instead
+CLOCK_EXTRACT ?= 0
 clock-leaves:
-	ODB=$(CLOCK_ODB) CORNER=$(CLOCK_CORNER) GLOBAL_ROUTE=$(CLOCK_GLOBAL_ROUTE) $(OPENROAD) scripts/clock_leaves.tcl
+	ODB=$(CLOCK_ODB) CORNER=$(CLOCK_CORNER) GLOBAL_ROUTE=$(CLOCK_GLOBAL_ROUTE) EXTRACT=$(CLOCK_EXTRACT) \
+	  $(OPENROAD) scripts/clock_leaves.tcl
 
 # GLOBAL ROUTE after the tree, repair, antennas and decap
 $(BUILD_DIR)/grt/inputs.sha256: $(BUILD_DIR)/cts/cts.odb FORCE

@@ -95,5 +95,47 @@ the latency of the gated and sample-domain trees against the main one,
 and the repair of the stage did not close the difference. This has not
 been read further; the ECO's hold repair would see it again.
 
-Not run on the trial: detailed routing, the ECO, the trim, extraction and
-sign-off. The release layout keeps today's settings.
+DETAILED ROUTE
+--------------
+
+We then ran the route stage of the trial at 12 threads (1,174 s, same
+settings, commit e1df93a) and read the clock pins on each build's own
+extraction at the typical corner, with ``make clock-leaves
+CLOCK_EXTRACT=1`` (the kit's nominal rules). On the release layout after
+the trim the same reading gives 140.1 ps where sign-off reads 138.8 ps,
+so it tracks sign-off's clock slew check to a few picoseconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, typical corner, extracted
+     - release build, route stage (b53a159)
+     - release build, final (after the ECO and trim)
+     - trial, route stage (e1df93a)
+   * - register clock pins, worst
+     - 194.9 ps, 9 over 150 ps, 12 over 120 ps
+     - 140.1 ps, 6 over 120 ps
+     - 49.7 ps, none over 120 ps
+   * - clock gate pins, worst
+     - 222.6 ps, 8 of 10 over 150 ps
+     - 222.4 ps, 6 of 10 over 150 ps
+     - 42.3 ps
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - antenna nets left to the ECO
+     - 92
+     - 0 after the trim
+     - 126
+   * - wire
+     - 4.43 m
+     - 4.44 m
+     - 4.44 m
+
+The routed tree of the trial meets the 150 ps bound with a wide margin,
+and the 120 ps aim, with no clock pin moved after routing. It leaves 34
+more antenna nets to the ECO than the release build.
+
+Not run on the trial: the ECO, the trim, the final stage and sign-off.
+The release layout keeps today's settings.

@@ -13,8 +13,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# GLOBAL ROUTE as in flow/grt.tcl, without its repair
-if {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
+# PARASITICS
+# A routed database is extracted with the kit's nominal rules, the typical corner's own
+if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  file mkdir build/checks
+  set spef build/checks/clock_leaves.spef
+  write_spef $spef
+  read_spef $spef
+} elseif {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
   foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
   }

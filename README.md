@@ -169,7 +169,11 @@ in release 1.0, and none has been through detailed routing or sign-off.
 
 Together they gave TNS -7.77 ns against -12.65 ns after the global-route
 repair, but shift-mode hold worse by 0.78 ns at the slow corner, which
-must be understood before the settings become the defaults.
+must be understood before the settings become the defaults. Routed, the
+trial reads 49.7 ps at the worst register clock pin and 42.3 ps at the
+clock gates on its own extraction at typical (the release build's route
+stage 194.9 and 222.6 ps), with 0 router violations and 126 antenna nets
+left to the ECO (92 in the release build).
 
 ## Closed
 
@@ -203,6 +207,11 @@ must be understood before the settings become the defaults.
   them. Next pass: straps inside the rows
   (`PDN_SCRIPT=flow/pdn_m5.tcl`, 1.0 um wide at a 22.68 um pitch), judged
   at global route only (Next pass).
+- Clock gate pins: the clock pins of the ten clock gates read up to
+  222.4 ps at typical on our own extraction of the release layout, 6 of
+  them over 150 ps, while the register clock pins read 140.1 ps (sign-off
+  138.8 ps). Sign-off's clock slew check judges the 7,143 register clock
+  pins only. The next-pass tree brings the gates to 42.3 ps when routed.
 - Antennas: the route stage leaves 92 nets over the ratio to the ECO, and
   the ECO's reroute leaves 2 that the trim clears with diodes; the route
   stage does not yet clear its own.
