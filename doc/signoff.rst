@@ -67,7 +67,9 @@ the bars of the locked limits and of the sign-off configuration.
      - release 1.0, b53a159
    * - clock slew, typical corner
      - 150 ps
-     - 138.8 ps, 0 of 7,143 register pins over
+     - 138.8 ps, 0 of 7,143 register pins over; the ten clock gates'
+       clock pins, which the check does not judge, read up to 222.4 ps
+       on our own extraction (6 over 150 ps)
      - release 1.0, b53a159
    * - slew, capacitance, fanout
      - Liberty's limits at every corner

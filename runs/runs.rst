@@ -369,3 +369,12 @@ Area is the core.
      - 0
      - not routed
      - 5.85
+   * - next-pass settings together, detailed route (Next-pass settings at global route)
+     - e1df93a
+     - route
+     - not extracted
+     - not extracted
+     - not timed
+     - 0
+     - 0 router violations, 126 antenna nets left to the ECO
+     - 5.85
