@@ -32,9 +32,9 @@ FLOORPLAN_VARS := TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT CORE_UTILIZATION SCAN_
 SCAN_VARS := SCAN_CELLS SCAN_ENABLE_PAD
 PDN_VARS := PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET PDN_TOP_WIDTH PDN_TM1_PITCH PDN_TM2_PITCH PDN_TOP_OFFSET \
   PDN_MACRO_M5_WIDTH PDN_MACRO_M5_PITCH
-# Grid script: flow/pdn_m5.tcl adds Metal5 straps across the logic. Their settings join the stamp only
-# with that script, so a build on the released grid keeps its stamp and is not rerun.
-PDN_SCRIPT ?= flow/pdn.tcl
+# Grid script: flow/pdn_m5.tcl has the Metal5 straps across the logic; flow/pdn.tcl is release 1.0's
+# grid, with Metal5 over the SRAMs only. The strap settings join the stamp only with the first.
+PDN_SCRIPT ?= flow/pdn_m5.tcl
 ifneq ($(PDN_SCRIPT),flow/pdn.tcl)
 PDN_VARS += PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET
 endif

@@ -25,17 +25,22 @@ export CTS_BUF_DISTANCE ?= 200
 # 0 gives the builder's -no_obstruction_aware
 export CTS_OBSTRUCTION_AWARE ?= 1
 # Clustering of the clock gates and muxes (the builder's macro tree); empty leaves it to the builder,
-# which takes 4 sinks and a diameter from the die (1,569 um here)
-export CTS_MACRO_CLUSTER_SIZE ?=
-export CTS_MACRO_CLUSTER_DIAMETER ?=
+# which takes 4 sinks and a diameter from the die (1,569 um here) and gave gate clock pins up to
+# 222 ps at typical in release 1.0. Pairs within 300 um read 42 ps on the next-pass trial
+export CTS_MACRO_CLUSTER_SIZE ?= 2
+export CTS_MACRO_CLUSTER_DIAMETER ?= 300
 # 1 splits the registers of unclustered trees again among their leaves and moves registers off branch
 # nets (flow/cts.tcl, CLOCK LEAVES); a share of registers wider than CTS_LEAF_SPAN (um, half perimeter)
-# gets a leaf of its own
-export CTS_REFINE_LEAVES ?= 0
+# gets a leaf of its own. Release 1.0 (0) left registers up to 740 um from their leaf
+export CTS_REFINE_LEAVES ?= 1
 export CTS_LEAF_SPAN ?= 200
 export HOLD_SLACK_MARGIN ?= 0.05
 # Timing repair passes with buffers on global-route parasitics, each about ten minutes here
 export GRT_REPAIR_PASSES ?= 5
+# Rounds of delay cells ahead of shift-mode hold endpoints that the repair leaves (flow/hold_cells.tcl);
+# the next-pass trial needed 4 (26 cells, shift hold -0.693 to +0.051 ns at the fast corner)
+export HOLD_CELL ?= sg13g2_dlygate4sd3_1
+export SHIFT_HOLD_ROUNDS ?= 6
 
 # ROUTE
 export DIODE_CELL ?= sg13g2_antennanp
@@ -70,6 +75,9 @@ export ECO_CLOCK_SLEW ?= 0.18
 export ECO_SETUP_MARGIN ?= 0.15
 # Diode rounds, each with a reroute of about 45 minutes here
 export ECO_ANTENNA_ROUNDS ?= 2
+# Percent below the ratio that the ECO's diode rounds aim for: without it, release 1.0's ECO left 2
+# nets that its own reroute had pushed over, and the trim mended them
+export ECO_ANTENNA_MARGIN ?= 20
 # Antenna rounds of the trim, each a larger gate or a diode per pin and a reroute of 10 to 15 minutes
 export TRIM_ANTENNA_ROUNDS ?= 3
 # Stage whose database the final stage fills: trim, eco to leave the trim out, or route to leave
@@ -90,11 +98,11 @@ CTS_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUF_LIST CTS_
   CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_OBSTRUCTION_AWARE CTS_MACRO_CLUSTER_SIZE CTS_MACRO_CLUSTER_DIAMETER \
   CTS_REFINE_LEAVES CTS_LEAF_SPAN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MACRO_HALO
 GRT_VARS := SHIFT_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN \
-  DECAP_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_REPAIR_PASSES
+  DECAP_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_REPAIR_PASSES HOLD_CELL SHIFT_HOLD_ROUNDS
 ROUTE_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL DECAP_CELLS ROUTE_ANTENNA_ROUNDS
 ECO_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL DECAP_CELLS FILL_CELLS RCX_RULES \
   RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR HOLD_SLACK_MARGIN ECO_REPAIR_PASSES ECO_MAX_SLEW ECO_SRAM_SLEW \
-  ECO_BUFFER_CELL ECO_CLOCK_SLEW ECO_SETUP_MARGIN ECO_ANTENNA_ROUNDS
+  ECO_BUFFER_CELL ECO_CLOCK_SLEW ECO_SETUP_MARGIN ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN
 TRIM_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL DECAP_CELLS RCX_RULES \
   RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR HOLD_SLACK_MARGIN ECO_REPAIR_PASSES ECO_SETUP_MARGIN TRIM_ANTENNA_ROUNDS
 FINAL_VARS := FILL_CELLS RCX_RULES RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR
@@ -134,7 +142,7 @@ clock-leaves:
 
 # GLOBAL ROUTE after the tree, repair, antennas and decap
 $(BUILD_DIR)/grt/inputs.sha256: $(BUILD_DIR)/cts/cts.odb FORCE
-	$(call stamp,flow/grt.tcl flow/grt_shift.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(GRT_VARS))
+	$(call stamp,flow/grt.tcl flow/grt_shift.tcl flow/hold_cells.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(GRT_VARS))
 
 # Func repair first, then hold in shift in a second session, each with its own SDC
 $(BUILD_DIR)/grt/grt.odb: $(BUILD_DIR)/grt/inputs.sha256

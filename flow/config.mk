@@ -107,8 +107,10 @@ export SPARE_MAX_DISTANCE ?= 200
 # dont_touch it stops the clock tree builder (ODB-0370)
 export SPARE_CELLS ?= sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_4 \
   sg13g2_buf_4 sg13g2_mux2_2 sg13g2_a21oi_2 sg13g2_a22oi_1 sg13g2_xnor2_1
-# Inputs per spare tie cell; below 8 each spare gate gets tie cells of its own beside it
-export SPARE_TIE_FANOUT ?= 8
+# Inputs per spare tie cell; below 8 each spare gate gets tie cells of its own beside it. At 8
+# (release 1.0) tie nets of 6 to 8 inputs spanned whole spare groups, and the trim moved tie cells
+# whose nets extracted open
+export SPARE_TIE_FANOUT ?= 4
 
 # ROUTE
 export MIN_ROUTING_LAYER ?= Metal2

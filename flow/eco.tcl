@@ -292,7 +292,7 @@ while {$antenna_nets > 0 && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
       odb::dbInst_destroy $inst
     }
   }
-  repair_antennas $::env(DIODE_CELL)
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ECO_ANTENNA_MARGIN)
   puts "decap: [insert_decap] cells added again"
   global_connect
   check_placement -verbose

@@ -7,6 +7,7 @@ read_db $stage_dir/grt_func.odb
 set ::clock_tree_built 1
 set ::env(SDC_FILES) $::env(SHIFT_SDC)
 source flow/backend.tcl
+source flow/hold_cells.tcl
 
 set block [ord::get_db_block]
 
@@ -26,6 +27,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [file normalize $stage_dir/congestion_shift.rpt]
 estimate_parasitics -global_routing
 report_corners $stage_dir/grt.rpt "shift repaired "
+set hold_cells [insert_hold_cells $::env(HOLD_CELL) $::env(HOLD_SLACK_MARGIN) $::env(SHIFT_HOLD_ROUNDS)]
+report_corners $stage_dir/grt.rpt "shift delay cells "
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 
 # ANTENNAS
@@ -47,6 +50,7 @@ check_antennas -report_file $stage_dir/antenna.rpt
 
 write_db $stage_dir/grt.odb
 set report [open $stage_dir/grt.rpt a]
+puts $report "shift delay cells $hold_cells"
 puts $report "decap cells $decap_count"
 close $report
 puts [read [open $stage_dir/grt.rpt]]
