@@ -137,5 +137,68 @@ The routed tree of the trial meets the 150 ps bound with a wide margin,
 and the 120 ps aim, with no clock pin moved after routing. It leaves 34
 more antenna nets to the ECO than the release build.
 
+SHIFT HOLD
+----------
+
+We read the shift-mode session of the trial's global route stage again,
+from its database before the shift repair (``grt_func.odb``), in
+sessions of our own at 8 threads. On global-route parasitics the worst
+shift hold before repair is -3.033 ns at the slow corner and -1.719 ns at
+the fast one, as in the stage. The worst endpoints are pad inputs that
+reach a first synchronizer stage or a scan input with no cell between,
+against a capture clock about 2 ns late at the fast corner:
+
+::
+
+   0.164 ^ pad_smp_rst_n/p2c (sg13g2_IOPadIn)
+   0.314 ^ u_core.u_smp_capture.u_sync_smp_rst.stage1_reg/D (sg13g2_sdfrbpq_1)
+   2.057   clock network delay (propagated)
+  -1.619   slack (VIOLATED)
+
+The shift constraints hold such inputs from 0 ns after ``clk_core`` at
+its pin, so every such path needs about 2 ns of delay cells. The
+release build's stage closed the same misses (-2.935 ns) with 192
+buffers. On the trial the repair ran over 160 iterations at -2.287 ns,
+inserting buffers and taking them out again, and ended with 4 buffers
+and one resized cell:
+
+::
+
+   [INFO RSZ-0046] Found 205 endpoints with hold violations.
+       final |       1 |       4 |            0 |    +0.1% |  -0.695 |  -3.705 | u_core.u_smp_capture.u_sync_smp_rst.stage1_reg/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The smp_rst_n path then had three delay cells of the five it needs. On
+placement parasitics the same repair closed with 131 buffers, so the
+stall belongs to the repair on global-route parasitics, not to the
+tree. We have not found why it stalls on this database and not on the
+release build's.
+
+The grt stage now puts a delay cell (``sg13g2_dlygate4sd3_1``) ahead of
+each shift-mode hold endpoint still under the margin, at the endpoint's
+cell, and times again on global routes, up to ``SHIFT_HOLD_ROUNDS``
+rounds (flow/hold_cells.tcl). On the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift hold, global routes
+     - slow corner
+     - fast corner
+   * - before repair
+     - -3.033 ns
+     - -1.719 ns
+   * - after the repair
+     - -0.580 ns
+     - -0.693 ns
+   * - after 4 rounds of delay cells (14, 6, 5 and 1 endpoints, 26 cells)
+     - +0.203 ns
+     - +0.051 ns
+
+Setup in shift keeps 13.4 ns. Without names for the new cell and net,
+``insert_buffer`` stopped with a segmentation fault in the naming of the
+cell; the script names both.
+
 Not run on the trial: the ECO, the trim, the final stage and sign-off.
-The release layout keeps today's settings.
+The settings became the flow's defaults at commit d085924, with the
+delay cells, and the next full pass is built with them.

@@ -378,3 +378,12 @@ Area is the core.
      - 0
      - 0 router violations, 126 antenna nets left to the ECO
      - 5.85
+   * - next-pass trial, shift session again with delay cells after the repair (Next-pass settings at global route, shift hold)
+     - d085924
+     - grt shift session alone
+     - not timed
+     - not timed
+     - shift +0.051 (fast), +0.203 (slow)
+     - 0
+     - not routed
+     - 5.85
