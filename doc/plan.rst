@@ -654,9 +654,9 @@ Power
 * Core ring and grid on TopMetal1 and TopMetal2, fed from the six ``VDD``
   and six ``VSS`` pads.
 * Metal5 straps over every macro, down to its Metal4 supply pins.
-* Metal5 straps across the logic, designed but not in the released
-  layout (``PDN_SCRIPT=flow/pdn_m5.tcl``, run record Metal5 straps across
-  the logic). Straps laid over follow-pins of their own net fail, since
+* Metal5 straps across the logic (``flow/pdn_m5.tcl``, the flow's grid
+  from commit d085924; release 1.0 has Metal5 over the SRAMs only, from
+  ``flow/pdn.tcl``; run record Metal5 straps across the logic). Straps laid over follow-pins of their own net fail, since
   the grid generator drops every Metal1 to TopMetal1 stack that meets a
   shape in its middle layers and the rails under the straps are then left
   unconnected (PDN-0179). The straps therefore sit inside the rows, clear
@@ -675,8 +675,8 @@ Power
   At global route on the pass 3 placement they take 12.3% of Metal5
   outside the SRAMs, leave Metal2 to Metal4 and the overflow of 0 as they
   were, and lower the estimated worst drop from 9.35 to 8.85 mV on VDD and
-  from 8.02 to 7.82 mV on VSS (estimates, typical corner). Until then the
-  logic is fed from TopMetal1 through the follow-pins.
+  from 8.02 to 7.82 mV on VSS (estimates, typical corner). In release 1.0
+  the logic is fed from TopMetal1 through the follow-pins.
 * Metal1 follow-pins along the standard-cell rows.
 * Signals route on Metal1 to Metal5. This is measured by
   ``make check-layers-final`` on the final database, which is part of
