@@ -387,3 +387,21 @@ Area is the core.
      - 0
      - not routed
      - 5.85
+   * - full pass 4, Metal5 grid and refined clock tree, one make signoff (Full pass 4)
+     - eab393c
+     - place
+     - -0.416
+     - -7.83
+     - not timed
+     - not routed
+     - not routed
+     - 5.85
+   * - full pass 4, after the ECO and trim, sign-off extraction
+     - eab393c
+     - signoff
+     - +0.261
+     - 0
+     - +0.039 (shift, fast)
+     - 0
+     - pass; SIGNOFF FAIL on electrical (clk_spi root fanout 16 of 8)
+     - 5.85

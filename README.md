@@ -19,6 +19,10 @@ Metal5 straps over the SRAMs and the TopMetal1 and TopMetal2 grid, with
 fill and decap hidden. The routed and filled picture of the same layout
 is runs/final.png.
 
+Status: release 1.0 is signed off (SIGNOFF PASS). Full pass 4, the
+first whole build with the Metal5 straps across the logic and the refined
+clock tree, fails sign-off on one clock buffer's fanout (Full pass 4).
+
 ## Release 1.0
 
 Release 1.0 is the layout of commit b53a159. It was built from an empty
@@ -153,27 +157,39 @@ does. IR drop per rail is `signoff`'s own figure. The sign-off checklist
 gives the release run's targets and results. `build/` holds every result
 and is rebuilt from the committed files.
 
-## Next pass
+## Full pass 4: Metal5 grid and refined clock tree
 
-Settings that the flow now takes, with defaults that keep the release
-flow, and that were judged at global route on their own and together
-(runs/cts_study.rst, runs/grid_m5.rst, runs/next_pass_trial.rst). None is
-in release 1.0, and none has been through detailed routing or sign-off.
+One `make signoff` from an empty `build/` on a clean clone of commit
+eab393c built the layout with the Metal5 straps across the logic
+(`flow/pdn_m5.tcl`), the refined clock leaves and paired clock gates,
+spare ties of four and the shift-mode delay cells, which are now the
+flow's defaults (runs/pass4.rst). It is **not signed off**:
 
-| setting | what it does | at global route, estimated wires |
+    SIGNOFF FAIL dalhart_acq (not signed off): 28 passed; failed: electrical
+
+The one failing item is the fanout of `clkbuf_0_u_core.clk_spi_tree`,
+16 against Liberty's 8, in every mode and corner: the tree builder put no
+buffer on the three upper levels of the small `clk_spi` tree. Our
+utilization check also misses, 54.1% against 53 +- 1. Every other check
+passes, DRC and LVS included, with:
+
+| class | release 1.0 | pass 4 |
 |---|---|---|
-| `CTS_REFINE_LEAVES=1`, `CTS_LEAF_SPAN=200` | splits the registers of unclustered trees again among their leaves, moves each leaf onto its share and strays off branch nets | worst register clock slew 70.0 ps at typical, none over 120 ps (release build 423.4 ps, 28 pins over 120 ps); farthest register 323 um from its leaf (739.6 um) |
-| `CTS_MACRO_CLUSTER_SIZE=2`, `CTS_MACRO_CLUSTER_DIAMETER=300` | clusters the clock gates in pairs | gate clock pins 72.1 ps worst |
-| `SPARE_TIE_FANOUT=4` | gives each spare gate tie cells of its own beside it | 1,000 tie nets of 1 to 4 inputs instead of 300 of 6 or 8 |
-| `PDN_SCRIPT=flow/pdn_m5.tcl` | Metal5 straps across the logic, inside the rows | 12.3% of Metal5 outside the SRAMs, overflow 0, worst drop 8.85 mV against 9.35 mV (estimates) |
+| setup, slow | +0.207 ns | +0.261 ns |
+| hold, every mode and corner | +0.067 ns | +0.039 ns (shift, fast) |
+| clock slew, typical | 138.8 ps, 5 pins moved after routing | 54.1 ps, no pin moved after routing |
+| antenna nets left to the trim | 2 | 6 (0 after it) |
+| tie cells moved after routing | 0 | 0 |
+| IR, VDD / VSS | 0.533% / 0.434% | 0.49% / 0.413% |
+| grid current, worst share | 57.0% | 38.2% |
+| fanout | pass | 1 pin, 16 of 8 |
+| utilization | 54.0% | 54.1% |
 
-Together they gave TNS -7.77 ns against -12.65 ns after the global-route
-repair, but shift-mode hold worse by 0.78 ns at the slow corner, which
-must be understood before the settings become the defaults. Routed, the
-trial reads 49.7 ps at the worst register clock pin and 42.3 ps at the
-clock gates on its own extraction at typical (the release build's route
-stage 194.9 and 222.6 ps), with 0 router violations and 126 antenna nets
-left to the ECO (92 in the release build).
+The trim stage now splits a clock buffer over the fanout limit into a
+level of buffers of at most 8 loads each (two buffers on this build's ECO
+database); this fix has not been through trim, final and sign-off yet. The
+pass 4 layout, with the Metal5 straps across the rows, is
+runs/pass4_units.png.
 
 ## Closed
 
@@ -190,31 +206,23 @@ left to the ECO (92 in the release build).
 
 ## Open
 
-- Clock tree: the routed tree meets the 150 ps clock slew bound (138.8 ps
-  at typical), but only after the trim stage moved five register clock
-  pins to nearer leaves after routing, and the 120 ps aim is not met.
-  Leaves of the gated trees end far from their registers because the
-  builder clusters no tree under 200 sinks. The ECO's own clock rule
-  (nearest buffer on the net, without comparing with the present
-  distance) is not mended either. Next pass: the tree stage's leaf
-  refinement and gate pairing (`CTS_REFINE_LEAVES=1`,
-  `CTS_MACRO_CLUSTER_SIZE=2`), judged at global route only (Next pass).
-- The specification's core grid on Metal5, TopMetal1 and TopMetal2 is
-  not met across the logic: release 1.0 has Metal5 straps over the SRAMs
-  only, since straps parallel to the Metal1 follow-pins stopped the grid
-  generator (PDN-0179), and the logic is fed from TopMetal1 through the
-  follow-pins. IR drop and current density meet their limits without
-  them. Next pass: straps inside the rows
-  (`PDN_SCRIPT=flow/pdn_m5.tcl`, 1.0 um wide at a 22.68 um pitch), judged
-  at global route only (Next pass).
-- Clock gate pins: the clock pins of the ten clock gates read up to
-  222.4 ps at typical on our own extraction of the release layout, 6 of
-  them over 150 ps, while the register clock pins read 140.1 ps (sign-off
-  138.8 ps). Sign-off's clock slew check judges the 7,143 register clock
-  pins only. The next-pass tree brings the gates to 42.3 ps when routed.
-- Antennas: the route stage leaves 92 nets over the ratio to the ECO, and
-  the ECO's reroute leaves 2 that the trim clears with diodes; the route
-  stage does not yet clear its own.
+- Pass 4 is not signed off: the `clk_spi` root drives 16 buffers against
+  Liberty's fanout limit of 8 (electrical, 9 items), and utilization is
+  54.1% against 53 +- 1. The trim's fanout split is written and tried on
+  the ECO database only; the tree stage, where the cause lies, does not
+  yet split it, and the utilization miss is not addressed. Release 1.0
+  remains the signed-off layout.
+- Metal5 straps across the logic, the refined clock tree (54.1 ps at
+  typical, no clock pin moved after routing, gate pins 42.6 ps on our
+  extraction at the route stage) and the spare ties (no tie net open)
+  are met in pass 4 only, not in a signed-off layout. Release 1.0 has
+  Metal5 over the SRAMs only, 138.8 ps with five pins moved by the trim,
+  and gate clock pins up to 222.4 ps.
+- Antennas: the route stage leaves 112 nets to the ECO, the ECO's two
+  diode rounds at a 20% margin leave 5 (6 after its reroute), and the trim
+  still clears them (pass 4). The ECO's own clock rule (nearest buffer on
+  the net, without comparing with the present distance) is not mended;
+  it moved no pin in pass 4.
 - The fetch select meets setup by 0.207 ns at sign-off but by 0.026 ns
   in the flow, which times with the kit's newer cell Liberty (revision
   0.1.4). A register on the picked chip would give it margin, an RTL
