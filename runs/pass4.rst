@@ -116,16 +116,39 @@ CAUSES
   300 shared), 21 shift delay cells and the larger leaf count add 0.1
   point over release 1.0's 54.0%, where the band ends.
 
-FIX WRITTEN, NOT RUN
---------------------
+FANOUT FIX, PARTIAL RUN
+-----------------------
 
 The trim stage now gives a clock buffer over the fanout limit a level of
 its own buffers, one to each group of at most 8 loads split by position,
-so every load keeps the same depth; diodes stay on the net. On this
-build's ECO database it finds one driver, ``clkbuf_0_u_core.clk_spi_tree``,
-and adds two buffers of 8 loads each (a session that runs the section and
-stops before repair). The trim, final, views and sign-off have not been
-run again with it (about 2 hours). The place for the fix is the tree
+so every load keeps the same depth; diodes stay on the net. On the same
+clone, pulled to commit a8be0e6, ``make final NUM_CORES=10`` ran the trim
+and final again from the ECO database (trim 2,550 s beside a CI run,
+final 54 s):
+
+::
+
+   clock drivers split 1, clock buffers added 2
+   cells new or changed 21, nets routed again 27, detailed route violations 0
+   antenna nets after routing 6, after 2 rounds (3 larger gates) 0
+   extracted slow  setup worst slack 0.067  hold worst slack 0.220
+   extracted fast  setup worst slack 2.436  hold worst slack 0.054
+
+Then three checks alone, with their own output folder:
+
+::
+
+   signoff run signoff/dalhart_acq.toml --only electrical,slack,clocks --out build/signoff/fanout
+
+   PASS  slack        57 of 57 items passed, 80 s
+   PASS  electrical   28 of 28 items passed, 80 s
+   PASS  clocks       21 of 21 items passed, 142 s
+   SIGNOFF PARTIAL dalhart_acq (not signed off): 3 passed; not run: ...
+
+Setup +0.261 ns, hold +0.061 ns (shift, fast), clock slew 54.1 ps, worst
+fanout 6 of 8. The gds, views, the other sign-off checks (DRC, LVS,
+routing, antenna, IR among them) and the own checks were not run on this
+layout, so it is not signed off. The place for the split is the tree
 stage, which needs the whole backend again. The utilization miss is not
 addressed.
 

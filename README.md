@@ -186,8 +186,11 @@ passes, DRC and LVS included, with:
 | utilization | 54.0% | 54.1% |
 
 The trim stage now splits a clock buffer over the fanout limit into a
-level of buffers of at most 8 loads each (two buffers on this build's ECO
-database); this fix has not been through trim, final and sign-off yet. The
+level of buffers of at most 8 loads each. Rerun from the ECO database at
+commit a8be0e6, it added two buffers, and `signoff run --only
+electrical,slack,clocks` then passed 28, 57 and 21 items (setup +0.261
+ns, hold +0.061 ns, clock slew 54.1 ps). DRC, LVS and the rest were not
+run again on that layout, so it is not signed off. The
 pass 4 layout, with the Metal5 straps across the rows, is
 runs/pass4_units.png.
 
@@ -208,8 +211,8 @@ runs/pass4_units.png.
 
 - Pass 4 is not signed off: the `clk_spi` root drives 16 buffers against
   Liberty's fanout limit of 8 (electrical, 9 items), and utilization is
-  54.1% against 53 +- 1. The trim's fanout split is written and tried on
-  the ECO database only; the tree stage, where the cause lies, does not
+  54.1% against 53 +- 1. The trim's fanout split clears electrical on a
+  partial rerun (three checks only); the tree stage, where the cause lies, does not
   yet split it, and the utilization miss is not addressed. Release 1.0
   remains the signed-off layout.
 - Metal5 straps across the logic, the refined clock tree (54.1 ps at
