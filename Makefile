@@ -40,7 +40,7 @@ PDN_VARS += PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET
 endif
 PLACE_VARS := DONT_USE_CELLS PLACE_DENSITY SETUP_SLACK_MARGIN SPARE_PERCENT SPARE_MAX_DISTANCE SPARE_CELLS \
   TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS MACRO_HALO \
-  FENCE_UTILIZATION SCAN_CHAINS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN SPARE_TIE_FANOUT
+  FENCE_UTILIZATION SCAN_CHAINS PLACE_SLEW_MARGIN PLACE_CAP_MARGIN SPARE_TIE_FANOUT SPARE_TIE_SPAN TIE_SPAN TIE_FANOUT
 GROUTE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS
 
 # A stage reruns when the hash of its inputs changes, whatever their dates
@@ -104,7 +104,7 @@ $(BUILD_DIR)/pdn/pdn.odb: $(BUILD_DIR)/pdn/inputs.sha256
 
 # PLACE
 $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/pdn/pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/stitch.tcl flow/spare_ties.tcl flow/timing.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES),$(PLACE_VARS))
+	$(call stamp,flow/place.tcl flow/stitch.tcl flow/spare_ties.tcl flow/ties.tcl flow/timing.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES),$(PLACE_VARS))
 
 $(BUILD_DIR)/place/place.odb: $(BUILD_DIR)/place/inputs.sha256
 	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/place.tcl)

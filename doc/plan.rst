@@ -694,6 +694,22 @@ group. The island channels are included. Where a grid point falls on a
 macro its group moves to the nearest standard-cell area, and a group is
 added wherever a site is then left farther than 200 um away.
 
+Tie cells
+~~~~~~~~~
+
+Tie cells are placed beside their loads, with the Liberty fanout limit of 8
+as their bound:
+
+* spare gates of a group within 20 um of each other share a tie cell at
+  their centre (full pass 4 gave each gate its own, 1,000 in all);
+* constant loads of the logic (SRAM mask, BIST mask and data pins, register
+  resets) in one 20 by 20 um square share the tie cell nearest their
+  centre, 8 at most. The floorplan gives each load its own, 3,849 cells and 0.48% of
+  the core on the Metal5 grid's build.
+
+Tie nets thus span 40 um at most; the spare tie net that extracted open on
+full pass 3 spanned 75 um.
+
 Decap
 ~~~~~
 

@@ -77,3 +77,83 @@ proc adopt_fenced_cells {} {
     }
   }
 }
+
+# CLOCK FANOUT
+# A clock buffer driving more than the Liberty fanout limit of 8 gets a level of its own buffers,
+# one to each group of at most 8 loads split by position, so every load keeps the same depth.
+# Diodes count as capacitance, not fanout, and stay on the net. On the Metal5 grid's full pass the
+# tree builder put no buffer on the three upper levels of the clk_spi tree (103 sinks in 300 by
+# 170 um), and its root drove the sixteen level-four buffers. Returns the drivers split, the buffers
+# added and the nets changed.
+proc split_load_groups {loads count} {
+  if {$count == 1} {
+    return [list $loads]
+  }
+  set xs [lsort -integer [lmap load $loads {lindex [[$load getInst] getLocation] 0}]]
+  set ys [lsort -integer [lmap load $loads {lindex [[$load getInst] getLocation] 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set loads [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $loads]
+  set lower [expr {$count / 2}]
+  set cut [expr {round(double([llength $loads]) * $lower / $count)}]
+  concat [split_load_groups [lrange $loads 0 $cut-1] $lower] \
+    [split_load_groups [lrange $loads $cut end] [expr {$count - $lower}]]
+}
+
+proc split_clock_fanout {buffer_prefix net_prefix} {
+  set block [ord::get_db_block]
+  set limit 8
+  set split 0
+  set added 0
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [$master getName] ne $::env(DIODE_CELL)} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]] || \
+      [llength $loads] <= $limit} {
+      continue
+    }
+    set count [expr {([llength $loads] + $limit - 1) / $limit}]
+    if {$count > $limit} {
+      error "clock net [$net getName]: [llength $loads] loads need more than one level"
+    }
+    foreach group [split_load_groups $loads $count] {
+      incr added
+      while {[$block findInst "${buffer_prefix}_$added"] ne "NULL"} {
+        incr added
+      }
+      set buffer [odb::dbInst_create $block [$driver getMaster] "${buffer_prefix}_$added"]
+      set out [odb::dbNet_create $block "${net_prefix}_$added"]
+      $out setSigType CLOCK
+      set cx 0
+      set cy 0
+      foreach load $group {
+        lassign [[$load getInst] getLocation] x y
+        incr cx $x
+        incr cy $y
+        $load disconnect
+        $load connect $out
+      }
+      $buffer setLocation [expr {$cx / [llength $group]}] [expr {$cy / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+      lappend changed $out
+    }
+    lappend changed $net
+    incr split
+  }
+  list $split [expr {[llength $changed] - $split}] $changed
+}

@@ -107,10 +107,15 @@ export SPARE_MAX_DISTANCE ?= 200
 # dont_touch it stops the clock tree builder (ODB-0370)
 export SPARE_CELLS ?= sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_4 \
   sg13g2_buf_4 sg13g2_mux2_2 sg13g2_a21oi_2 sg13g2_a22oi_1 sg13g2_xnor2_1
-# Inputs per spare tie cell; below 8 each spare gate gets tie cells of its own beside it. At 8
-# (release 1.0) tie nets of 6 to 8 inputs spanned whole spare groups, and the trim moved tie cells
-# whose nets extracted open
-export SPARE_TIE_FANOUT ?= 4
+# Inputs per spare tie cell, and the span in um of the gates that share one. Release 1.0's tie nets
+# of 8 inputs spanned whole spare groups, and the trim moved tie cells whose nets extracted open;
+# one tie cell to each gate (full pass 4) cost 700 more cells, 0.09 point of utilization
+export SPARE_TIE_FANOUT ?= 8
+export SPARE_TIE_SPAN ?= 20
+# Constant loads of one kind in a square of half this span (um) share a tie cell, this many at most;
+# 0 keeps one tie cell to each load
+export TIE_SPAN ?= 40
+export TIE_FANOUT ?= 8
 
 # ROUTE
 export MIN_ROUTING_LAYER ?= Metal2

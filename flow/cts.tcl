@@ -334,6 +334,10 @@ if {$::env(CTS_REFINE_LEAVES)} {
   refine_clock_leaves
 }
 
+# FANOUT
+lassign [split_clock_fanout clkbuf_fanout clknet_fanout] fanout_split fanout_added
+puts "clock fanout: $fanout_split drivers over the fanout limit split, $fanout_added buffers added"
+
 # The SDC takes its port budgets from the built tree, so it is read again
 set ::clock_tree_built 1
 read_constraints

@@ -341,12 +341,15 @@ detailed_placement -max_displacement {1000 600}
 # SPARE TIE CELLS
 # A group's tie cells serve eight inputs each across its gates and land wherever the legalizer puts
 # the group, up to 75 um from some of their loads. One of them, eight inputs on four gates, extracted
-# in two pieces on full pass 3 with no router violation. Below 8, each gate gets tie cells of its
-# own beside it, SPARE_TIE_FANOUT inputs at most each.
-if {$::env(SPARE_TIE_FANOUT) < 8} {
+# in two pieces on full pass 3 with no router violation. Now neighbouring gates of a group, within
+# SPARE_TIE_SPAN, share a tie cell at their centre.
+if {$::env(SPARE_TIE_SPAN) > 0} {
   source flow/spare_ties.tcl
   adopt_fenced_cells
   detailed_placement -max_displacement {1000 600}
+}
+if {$::env(TIE_SPAN) > 0} {
+  source flow/ties.tcl
 }
 check_placement -verbose
 

@@ -178,72 +178,10 @@ foreach name $open_nets {
 puts "trim: $ties_moved tie cells moved to their loads"
 
 # CLOCK FANOUT
-# A clock buffer driving more than the Liberty fanout limit of 8 gets a level of its own buffers,
-# one to each group of at most 8 loads, so every load keeps the same depth. On the Metal5 grid's
-# build the tree builder put no buffer on the three upper levels of the clk_spi tree (103 sinks in
-# 300 by 170 um), and its root drove the sixteen level-four buffers
-proc split_groups {loads count} {
-  if {$count == 1} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads {lindex [[$load getInst] getLocation] 0}]
-  set ys [lmap load $loads {lindex [[$load getInst] getLocation] 1}]
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set loads [lsort -command [list apply {{axis a b} {
-    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
-  }} $axis] $loads]
-  set lower [expr {$count / 2}]
-  set cut [expr {round(double([llength $loads]) * $lower / $count)}]
-  concat [split_groups [lrange $loads 0 $cut-1] $lower] \
-    [split_groups [lrange $loads $cut end] [expr {$count - $lower}]]
-}
-set fanout_limit 8
-set clock_split 0
-set clock_added 0
-foreach net [$block getNets] {
-  set driver [net_driver $net]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "" || ![is_clock_buffer $driver]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    # Diodes count as capacitance, not fanout, and stay on the net
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(DIODE_CELL)} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] <= $fanout_limit} {
-    continue
-  }
-  set count [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
-  if {$count > $fanout_limit} {
-    error "clock net [$net getName]: [llength $loads] loads need more than one level"
-  }
-  foreach group [split_groups $loads $count] {
-    incr clock_added
-    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$clock_added"]
-    set out [odb::dbNet_create $block "clknet_split_$clock_added"]
-    $out setSigType CLOCK
-    set cx 0
-    set cy 0
-    foreach load $group {
-      lassign [[$load getInst] getLocation] x y
-      incr cx $x
-      incr cy $y
-      $load disconnect
-      $load connect $out
-    }
-    $buffer setLocation [expr {$cx / [llength $group]}] [expr {$cy / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out
-    lappend clock_nets $out
-  }
-  lappend clock_nets $net
-  incr clock_split
-}
+# The tree stage splits every clock buffer over the fanout limit; what the ECO's buffers and moved
+# pins leave over it is split here the same way
+lassign [split_clock_fanout clkbuf_split clknet_split] clock_split clock_added split_nets
+lappend clock_nets {*}$split_nets
 puts "trim: $clock_split clock drivers over the fanout limit split, $clock_added buffers added"
 
 # REPAIR
