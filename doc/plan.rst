@@ -708,7 +708,9 @@ as their bound:
   the core on the Metal5 grid's build.
 
 Tie nets thus span 40 um at most; the spare tie net that extracted open on
-full pass 3 spanned 75 um.
+full pass 3 spanned 75 um. Full pass 5 has 313 spare tie cells and 1,718
+logic tie cells for 3,849 loads. One spare tie net of 21 um still
+extracted open there after the ECO, and the trim mended it.
 
 Decap
 ~~~~~

@@ -405,3 +405,30 @@ Area is the core.
      - 0
      - pass; SIGNOFF FAIL on electrical (clk_spi root fanout 16 of 8)
      - 5.85
+   * - full pass 5, fanout split in the tree stage and shared tie cells, one make signoff (Full pass 5)
+     - 5e9c955
+     - place
+     - -0.416
+     - -7.87
+     - not timed
+     - not routed
+     - not routed
+     - 5.85
+   * - full pass 5, global route
+     - 5e9c955
+     - grt
+     - -1.120
+     - -10.30
+     - -0.282 (fast, before the ECO)
+     - 0
+     - not routed
+     - 5.85
+   * - full pass 5, after the ECO and trim, sign-off extraction
+     - 5e9c955
+     - signoff
+     - +0.165
+     - 0
+     - +0.023 (shift, fast)
+     - 0
+     - pass; SIGNOFF PASS, 29 passed
+     - 5.85
