@@ -22,8 +22,9 @@ is runs/final.png.
 Status: full pass 5 (commit 5e9c955) is signed off (SIGNOFF PASS, 29
 passed, every own check passing), with the specification's Metal5 core
 grid across the logic, the refined clock tree and the fanout split in the
-tree stage. Release 1.0 (tag v1.0) was the first signed-off layout; no
-release run (`--release`) has been made of pass 5.
+tree stage. The release run on the same build at commit 9d52cd6 also
+passed (SIGNOFF PASS, 30 passed, record 18 of 18). Release 1.0 (tag v1.0)
+was the first signed-off layout.
 
 ## Full pass 5: signed off
 
@@ -31,6 +32,11 @@ One `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` from an empty
 `build/` on a clean clone of commit 5e9c955 (240 min 29 s, runs/pass5.rst):
 
     SIGNOFF PASS dalhart_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and `signoff run signoff/dalhart_acq.toml --release` on that build at
+commit 9d52cd6 (47 min, the kit's extra DRC rules left out at this size):
+
+    SIGNOFF PASS dalhart_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Against pass 4 it moves the clock fanout split into the tree stage (one
 driver split there, none left to the trim) and lets tie cells serve up to
@@ -247,8 +253,7 @@ runs/pass4_units.png.
 
 ## Open
 
-- No release run (`signoff run --release`) has been made of pass 5, and
-  doc/signoff.rst and doc/integration.rst still give release 1.0's
+- doc/signoff.rst and doc/integration.rst still give release 1.0's
   figures; the hand-off views of pass 5 were written by its views stage
   but not tried in a parent design.
 - Tie nets: one spare tie net of 7 inputs on three gates (21 um) extracted
