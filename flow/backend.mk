@@ -41,6 +41,9 @@ export GRT_REPAIR_PASSES ?= 5
 # the next-pass trial needed 4 (26 cells, shift hold -0.693 to +0.051 ns at the fast corner)
 export HOLD_CELL ?= sg13g2_dlygate4sd3_1
 export SHIFT_HOLD_ROUNDS ?= 6
+# Hold margin of shift mode at global route (ns). Full pass 5 lost 0.053 ns of shift hold at the fast
+# corner from global route to sign-off on the kit's Liberty, and its 0.05 left -0.003 ns there
+export SHIFT_HOLD_MARGIN ?= 0.1
 
 # ROUTE
 export DIODE_CELL ?= sg13g2_antennanp
@@ -73,8 +76,9 @@ export ECO_CLOCK_SLEW ?= 0.18
 # Setup margin of the ECO's sizing: nets that repair changes are timed on global routes until the
 # reroute, and full pass 2's ECO read +0.011 ns before it and -0.133 ns on the extraction after it
 export ECO_SETUP_MARGIN ?= 0.15
-# Diode rounds, each with a reroute of about 45 minutes here
-export ECO_ANTENNA_ROUNDS ?= 2
+# Diode rounds, each with a reroute. Full pass 5's ECO ended its two rounds with 2 nets over the
+# ratio, which the trim mended; a round runs only while a net is over
+export ECO_ANTENNA_ROUNDS ?= 3
 # Percent below the ratio that the ECO's diode rounds aim for: without it, release 1.0's ECO left 2
 # nets that its own reroute had pushed over, and the trim mended them
 export ECO_ANTENNA_MARGIN ?= 20
@@ -98,7 +102,7 @@ CTS_VARS := DONT_USE_CELLS DIODE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BU
   CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_OBSTRUCTION_AWARE CTS_MACRO_CLUSTER_SIZE CTS_MACRO_CLUSTER_DIAMETER \
   CTS_REFINE_LEAVES CTS_LEAF_SPAN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MACRO_HALO
 GRT_VARS := SHIFT_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN \
-  DECAP_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_REPAIR_PASSES HOLD_CELL SHIFT_HOLD_ROUNDS
+  DECAP_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_REPAIR_PASSES HOLD_CELL SHIFT_HOLD_ROUNDS SHIFT_HOLD_MARGIN
 ROUTE_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL DECAP_CELLS ROUTE_ANTENNA_ROUNDS
 ECO_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL DECAP_CELLS FILL_CELLS RCX_RULES \
   RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR HOLD_SLACK_MARGIN ECO_REPAIR_PASSES ECO_MAX_SLEW ECO_SRAM_SLEW \

@@ -157,3 +157,15 @@ proc split_clock_fanout {buffer_prefix net_prefix} {
   }
   list $split [expr {[llength $changed] - $split}] $changed
 }
+
+# INCREMENTAL ROUTE
+# One that ends congested writes its report and the database before the stage stops, so that the
+# overflow can be read
+proc end_incremental_route {report database} {
+  tee -variable messages [list global_route -end_incremental -allow_congestion \
+    -congestion_report_file [file normalize $report]]
+  if {[regexp {GRT-0115} $messages]} {
+    write_db $database
+    error "incremental global route ends congested: [file tail $report], [file tail $database]"
+  }
+}

@@ -263,7 +263,7 @@ dict for {name net} $nets {
 }
 puts "eco: [dict size $nets] nets to route again"
 routed_nets "before routing"
-global_route -end_incremental -congestion_report_file [file normalize $stage_dir/congestion_eco.rpt]
+end_incremental_route $stage_dir/congestion_eco.rpt $stage_dir/groute_eco_overflow.odb
 
 puts "decap: [insert_decap] cells added again"
 source flow/supplies.tcl

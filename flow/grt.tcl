@@ -52,7 +52,7 @@ report_corners $stage_dir/grt.rpt "global route "
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file normalize $stage_dir/congestion_design.rpt]
+end_incremental_route $stage_dir/congestion_design.rpt $stage_dir/groute_design_overflow.odb
 
 # Sizing and pin swaps first: they move no cell, and took setup from -3.083 to -1.331 ns in three
 # minutes on full pass 2's routes. Each buffer after them is legalized and its nets rerouted, so
@@ -65,7 +65,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes $::env(GRT_REPAIR_PASSES)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file normalize $stage_dir/congestion_timing.rpt]
+end_incremental_route $stage_dir/congestion_timing.rpt $stage_dir/groute_timing_overflow.odb
 
 estimate_parasitics -global_routing
 report_corners $stage_dir/grt.rpt "repaired "

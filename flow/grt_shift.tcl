@@ -21,13 +21,13 @@ estimate_parasitics -global_routing
 report_corners $stage_dir/grt.rpt "shift    "
 
 # HOLD in shift
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file normalize $stage_dir/congestion_shift.rpt]
+end_incremental_route $stage_dir/congestion_shift.rpt $stage_dir/groute_shift_overflow.odb
 estimate_parasitics -global_routing
 report_corners $stage_dir/grt.rpt "shift repaired "
-set hold_cells [insert_hold_cells $::env(HOLD_CELL) $::env(HOLD_SLACK_MARGIN) $::env(SHIFT_HOLD_ROUNDS)]
+set hold_cells [insert_hold_cells $::env(HOLD_CELL) $::env(SHIFT_HOLD_MARGIN) $::env(SHIFT_HOLD_ROUNDS)]
 report_corners $stage_dir/grt.rpt "shift delay cells "
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 

@@ -33,7 +33,8 @@ proc insert_hold_cells {cell margin rounds} {
     }
     adopt_fenced_cells
     detailed_placement -max_displacement {1000 600}
-    global_route -end_incremental
+    end_incremental_route $::env(STAGE_DIR)/congestion_hold_cells.rpt \
+      $::env(STAGE_DIR)/groute_hold_cells_overflow.odb
     estimate_parasitics -global_routing
     puts "hold cells: round [expr {$round + 1}], [dict size $ends] endpoints"
   }

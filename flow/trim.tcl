@@ -197,9 +197,12 @@ global_route -start_incremental
 set_dont_touch $pad_nets
 set_dont_touch $pad_cells
 
-# Sizing and pin swaps only, on the extracted wires of the ECO's routes
+# Sizing only, on the extracted wires of the ECO's routes. A pin swap leaves the swapped pins on the
+# other net's extracted network: on full pass 5 two swaps took 7 and 4 fF off the loads of a nor3_2
+# and a nand2b_1 here, and the combiner's sticky flag read +0.155 ns in repair and -0.045 ns after
+# the reroute (+0.142 ns in repair when sized alone)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal
+  -skip_buffer_removal -skip_pin_swap
 set hold_repair done
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes $::env(ECO_REPAIR_PASSES)} message]} {
   set hold_repair "stopped: $message"
@@ -256,7 +259,7 @@ dict for {name net} $nets {
   }
 }
 puts "trim: [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file [file normalize $stage_dir/congestion_trim.rpt]
+end_incremental_route $stage_dir/congestion_trim.rpt $stage_dir/groute_trim_overflow.odb
 puts "decap: [insert_decap] cells added again"
 source flow/supplies.tcl
 global_connect
@@ -380,7 +383,7 @@ proc resize_gates {sized} {
       }
     }
   }
-  global_route -end_incremental
+  end_incremental_route $::stage_dir/congestion_antenna.rpt $::stage_dir/groute_antenna_overflow.odb
 }
 set areas [gate_areas]
 set antenna_before [antenna_count]
