@@ -169,3 +169,27 @@ proc end_incremental_route {report database} {
     error "incremental global route ends congested: [file tail $report], [file tail $database]"
   }
 }
+
+# FULL ROUTE
+# With its congestion report and table in the stage report; an overflow writes the database and
+# stops the stage
+proc route_globally {label} {
+  set stage_dir $::stage_dir
+  tee -variable messages [list global_route -allow_congestion -verbose \
+    -congestion_report_file [file normalize $stage_dir/congestion_$label.rpt]]
+  if {![regexp {\nTotal\s+\S+\s+\S+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $messages -> horizontal vertical overflow]} {
+    error "no congestion summary in the $label global route"
+  }
+  set iterations [regexp -all {GRT-0102} $messages]
+  set report [open $stage_dir/[file tail $stage_dir].rpt a]
+  puts $report "$label global route overflow $overflow (horizontal $horizontal, vertical $vertical),\
+    $iterations extra iterations"
+  if {[regexp {\nLayer\s+Resource.*?\nTotal[^\n]*} $messages table]} {
+    puts $report [string trim $table]
+  }
+  close $report
+  if {$overflow > 0} {
+    write_db $stage_dir/groute_${label}_overflow.odb
+    error "$label global route leaves an overflow of $overflow"
+  }
+}

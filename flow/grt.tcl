@@ -24,22 +24,7 @@ foreach adjustment $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $value
 }
 
-tee -variable route_messages [list global_route -allow_congestion -verbose \
-  -congestion_report_file [file normalize $stage_dir/congestion.rpt]]
-
-if {![regexp {\nTotal\s+\S+\s+\S+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_messages -> horizontal vertical overflow]} {
-  error "no congestion summary in the global route log"
-}
-set report [open $stage_dir/grt.rpt a]
-puts $report "global route overflow $overflow (horizontal $horizontal, vertical $vertical)"
-if {[regexp {\nLayer\s+Resource.*?\nTotal[^\n]*} $route_messages table]} {
-  puts $report [string trim $table]
-}
-close $report
-if {$overflow > 0} {
-  write_db $stage_dir/groute_overflow.odb
-  error "global route leaves an overflow of $overflow"
-}
+route_globally first
 
 estimate_parasitics -global_routing
 report_corners $stage_dir/grt.rpt "global route "
@@ -63,9 +48,13 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -s
   -skip_buffer_removal
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(GRT_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes $::env(GRT_REPAIR_PASSES)
-global_route -start_incremental
+
+# Routed again in full after repair. An incremental route reroutes only the nets that repair
+# changed, around the others as they lie: a clean rebuild of full pass 5's design ended it congested
+# after 166 hold buffers, while a full route of full pass 5's repaired design needs five extra
+# iterations and still ends without overflow with every layer derated 0.15 more.
 detailed_placement
-end_incremental_route $stage_dir/congestion_timing.rpt $stage_dir/groute_timing_overflow.odb
+route_globally repaired
 
 estimate_parasitics -global_routing
 report_corners $stage_dir/grt.rpt "repaired "

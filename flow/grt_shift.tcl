@@ -22,9 +22,8 @@ report_corners $stage_dir/grt.rpt "shift    "
 
 # HOLD in shift
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
-global_route -start_incremental
 detailed_placement
-end_incremental_route $stage_dir/congestion_shift.rpt $stage_dir/groute_shift_overflow.odb
+route_globally shift
 estimate_parasitics -global_routing
 report_corners $stage_dir/grt.rpt "shift repaired "
 set hold_cells [insert_hold_cells $::env(HOLD_CELL) $::env(SHIFT_HOLD_MARGIN) $::env(SHIFT_HOLD_ROUNDS)]
