@@ -63,6 +63,7 @@ by place:
 
 The overflow is summed over the report's gcells (38,654; the route's
 table gives 33,514 in all).
+
 Every overflowing gcell over an SRAM has a capacity of 0. The macros
 block Metal1 to Metal4, so only Metal5, which runs horizontally, passes
 over them, and no vertical signal track crosses an SRAM row. A net with pins on
