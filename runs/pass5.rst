@@ -96,10 +96,11 @@ Open tie net. The extraction of the ECO's routes split one spare tie net,
 7 inputs on three gates within 21 um, in two: in the SPEF the B pin of
 ``spare_24_3`` (nor2) hangs on a wire node that joins no other node of
 the net, while its A pin, on the same net, does. Full pass 3's open tie
-net also had two inputs of one gate on it. We read it as the router
-joining the second pin through the first pin's shape, which the
-extraction does not count; we have not proven it. The span bound does not
-prevent it, and the trim's move mends it.
+net also had two inputs of one gate on it. We first read it as the
+router joining the second pin through the first pin's shape. The routed
+database shows otherwise: B has its own access point, via and Metal2 wire
+joined to the rest, and the split comes from the extraction's ordering of
+the wire (runs/tie_open.rst). The trim's move mends it.
 
 SIGN-OFF
 --------
