@@ -184,6 +184,42 @@ lassign [split_clock_fanout clkbuf_split clknet_split] clock_split clock_added s
 lappend clock_nets {*}$split_nets
 puts "trim: $clock_split clock drivers over the fanout limit split, $clock_added buffers added"
 
+# SRAM INPUTS
+# The ECO's diode rounds reroute nets after its own slew rule: on release 1.1's build a diode on
+# one SRAM data net took it from 0.255 to 0.362 pF, and the pin read 0.625 ns at the slow corner
+# against the macro's 0.595. An SRAM input over ECO_SRAM_SLEW moves to a buffer beside the macro,
+# as in the ECO.
+set buffer_master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
+set sram_nets {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13*" *] \
+    -filter "direction == input"] {
+  if {[string match *CLK [get_name $pin]] || [get_property $pin slew_max] <= $::env(ECO_SRAM_SLEW)} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    dict lappend sram_nets [get_full_name $net] $pin
+  }
+}
+set sram_buffered 0
+dict for {name pins} $sram_nets {
+  set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+  set net [[lindex $iterms 0] getNet]
+  set box [[lindex $iterms 0] getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master "trim_macro_buffer_$sram_buffered"]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block "trim_macro_buffer_${sram_buffered}_net"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output_net
+  incr sram_buffered
+}
+puts "trim: $sram_buffered SRAM nets buffered at the macro"
+
 # REPAIR
 # Global routes again for the nets that repair changes (RSZ-0074), as in the ECO
 foreach adjustment $::env(GRT_ADJUSTMENTS) {
@@ -422,6 +458,7 @@ puts $report "register clock pins moved to a shorter leaf $clock_moved"
 puts $report "clock leaves left without sinks removed $leaves_removed"
 puts $report "tie cells moved to their loads $ties_moved"
 puts $report "clock drivers split $clock_split, clock buffers added $clock_added"
+puts $report "SRAM nets buffered at the macro $sram_buffered"
 puts $report "hold repair $hold_repair"
 puts $report "cells new or changed [llength $changed]"
 puts $report "nets routed again [dict size $nets]"
