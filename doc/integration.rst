@@ -268,8 +268,8 @@ runs first and extracts the routed wires once with the kit's extraction
 rules. The rules are nominal, so the typical SPEF is that extraction, and
 the slow and fast SPEF carry it with the capacitance scaled by 1.12 and
 0.88 (``RC_SLOW_CAP_FACTOR`` and ``RC_FAST_CAP_FACTOR``), which is how the
-final stage and sign-off time those corners. The views of release 1.0
-took 118 s at 12 threads.
+final stage and sign-off time those corners. The views of release 1.1
+took 155 s at 12 threads.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +332,7 @@ same case values and budgets as func, so its SDC is the same file in
 content. The shift SDC has one clock, ``clk_core`` at 50 ns, with the
 tester budgets of 25 ns on every port.
 
-What we ran on the views of release 1.0 (commit b53a159):
+What we ran on the views of release 1.1 (commit 5fe4871):
 
 .. list-table::
    :header-rows: 1
@@ -342,15 +342,15 @@ What we ran on the views of release 1.0 (commit b53a159):
      - result
    * - timing models
      - the session's own timing at its corner, func, report port included
-     - slow setup +0.026 ns, hold +0.229 ns; typical +1.776 and
-       +0.114 ns; fast +2.491 and +0.052 ns
+     - slow setup +0.112 ns, hold +0.222 ns; typical +1.657 and
+       +0.109 ns; fast +2.433 and +0.054 ns
    * - SDC
      - timing of bist and shift at the slow and fast corners in their own
        sessions; on pass 3's views also each written file read back into a
        fresh session at the slow corner
-     - bist as func; shift setup +14.789 ns slow, +20.744 ns fast, hold
-       +0.229 and +0.052 ns; on pass 3 the files read back with no
-       warning and the same worst slacks (not repeated on release 1.0)
+     - bist as func; shift setup +14.751 ns slow, +20.734 ns fast, hold
+       +0.222 and +0.054 ns; on pass 3 the files read back with no
+       warning and the same worst slacks (not repeated since)
    * - SPEF
      - read back by the timing of each session, compared by checksum with
        the final stage's files
@@ -361,12 +361,11 @@ What we ran on the views of release 1.0 (commit b53a159):
      - identical; sign-off's gate-level bench, equivalence and our scan
        shift check ran on that netlist
 
-The slow model reads the code generator's fetch select at +0.026 ns,
-where sign-off reads +0.207 ns on the same parasitics. The models are
-timed with the kit's cell Liberty (revision 0.1.4), and sign-off with the
-reference flow's copy of it (revision 0.1.3), whose cells are 1 to 3%
-faster (run record, flow and sign-off timing). A parent that times with
-these models sees the more pessimistic of the two.
+The models are timed with the kit's cell Liberty (revision 0.1.4), as
+sign-off is since release 1.1, and the slow model's worst setup slack,
++0.112 ns, is sign-off's to the digit. Release 1.0's sign-off timed with
+the reference flow's copy of the library (revision 0.1.3), whose cells are
+1 to 3% faster (run record, flow and sign-off timing).
 
 What we did not run:
 

@@ -432,3 +432,39 @@ Area is the core.
      - 0
      - pass; SIGNOFF PASS, 29 passed
      - 5.85
+   * - full pass 5's final database timed on the kit's Liberty 0.1.4 (Flow and sign-off timing)
+     - 5e9c955
+     - signoff, timing and corners
+     - -0.045
+     - -0.045
+     - -0.003 (shift, fast)
+     - 0
+     - not run
+     - 5.85
+   * - release 1.1, first part, one make signoff from an empty build (Release 1.1 build)
+     - 69d11e5
+     - grt
+     - -0.882
+     - -23.5
+     - -0.399 (fast, before the ECO)
+     - 0
+     - not routed
+     - 5.85
+   * - release 1.1, first part, after the ECO and trim, sign-off extraction
+     - 69d11e5
+     - signoff
+     - +0.099 (flow)
+     - 0
+     - +0.054 (fast)
+     - 0
+     - SIGNOFF FAIL on electrical (1 SRAM input slew), stopped during DRC
+     - 5.85
+   * - release 1.1, second part, trim onward on the kept build, sign-off on 0.1.4
+     - 5fe4871
+     - signoff
+     - +0.112
+     - 0
+     - +0.054 (fast, every mode)
+     - 0
+     - pass; SIGNOFF PASS, 29 passed
+     - 5.85
