@@ -342,6 +342,7 @@ Area is the core.
      - met (+0.067)
      - 0
      - drc pass, lvs pass
+     - 5.85
    * - clock tree study, trial 4: leaves split and placed on their registers, gates clustered in pairs (Clock tree study)
      - 8b3280f
      - cts, then a global route without repair

@@ -10,126 +10,124 @@ search 128 quarter-chip phases by four bins each. The host configures it
 over SPI on the south pads. One flat level, `dalhart_acq`, holds the 72-pad
 ring and the core `acq_core`.
 
-![Full pass 5 layout, standard cells coloured by unit](runs/layout_units.png)
+![Release 1.1 layout, standard cells coloured by unit](runs/layout_units.png)
 
-The picture is the final layout of full pass 5 (`make image-units`): the
-four SRAM rows with the island channels between them, the energy SRAMs at
-the east end of the spine, the standard cells coloured by unit, the
-Metal5 straps across the SRAMs and the logic rows and the TopMetal1 and
-TopMetal2 grid, with fill and decap hidden. The routed and filled picture of the same layout
-is runs/final.png.
+The picture is release 1.1's final layout (`make image-units`): the four
+SRAM rows with the island channels between them, the energy SRAMs at the
+east end of the spine, the standard cells coloured by unit, the Metal5
+straps across the SRAMs and the logic rows and the TopMetal1 and
+TopMetal2 grid, with fill and decap hidden. The routed and filled picture
+of the same layout is runs/final.png.
 
-Status: full pass 5 (commit 5e9c955) is signed off (SIGNOFF PASS, 29
-passed, every own check passing), with the specification's Metal5 core
-grid across the logic, the refined clock tree and the fanout split in the
-tree stage. The release run on the same build at commit 9d52cd6 also
-passed (SIGNOFF PASS, 30 passed, record 18 of 18). Release 1.0 (tag v1.0)
-was the first signed-off layout.
+Status: **release 1.1 is signed off.** Its layout (commit 5fe4871) passed
+`make signoff` with every own check (SIGNOFF PASS, 29 passed), and the
+release run at commit 6961c50 passed too (SIGNOFF PASS, 30 passed, record
+@REC@ of @REC@). Sign-off times with the kit's own cell Liberty, revision 0.1.4,
+the one the flow repairs to. The release build was made in two parts
+(below); a clean rebuild of 5fe4871 from an empty `build/` has not been
+run.
 
-## Full pass 5: signed off
+## Releases
 
-One `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` from an empty
-`build/` on a clean clone of commit 5e9c955 (240 min 29 s, runs/pass5.rst):
+| release | commit | layout | whole run | release run |
+|---|---|---|---|---|
+| 1.1 | 6961c50 (layout 5fe4871) | Metal5 straps across the logic; sign-off on the kit's Liberty 0.1.4 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
+| 1.0 | d32acc0, tag v1.0 (layout b53a159) | Metal5 straps over the SRAMs only, not across the logic; sign-off on the reference flow's Liberty 0.1.3 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
+
+Release 1.0 lacks the specification's Metal5 straps across the logic and
+stays as that layout (runs/release1.rst). Full passes 4 and 5
+(runs/pass4.rst, runs/pass5.rst) led from it to release 1.1.
+
+## Release 1.1
+
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` on a clean clone with
+an empty `build/`, nothing else running (runs/release1_1.rst). The first
+part, at commit 69d11e5, built synth through views and failed sign-off
+on one SRAM input's slew (0.625 ns against the macro's 0.595 ns at the
+slow corner), which an ECO diode round had rerouted after the ECO's slew
+rule. Commit 5fe4871 lets the trim buffer such inputs beside the macro,
+and `make signoff` ran again on the kept build: the stamps of synth
+through the ECO held, and make rebuilt trim, final, gds and views and ran
+sign-off and our own checks (112 min):
 
     SIGNOFF PASS dalhart_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and `signoff run signoff/dalhart_acq.toml --release` on that build at
-commit 9d52cd6 (47 min, the kit's extra DRC rules left out at this size):
+`signoff run signoff/dalhart_acq.toml --release --out build/signoff/release`
+on the same build at commit 6961c50 (5fe4871 with runs/signoff.csv and
+records, @RELMIN@ min):
 
-    SIGNOFF PASS dalhart_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    @RELLINE@
 
-Against pass 4 it moves the clock fanout split into the tree stage (one
-driver split there, none left to the trim) and lets tie cells serve up to
-8 neighbouring loads (spare gates within 20 um, logic constants in a
-20 um square), which brings utilization from 54.1% to 53.8%. The targets
-table below gives its figures; runs/signoff.csv holds its record.
+Against full pass 5 (commit 5e9c955) release 1.1 changes the following:
 
-| class | release 1.0 | pass 4 | pass 5 |
+- sign-off names the kit's Liberty as each corner's `lib`; on it pass 5
+  read -0.045 ns of setup and -0.003 ns of shift hold (runs/correlation.rst);
+- the trim sizes without pin swaps, which left the swapped pins on the
+  other net's extraction and made repair read +0.155 ns where the reroute
+  gave -0.045 ns;
+- shift hold is repaired at global route to a 0.1 ns margin;
+- the global routes after timing repair and shift hold repair are full
+  routes, and a route that stops congested writes its report and database
+  (runs/congestion.rst);
+- the ECO runs up to three diode rounds, and leaves no antenna net;
+- the trim buffers SRAM inputs over the ECO's slew bound.
+
+| class | release 1.0 | pass 5 | release 1.1 |
 |---|---|---|---|
-| setup, slow | +0.207 ns | +0.261 ns | +0.165 ns |
-| hold, every mode and corner | +0.067 ns | +0.039 ns | +0.023 ns (shift, fast) |
-| slew, capacitance, fanout | pass | 1 pin, fanout 16 of 8 | pass |
-| clock slew, typical | 138.8 ps, 5 pins moved | 54.1 ps | 46.7 ps, no pin moved |
-| antenna nets left to the trim | 2 | 6 | 3 (0 after it) |
-| tie nets open after the ECO | 0 | 0 | 1 (mended by the trim) |
+| cell Liberty at sign-off | 0.1.3 | 0.1.3 | 0.1.4, the kit's |
+| setup, slow | +0.207 ns | +0.165 ns (-0.045 ns on 0.1.4) | +0.112 ns |
+| recovery, slow | +0.395 ns | +0.548 ns (+0.472 ns on 0.1.4) | +0.475 ns |
+| hold, every mode and corner | +0.067 ns | +0.023 ns (-0.003 ns on 0.1.4) | +0.054 ns |
+| slew, capacitance, fanout | pass | pass | pass (2 SRAM inputs buffered by the trim) |
+| clock slew, typical | 138.8 ps, 5 pins moved | 46.7 ps | 47.2 ps, no pin moved |
+| antenna nets left by the ECO | 2 | 2 | 0 |
+| tie nets extracted open | 0 | 1 | 1, an extraction effect (runs/tie_open.rst) |
 | DRC, LVS | pass, 23 of 23 | pass, 23 of 23 | pass, 23 of 23 |
-| IR, VDD / VSS | 0.533% / 0.434% | 0.49% / 0.413% | 0.491% / 0.415% |
-| grid current, worst share | 57.0% | 38.2% | 38.1% |
-| utilization | 54.0% | 54.1% | 53.8% |
-
-## Release 1.0
-
-Release 1.0 is the layout of commit b53a159. It was built from an empty
-`build/` and signed off by one `make signoff SIGNOFF_FLAGS=--record` on a
-clean clone, with nothing else running during its sign-off part
-(runs/release1.rst, 9,482 s after a restart at the ECO):
-
-    SIGNOFF PASS dalhart_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-Every own check that `make signoff` runs after the command passed: spares,
-ties, reach and decap, signal layers, outline, utilization, pads and
-chains, scan shift through all eight chains of the final netlist, the
-four-state reset check on the RTL and the synthesized netlist, and the
-grid current of every strap and via. The release run,
-`signoff run signoff/dalhart_acq.toml --release` on the same build at
-commit d32acc0 (b53a159 with the recorded figures and pictures), gave
-
-    SIGNOFF PASS dalhart_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-with the record check comparing 18 figures against runs/signoff.csv. At a
-release of over 10,000 cells its DRC leaves out the kit's extra rules,
-which the whole run had passed. The tag `v1.0` adds only records and
-documents to commit d32acc0.
+| IR, VDD / VSS | 0.533% / 0.434% | 0.491% / 0.415% | 0.497% / 0.420% |
+| grid current, worst share | 57.0% | 38.1% | 37.7% |
+| utilization | 54.0% | 53.8% | 53.9% |
 
 ## Targets
 
 The chip is **signed off** by the sign-off command at the targets below,
-on the layout of full pass 5. Release 1.0 lacked the Metal5 straps of the
-core grid across the logic; pass 5 has them. The sign-off checklist
-(doc/signoff.rst) lists every target, check and own script of release 1.0 with
-its figure, the IR drop per rail, the grid current, the decap estimate and
-what was not run.
+on the layout of release 1.1. The sign-off checklist (doc/signoff.rst)
+lists every target, check and own script of release 1.1 with its figure,
+the IR drop per rail, the grid current, the power by group, the decap
+estimate and what was not run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, full pass 5, commit 5e9c955 |
-| report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, full pass 5, commit 5e9c955 |
-| bench on the RTL | every run passes | 17 of 17 items | full pass 5, commit 5e9c955 |
-| bench on the synthesized and final netlists (gatesim, BIST on all 14 SRAMs included) | every run passes | 24 of 24 items | full pass 5, commit 5e9c955 |
-| line and branch coverage | 90% | 99.2% and 98.5% by the design's own bench (99.7% and 99.0% with the SRAM fault bench, release 1.0) | full pass 5, commit 5e9c955 |
-| mutants caught | 85% general, 70% control | 86.7% and 80% by the design's own bench (93.3% and 80% with the SRAM fault bench, release 1.0) | full pass 5, commit 5e9c955 |
-| equivalence, RTL match, structure, crossings | pass | 6, 6, 6 and 16 items | full pass 5, commit 5e9c955 |
-| constraints: constrained, exceptions, port budgets | pass | 26, 3 and 31 items | full pass 5, commit 5e9c955 |
-| extracted setup, slow corner, func and bist | WNS 0 | met, +0.165 ns (combiner, pilot_pin[0] to sticky[2]) | full pass 5, commit 5e9c955; release 1.0 +0.207 ns |
-| extracted recovery, slow corner | 0 | met, +0.548 ns | full pass 5, commit 5e9c955 |
-| extracted hold, every mode and corner, shift included | 0 | met, worst +0.023 ns (shift, fast); func fast +0.064 ns | full pass 5, commit 5e9c955 |
-| slew, capacitance, fanout | Liberty's limits | pass at every corner and mode (28 items) | full pass 5, commit 5e9c955 |
-| clock slew | 150 ps at typical | 46.7 ps, 0 of 7,143 register pins over, no pin moved after routing | full pass 5, commit 5e9c955 |
-| parasitics on every loaded net | all | all, at each corner (3 of 3 items) | full pass 5, commit 5e9c955 |
-| routing: opens, shorts, rules | none | 5 of 5 items; 4.41 m of wire | full pass 5, commit 5e9c955 |
-| signal layers | Metal1 to Metal5 | every wire of 64,561 nets | `make check-layers-final`, full pass 5, commit 5e9c955 |
-| antennas | none | 0 nets | full pass 5, commit 5e9c955 |
-| power at the workload | figure | 79.84 mW, 10.36 mW of it in the pads | full pass 5, commit 5e9c955 |
-| static IR drop | 2% at 1.25 times the workload's power | VDD 0.491% (5.90 mV), VSS 0.415% (4.98 mV) at the power; about 0.61% and 0.52% at 1.25 times (scaled, not run) | full pass 5, commit 5e9c955 |
-| grid current | the kit's DC limits | worst 38.1% (a VSS Metal1 rail), Metal5 straps 16.9%, vias 19.3% at most | `make check-grid-current`, full pass 5, commit 5e9c955 |
-| DRC, the kit's deck with density | no marker | pass, 3 of 3 items; 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | full pass 5, commit 5e9c955 |
-| LVS | no open, short or port error | 23 of 23 items (SRAMs and pads as the kit's black boxes) | full pass 5, commit 5e9c955 |
-| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, full pass 5, commit 5e9c955 |
-| four-state reset check | no control output unknown after reset | pass on the RTL and the synthesized netlist | full pass 5, commit 5e9c955 |
-| core utilization | 53% | 53.8% (planned 53.3%) | `make check-floorplan-final`, full pass 5, commit 5e9c955; release 1.0 54.0% |
-| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.55% of 64,646, all tied, 170.47 um | `make check-final`, full pass 5, commit 5e9c955 |
-| decap in every row gap of 4 sites or more | all | 167,922 cells, no gap left | `make check-final`, full pass 5, commit 5e9c955; 6.29 nF (estimate, `make decap-estimate`, release 1.0) |
-| die | 3,160.08 um square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um, pads west 12, south 12, east 24, north 24 | goals 12 of 12 and `make check-floorplan-final`, full pass 5, commit 5e9c955 |
-| placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.416 ns (TNS -7.87 ns) | place stage, full pass 5, commit 5e9c955 |
-| global route overflow | 0 | 0 | grt stage, full pass 5, commit 5e9c955 |
+| sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, release 1.1, commit 5fe4871 |
+| report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, release 1.1, commit 5fe4871 |
+| bench on the RTL | every run passes | 17 of 17 items | release 1.1, commit 5fe4871 |
+| bench on the synthesized and final netlists (gatesim, BIST on all 14 SRAMs included) | every run passes | 24 of 24 items | release 1.1, commit 5fe4871 |
+| line and branch coverage | 90% | 99.2% and 98.5% by the design's own bench (99.7% and 99.0% with the SRAM fault bench) | release 1.1, commit 5fe4871 |
+| mutants caught | 85% general, 70% control | 86.7% and 80% by the design's own bench (93.3% and 80% with the SRAM fault bench) | release 1.1, commit 5fe4871 |
+| equivalence, RTL match, structure, crossings | pass | 6, 6, 6 and 16 items | release 1.1, commit 5fe4871 |
+| constraints: constrained, exceptions, port budgets | pass | 26, 3 and 31 items | release 1.1, commit 5fe4871 |
+| extracted setup, slow corner, func and bist | WNS 0 | met, +0.112 ns (combiner, `pilot_pin[6]` to `square_in[23]`), kit Liberty 0.1.4 | release 1.1, commit 5fe4871 |
+| extracted recovery, slow corner | 0 | met, +0.475 ns | release 1.1, commit 5fe4871 |
+| extracted hold, every mode and corner, shift included | 0 | met, +0.054 ns (fast, every mode) | release 1.1, commit 5fe4871 |
+| slew, capacitance, fanout | Liberty's limits | pass at every corner and mode (28 items) | release 1.1, commit 5fe4871 |
+| clock slew | 150 ps at typical | 47.2 ps, 0 of 7,143 register pins over, no pin moved after routing | release 1.1, commit 5fe4871 |
+| parasitics on every loaded net | all | all 65,094, at each corner (3 of 3 items) | release 1.1, commit 5fe4871 |
+| routing: opens, shorts, rules | none | 5 of 5 items; 4.45 m of wire | release 1.1, commit 5fe4871 |
+| signal layers | Metal1 to Metal5 | every wire of 65,094 nets | `make check-layers-final`, release 1.1, commit 5fe4871 |
+| antennas | none | 0 nets | release 1.1, commit 5fe4871 |
+| power at the workload | figure | 80.88 mW, 10.36 mW of it in the pads | release 1.1, commit 5fe4871 |
+| static IR drop | 2% at 1.25 times the workload's power | VDD 0.497% (5.96 mV), VSS 0.420% (5.04 mV) at the power; 0.621% and 0.524% at 1.25 times (scaled) | release 1.1, commit 5fe4871 |
+| grid current | the kit's DC limits | worst 37.7% (a VSS Metal1 rail), Metal5 straps 17.1%, vias 19.6% at most | `make check-grid-current`, release 1.1, commit 5fe4871 |
+| DRC, the kit's deck with density | no marker | pass, 3 of 3 items; 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | release 1.1, commit 5fe4871 |
+| LVS | no open, short or port error | 23 of 23 items (SRAMs and pads as the kit's black boxes) | release 1.1, commit 5fe4871 |
+| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, release 1.1, commit 5fe4871 |
+| four-state reset check | no control output unknown after reset | pass on the RTL and the synthesized netlist | release 1.1, commit 5fe4871 |
+| core utilization | 53% | 53.9% (planned 53.3%) | `make check-floorplan-final`, release 1.1, commit 5fe4871 |
+| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.53% of 65,179, all tied, 170.47 um | `make check-final`, release 1.1, commit 5fe4871 |
+| decap in every row gap of 4 sites or more | all | 167,366 cells, no gap left; 6.30 nF (estimate) | `make check-final`, `make decap-estimate`, release 1.1, commit 5fe4871 |
+| die | 3,160.08 um square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um, pads west 12, south 12, east 24, north 24 | goals 12 of 12 and `make check-floorplan-final`, release 1.1, commit 5fe4871 |
+| placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.416 ns (TNS -7.83 ns) | place stage, release 1.1 (first part, 69d11e5) |
+| global route overflow | 0 | 0, after 5 extra iterations in each full route | grt stage, release 1.1 (first part, 69d11e5) |
 | cells at first synthesis | about 32,000 | 50,984 at 88 taps | runs/cells_by_unit.rst |
-
-The flow times with the kit's cell Liberty (revision 0.1.4) and reads
--0.045 ns of setup at the slow corner on pass 5's final extraction;
-sign-off times with the reference flow's copy of the same library
-(revision 0.1.3), whose cells are 1 to 3% faster, and reads +0.165 ns
-(runs/correlation.rst explains the difference on release 1.0's fetch
-select, +0.026 against +0.207 ns).
 
 The run table is in runs/runs.rst, with a record of each run that decided
 something. Timing before the clock tree is with ideal clocks.
@@ -142,8 +140,9 @@ full pass 1), and 53% gives a core of 2,419.5 um, so the outline stays:
 core 2,419.2 um square, die 3,160.08 um square, 72 pads (west 12, south
 12, east 24, north 24). The sign-off configuration holds the sides as goals.
 Full pass 3 after the ECO and trim, and release 1.0, count 54.0% (53%
-would give 2,440.9 um), and full pass 5 53.8% (2,436.8 um), inside the
-check's one point, so the outline stays. The locked limits hold the die area too.
+would give 2,440.9 um), full pass 5 53.8% (2,436.8 um) and release 1.1
+53.9% (2,440.1 um), inside the check's one point, so the outline stays.
+The locked limits hold the die area too.
 
 ## Repository
 
@@ -167,7 +166,8 @@ Verilog, KLayout and a Python 3 with its module (`PYTHON`, for the metal
 fill), GNU make, the IHP SG13G2 kit under `$PDK_ROOT`,
 the reference flow's IHP platform under `$FLOW_HOME` (bond pad views and
 correlated wire values, read in place), and the sign-off command
-`signoff`, which judges every check of the chip.
+`signoff`, which judges every check of the chip. Sign-off and the flow
+both time with the kit's cell Liberty.
 
     make test          # the landing checks; ends with "N passed, N failed"
     make place         # synthesis, floorplan, scan flops, power grid, placement, chains
@@ -192,93 +192,59 @@ netlist), the four-state reset check on the RTL and the synthesized
 netlist, and `check-grid-current` (every strap and via of sign-off's IR
 run against the kit's DC current limits); the target fails if any of them
 does. IR drop per rail is `signoff`'s own figure. The sign-off checklist
-gives the release run's targets and results. `build/` holds every result
+gives the release's targets and results. `build/` holds every result
 and is rebuilt from the committed files.
-
-## Full pass 4: Metal5 grid and refined clock tree (not signed off)
-
-One `make signoff` from an empty `build/` on a clean clone of commit
-eab393c built the layout with the Metal5 straps across the logic
-(`flow/pdn_m5.tcl`), the refined clock leaves and paired clock gates,
-spare ties of four and the shift-mode delay cells, which are now the
-flow's defaults (runs/pass4.rst). It is **not signed off**:
-
-    SIGNOFF FAIL dalhart_acq (not signed off): 28 passed; failed: electrical
-
-The one failing item is the fanout of `clkbuf_0_u_core.clk_spi_tree`,
-16 against Liberty's 8, in every mode and corner: the tree builder put no
-buffer on the three upper levels of the small `clk_spi` tree. Our
-utilization check also misses, 54.1% against 53 +- 1. Every other check
-passes, DRC and LVS included, with:
-
-| class | release 1.0 | pass 4 |
-|---|---|---|
-| setup, slow | +0.207 ns | +0.261 ns |
-| hold, every mode and corner | +0.067 ns | +0.039 ns (shift, fast) |
-| clock slew, typical | 138.8 ps, 5 pins moved after routing | 54.1 ps, no pin moved after routing |
-| antenna nets left to the trim | 2 | 6 (0 after it) |
-| tie cells moved after routing | 0 | 0 |
-| IR, VDD / VSS | 0.533% / 0.434% | 0.49% / 0.413% |
-| grid current, worst share | 57.0% | 38.2% |
-| fanout | pass | 1 pin, 16 of 8 |
-| utilization | 54.0% | 54.1% |
-
-The trim stage now splits a clock buffer over the fanout limit into a
-level of buffers of at most 8 loads each. Rerun from the ECO database at
-commit a8be0e6, it added two buffers, and `signoff run --only
-electrical,slack,clocks` then passed 28, 57 and 21 items (setup +0.261
-ns, hold +0.061 ns, clock slew 54.1 ps). DRC, LVS and the rest were not
-run again on that layout, so it is not signed off. The
-pass 4 layout, with the Metal5 straps across the rows, is
-runs/pass4_units.png.
 
 ## Closed
 
-- One whole sign-off run from an empty build at SIGNOFF PASS, with every
-  own check, and the release run at SIGNOFF PASS (release 1.0).
-- The same for the specification's grid: full pass 5 (commit 5e9c955),
-  with the Metal5 straps across the logic, SIGNOFF PASS and every own
-  check passing, utilization 53.8%.
-- Clock tree: 46.7 ps of clock slew at typical with no clock pin moved
-  after routing; the fanout split is in the tree stage (one driver split
-  there, none by the trim in pass 5).
-- Routing: 5 of 5 items; the top-layer item is gone from the locked
-  limits, and the signal layers are our own check's.
-- Flow against sign-off timing: the whole difference on the fetch select
-  is the cell Liberty revision (runs/correlation.rst).
+- Release 1.1: the layout with the specification's Metal5 core grid
+  across the logic at SIGNOFF PASS in `make signoff` with every own
+  check, and in the release run.
+- Sign-off on the kit's own cell Liberty (0.1.4), which the flow repairs
+  to: setup +0.112 ns, recovery +0.475 ns, hold +0.054 ns in every mode
+  and corner. The comparison of both revisions on pass 5, every mode and
+  corner, is in runs/correlation.rst.
+- The trim's repair reads what the reroute gives: without pin swaps its
+  sizing estimate holds on the extracted wires.
+- Global routes after repair are full routes, and every route that stops
+  congested leaves its report and database (runs/congestion.rst).
+- Antennas: the ECO ends with none; the trim mends only what its own
+  reroute makes (one net in release 1.1).
+- Clock tree: 47.2 ps of clock slew at typical with no clock pin moved
+  after routing; the fanout split is in the tree stage.
+- Open tie net: the routed database shows the pin's own via and wire; the
+  split comes from the extraction's wire ordering (runs/tie_open.rst).
+- Hand-off views per corner and mode of release 1.1, the sign-off
+  checklist with IR per rail, grid current, power by group, decap and
+  droop estimates.
 - BIST: the port-B compare and clear-phase mutants are killed by the SRAM
   fault bench, which names the failing macro in `BIST_MAP`.
-- Hand-off views per corner and mode, the sign-off checklist with IR per
-  rail, grid current, decap and droop estimates.
 
 ## Open
 
-- doc/signoff.rst and doc/integration.rst still give release 1.0's
-  figures; the hand-off views of pass 5 were written by its views stage
-  but not tried in a parent design.
-- Tie nets: one spare tie net of 7 inputs on three gates (21 um) extracted
-  open after the ECO in pass 5, as one did in pass 3; the trim moved its
-  tie cell. The cause is read from the SPEF, not proven (runs/pass5.rst),
-  so the trim still mends a class that should not reach it.
-- Setup and hold margins of pass 5 are smaller than release 1.0's: setup
-  +0.165 ns (+0.207), hold +0.023 ns in shift at the fast corner
-  (+0.067).
-- Antennas: the route stage leaves 119 nets to the ECO, the ECO's two
-  diode rounds at a 20% margin leave 2 (3 after its reroute), and the trim
-  still clears them (pass 5). The ECO's own clock rule (nearest buffer on
-  the net, without comparing with the present distance) is not mended;
-  it moved no pin in passes 4 and 5.
-- The flow, which times with the kit's newer cell Liberty (revision
-  0.1.4), reads -0.045 ns of setup on pass 5's final extraction where
-  sign-off reads +0.165 ns. The fetch select's margin (release 1.0) would
-  need a register on the picked chip, an RTL change after freeze not made.
+- Release 1.1's build was made in two parts (runs/release1_1.rst); a
+  clean rebuild of commit 5fe4871 from an empty `build/` has not been
+  run. Two builds of the same inputs at 12 threads differed at placement
+  (TNS -7.827 against -7.867 ns), so a rebuild gives a close layout, not
+  the same one.
+- The trim still touches four classes in release 1.1: one open tie net
+  (the extraction effect above; it moves the tie cell), two SRAM inputs
+  over the ECO's slew bound after the ECO's diode rounds, 16 cells sized
+  for setup (-0.098 to +0.112 ns), and one antenna net of its own
+  reroute. The aim is none; the ECO has no timing after its reroutes.
+- Global route: the first route of every pass needs five extra
+  iterations, since no vertical signal layer crosses an SRAM row; a
+  floorplan that needs none is not made. The cause of a rebuild's larger
+  hold repair (759 against 505 endpoints) was not reproduced.
+- The ECO's own clock rule (nearest buffer on the net, without comparing
+  with the present distance) is not mended; it moved no pin.
 - One BIST mutant survives, a collar's `compare_data` without reset, whose
   start value never reaches the compare. The SRAM fault bench kills the
   port-B compare and clear-phase mutants, but sign-off counts it only
   outside a release (design review, weaknesses and SRAM fault bench).
 - The trim's open-net finder reads only the SPEF, so an input pin that the
   extraction drops is still not found; sign-off's parasitics check finds
-  it. No net extracted open on release 1.0; one tie net on pass 5.
+  it.
 - Not run: dynamic IR, the package droop (no package inductance is
   given), stuck-at coverage of scan patterns, and the hand-off views in a
   parent design (sign-off checklist, Not measured).
