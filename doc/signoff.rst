@@ -26,9 +26,12 @@ and every stage after it. A clean rebuild of 5fe4871 from an empty
 ``build/`` was not run. The second part ended in ``SIGNOFF PASS
 dalhart_acq: 29 passed`` with every own check passing. ``signoff run
 signoff/dalhart_acq.toml --release`` then ran on the same build at the
-release commit, which adds only the recorded figures and records
-(release run, below). ``make decap-estimate`` was run on the same
-results.
+release commit 6961c50, which adds only the recorded figures and
+records. It ended in ``SIGNOFF PASS dalhart_acq: 30 passed``, its record
+check comparing 18 figures with the whole run's. At a release of over
+10,000 cells its DRC leaves out the kit's extra rules, which the whole
+run had run and passed (863 rules). ``make decap-estimate`` was run on
+the same results.
 
 Specification targets
 ---------------------
@@ -243,7 +246,7 @@ Checks of ``signoff``
      - pass in the release run
      - figures within 2% of runs/signoff.csv, which the whole
        run wrote with ``--record``
-     - release run, @RELCOMMIT@
+     - release run, 6961c50
    * - frozen, rebuilt, levels, faults
      - n/a
      - nothing listed for them

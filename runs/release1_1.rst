@@ -281,3 +281,26 @@ Classes the trim still touched: one open tie net (an extraction effect,
 runs/tie_open.rst), two SRAM inputs over the ECO's slew bound, 16 cells
 sized for setup (-0.098 to +0.112 ns), and one antenna net of its own
 reroute. It moved no clock pin and split no clock driver.
+
+RELEASE RUN
+-----------
+
+The release run checked the same build at commit 6961c50 (5fe4871 with
+runs/signoff.csv and these records), 49 min 9 s:
+
+::
+
+   signoff run signoff/dalhart_acq.toml --release --out build/signoff/release
+
+   PASS  drc          3 of 3 items passed, 2944 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dalhart_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The whole run above had passed the kit's extra rules (863 rules).
+
+PICTURES
+--------
+
+runs/layout_units.png (top of the README) and runs/final.png are this
+layout's final database, by ``make image-units`` and ``make image-final``.

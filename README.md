@@ -22,7 +22,7 @@ of the same layout is runs/final.png.
 Status: **release 1.1 is signed off.** Its layout (commit 5fe4871) passed
 `make signoff` with every own check (SIGNOFF PASS, 29 passed), and the
 release run at commit 6961c50 passed too (SIGNOFF PASS, 30 passed, record
-@REC@ of @REC@). Sign-off times with the kit's own cell Liberty, revision 0.1.4,
+18 of 18). Sign-off times with the kit's own cell Liberty, revision 0.1.4,
 the one the flow repairs to. The release build was made in two parts
 (below); a clean rebuild of 5fe4871 from an empty `build/` has not been
 run.
@@ -32,7 +32,7 @@ run.
 | release | commit | layout | whole run | release run |
 |---|---|---|---|---|
 | 1.1 | 6961c50 (layout 5fe4871) | Metal5 straps across the logic; sign-off on the kit's Liberty 0.1.4 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
-| 1.0 | d32acc0, tag v1.0 (layout b53a159) | Metal5 straps over the SRAMs only, not across the logic; sign-off on the reference flow's Liberty 0.1.3 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
+| 1.0 | d32acc0 (layout b53a159) | Metal5 straps over the SRAMs only, not across the logic; sign-off on the reference flow's Liberty 0.1.3 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
 
 Release 1.0 lacks the specification's Metal5 straps across the logic and
 stays as that layout (runs/release1.rst). Full passes 4 and 5
@@ -54,9 +54,10 @@ sign-off and our own checks (112 min):
 
 `signoff run signoff/dalhart_acq.toml --release --out build/signoff/release`
 on the same build at commit 6961c50 (5fe4871 with runs/signoff.csv and
-records, @RELMIN@ min):
+records, 49 min; at over 10,000 cells its DRC leaves out the kit's extra
+rules, which the whole run passed):
 
-    @RELLINE@
+    SIGNOFF PASS dalhart_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Against full pass 5 (commit 5e9c955) release 1.1 changes the following:
 
