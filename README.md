@@ -239,6 +239,9 @@ and is rebuilt from the committed files.
   hold repair (759 against 505 endpoints) was not reproduced.
 - The ECO's own clock rule (nearest buffer on the net, without comparing
   with the present distance) is not mended; it moved no pin.
+- The trim's SRAM input buffering repeats the ECO's code for it
+  (`flow/trim.tcl` and `flow/eco.tcl`); one shared procedure changes the
+  ECO stage's inputs, so it waits for the next whole pass.
 - One BIST mutant survives, a collar's `compare_data` without reset, whose
   start value never reaches the compare. The SRAM fault bench kills the
   port-B compare and clear-phase mutants, but sign-off counts it only
