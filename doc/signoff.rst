@@ -442,10 +442,11 @@ release 1.1's kept build, where the stamps of every revision A stage held,
 so make built revision B's sources, synthesis, ECO, final, GDS and views
 and then ran ``signoff run signoff/dalhart_acq_revb.toml`` and our own
 checks on revision B. It ended in ``SIGNOFF PASS dalhart_acq-revb: 30
-passed`` with every own check passing. The release run on the same build
-at commit cf9a8ed has no verdict: both tries were killed when the machine ran out of
-memory beside another sign-off run, after every check up to the routing
-check had passed.
+passed`` with every own check passing. The release run on the same build,
+alone on the machine at commit 93a8031 (documents only after cf9a8ed),
+ended in ``SIGNOFF PASS dalhart_acq-revb: 31 passed`` with record 18 of
+18; two earlier tries were killed when the machine ran out of memory
+beside another sign-off run.
 
 Every check of the list above ran on revision B as on release 1.1. Where
 the figures differ:

@@ -188,11 +188,27 @@ listed.
      - none (revision A)
      - 0, 0, 0, 0; 26 nets rerouted
 
-The release run, ``signoff run signoff/dalhart_acq_revb.toml --release``
-at commit cf9a8ed on the same build, has no verdict. Both tries were
-killed by the out-of-memory handler in the routing check (a Python
-process of 13 to 15 GB), each beside another sign-off run; lock through
-rtl had passed in both. It must be repeated alone on the machine.
+RELEASE RUN
+-----------
+
+``signoff run signoff/dalhart_acq_revb.toml --release --out
+build/signoff/release_revb`` on the same build, alone on the machine, at
+commit 93a8031 (only documents changed after cf9a8ed), 43 min 46 s:
+
+::
+
+   PASS  frozen       11 of 11 items passed, 297 s
+   PASS  rtl          6 of 6 items passed, 960 s
+   PASS  routing      5 of 5 items passed, 1442 s
+   PASS  lvs          23 of 23 items passed, 1732 s
+   PASS  drc          3 of 3 items passed, 2613 s
+   PASS  goals        16 of 16 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dalhart_acq-revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Two earlier tries at cf9a8ed were killed by the out-of-memory handler in
+the routing check (a Python process of 13 to 15 GB), each beside another
+sign-off run; lock through rtl had passed in both.
 
 MASKS
 -----

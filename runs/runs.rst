@@ -478,6 +478,15 @@ Area is the core.
      - 0
      - pass; SIGNOFF PASS, 30 passed (frozen 11 of 11)
      - 5.85
+   * - revision B, release run on the same build (Revision B ECO, Release run)
+     - 93a8031
+     - signoff --release
+     - +0.112
+     - 0
+     - +0.054 (fast, every mode)
+     - 0
+     - pass; SIGNOFF PASS, 31 passed (record 18 of 18)
+     - 5.85
    * - release 1.1's flow, clean rebuild in one make signoff from an empty build (Release 1.1 build, Clean rebuild)
      - ee7f939
      - signoff

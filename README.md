@@ -24,8 +24,8 @@ signed off by their whole runs.** Revision B is a metal-only change of release 1
 reads 0xDA1D and `SMP_THRESH` resets to 3, made with 10 of the 1,000
 spare gates on release 1.1's database. Its `make signoff-revb` passed
 with every own check (SIGNOFF PASS, 30 passed, frozen 11 of 11: no cell
-added, removed, resized or moved, 26 nets rerouted), and its release run
-at commit cf9a8ed has no verdict yet (below). Release 1.1's layout
+added, removed, resized or moved, 26 nets rerouted), and so did its
+release run (SIGNOFF PASS, 31 passed, record 18 of 18; below). Release 1.1's layout
 (commit 5fe4871) passed `make signoff` with every own check (SIGNOFF
 PASS, 29 passed) and its release run (30 passed, record 18 of 18). Both
 were built in parts on a kept build (below). One clean `make signoff`
@@ -37,7 +37,7 @@ Clean rebuild), with a close but not identical layout.
 
 | release | commit | layout | whole run | release run |
 |---|---|---|---|---|
-| 1.2, revision B | cf9a8ed (ECO flow 09edb5d) | release 1.1 with 10 spare gates rewired: `ID` 0xDA1D, `SMP_THRESH` reset 3; Metal1 to Metal5 and Via1 to Via4 change | SIGNOFF PASS, 30 passed, every own check passing | not finished: two tries were killed by the out-of-memory handler beside other sign-off runs, each with every check passed up to then |
+| 1.2, revision B | cf9a8ed (ECO flow 09edb5d) | release 1.1 with 10 spare gates rewired: `ID` 0xDA1D, `SMP_THRESH` reset 3; Metal1 to Metal5 and Via1 to Via4 change | SIGNOFF PASS, 30 passed, every own check passing | SIGNOFF PASS, 31 passed (at 93a8031, documents only after cf9a8ed) |
 | 1.1, revision A | 6961c50 (layout 5fe4871) | Metal5 straps across the logic; sign-off on the kit's Liberty 0.1.4 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
 | 1.0 | d32acc0 (layout b53a159) | Metal5 straps over the SRAMs only, not across the logic; sign-off on the reference flow's Liberty 0.1.3 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
 
@@ -68,12 +68,14 @@ kept build (its stamps held, so make built only revision B's stages;
     SIGNOFF PASS dalhart_acq-revb: 30 passed; not applicable: rebuilt, levels, faults, record
 
 `signoff run signoff/dalhart_acq_revb.toml --release --out build/signoff/release_revb`
-on the same build at commit cf9a8ed has no verdict: both tries were
-killed by the machine's out-of-memory handler in the routing check (a
-14 GB process), beside a second sign-off run, after every check up to
-then had passed (lock through rtl). Release 1.2 is signed off by its
-whole run; the release bars are not yet confirmed, and the release run
-must be repeated alone on the machine.
+on the same build, alone on the machine, at commit 93a8031 (which changes
+only documents after cf9a8ed; 43 min 46 s):
+
+    SIGNOFF PASS dalhart_acq-revb: 31 passed; not applicable: rebuilt, levels, faults
+
+with record 18 of 18 against runs/signoff.csv and drc 3 of 3. Two earlier
+tries at cf9a8ed were killed by the machine's out-of-memory handler in
+the routing check (a 14 GB process) beside a second sign-off run.
 
 | class | release 1.1 | revision B |
 |---|---|---|
@@ -296,8 +298,6 @@ and is rebuilt from the committed files.
   `build/` in one `make signoff`. The thresholds 3 and 4 decimate the
   bench's samples alike, so only the register reads tell the two resets
   apart; the model checks that thresholds 2 and 5 change the results.
-- Release 1.2's release run: both tries ran out of memory beside another
-  sign-off run; it is to be repeated alone.
 - Release 1.1's build was made in two parts (runs/release1_1.rst). The
   same flow rebuilt from an empty `build/` in one run passed sign-off
   (commit ee7f939, setup +0.047 ns, hold +0.056 ns), but its layout is
