@@ -721,13 +721,26 @@ functional loads. The scan load stays on Q, so the chain keeps its polarity
 and its hold timing. A bit already stored inverted returns to plain storage
 with two more inverters.
 
-The ECO destroys the wires of every net whose pins change (the spare
-inputs and outputs, the nets that gain or lose a load, the spares' tie
-nets) and routes those nets alone, in a session where every other net is
-held as special wires. No other wire moves. The changed nets route on
-Metal2 and Metal3, with Via1 onto the pins; a changed net that ran on
-Metal4 or Metal5 before loses those segments. TopMetal1, TopMetal2 and
-their vias, which carry the grid, never change.
+The nets whose pins change (the spare inputs and outputs, the nets that
+gain or lose a load, the spares' tie nets) are routed in a session where
+every other net is held as special wires, in rounds:
+
+* a changed net keeps the part of its old wire that joins the pins it
+  keeps, cut back from the pins it loses to the last junction; only the
+  pins it gains are routed, to that part, which the session sees as a pin
+  of the net. Its Metal4 and Metal5 segments stay as they were;
+* a net that keeps no pin, whose kept part would not reach every kept
+  pin, or that would still touch a lost pin, is routed whole;
+* after a round with violations, a kept net in a violation is routed
+  whole in the next round, and where a violation involves only routed nets
+  and held wires, the held signal nets in it are released and routed
+  whole. A round that changes neither list ends the stage with its
+  violations, and so do four rounds.
+
+New routes use Metal2 and Metal3, with Via1 onto the pins; a net routed
+whole that ran on Metal4 or Metal5 before loses those segments. No other
+wire moves. TopMetal1, TopMetal2 and their vias, which carry the grid,
+never change.
 
 Tie cells
 ~~~~~~~~~

@@ -34,22 +34,40 @@ $(REVB_BUILD)/synth/synth.v: $(REVB_BUILD)/synth/inputs.sha256
 
 # ECO
 # Spare gates rewired on revision A's final database, then the changed nets alone routed in a session
-# where every other net is held as special wires, and their routes joined into the edited database
+# where every other net is held as special wires, and their routes joined into the edited database.
+# A changed net keeps the part of its old wire that joins the pins it keeps, and only its new pins
+# are routed to that part
 # Metal1 takes pin access only: with it open for wires, the router was left with 39 violations
 # after 20 iterations, against none on Metal2 and Metal3
 export REVB_ROUTING_LAYERS ?= Metal2-Metal3
+# Routing rounds: after a round with violations, the changed nets in them that keep part of their
+# wire are routed whole, or else the held signal nets in them are released and routed whole; a kept
+# wire that its new routes miss is routed whole too
+export REVB_ROUTE_ROUNDS ?= 4
 # Spares whose pins have no access past the held wires. spare_15_4's output lies under a Metal2 wire
 # of u_core.rd_data[4], which the router may not move
 export REVB_SPARE_EXCLUDE ?= spare_15_4
 REVB_ECO_RUN = STAGE_DIR=$(REVB_BUILD)/eco
 $(REVB_BUILD)/eco/inputs.sha256: $(BUILD_DIR)/final/final.odb FORCE
-	$(call stamp,flow/revb_eco.tcl flow/revb_wires.py flow/revb_route.tcl $< $(LEF_FILES),REVB_ROUTING_LAYERS REVB_SPARE_EXCLUDE)
+	$(call stamp,flow/revb_eco.tcl flow/revb_wires.py flow/revb_route.tcl $< $(LEF_FILES),REVB_ROUTING_LAYERS REVB_SPARE_EXCLUDE REVB_ROUTE_ROUNDS)
 
 $(REVB_BUILD)/eco/eco.odb: $(REVB_BUILD)/eco/inputs.sha256
 	$(call run,{ $(REVB_ECO_RUN) ECO_INPUT=$(BUILD_DIR)/final/final.odb $(OPENROAD) flow/revb_eco.tcl && \
-	  python3 flow/revb_wires.py hold $(@D)/edit.def $(@D)/changed_nets.txt $(TECH_LEF) $(@D)/hold.def && \
-	  $(REVB_ECO_RUN) $(OPENROAD) flow/revb_route.tcl && \
-	  openroad -python -exit flow/revb_wires.py join $(@D)/routed.def $(@D)/changed_nets.txt $(@D)/edit.odb $@; })
+	  rm -f $(@D)/route.clean && : > $(@D)/whole.txt && \
+	  for round in $$(seq $(REVB_ROUTE_ROUNDS)); do \
+	    echo "revision B: routing round $$round" && \
+	    openroad -python -exit flow/revb_wires.py hold $(@D)/edit.def $(@D)/changed_nets.txt $(TECH_LEF) $(@D)/hold.def \
+	      $(BUILD_DIR)/final/final.odb $(@D)/whole.txt || break; \
+	    if $(REVB_ECO_RUN) $(OPENROAD) flow/revb_route.tcl; then \
+	      if python3 flow/revb_wires.py meet $(@D)/routed.def $(@D)/hold.def.kept $(@D)/whole.txt; then \
+	        touch $(@D)/route.clean; break; fi; \
+	    else \
+	      python3 flow/revb_wires.py release $(@D)/route_drc.rpt $(@D)/edit.def $(@D)/changed_nets.txt $(@D)/hold.def \
+	        $(@D)/whole.txt || break; \
+	    fi; \
+	  done && test -f $(@D)/route.clean && \
+	  openroad -python -exit flow/revb_wires.py join $(@D)/routed.def $(@D)/changed_nets.txt $(@D)/edit.odb $@ \
+	    $(@D)/hold.def.kept $(@D)/whole.txt; })
 
 # FINAL, GDS and VIEWS as for revision A
 $(REVB_BUILD)/final/inputs.sha256: $(REVB_BUILD)/eco/eco.odb FORCE

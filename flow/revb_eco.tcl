@@ -37,7 +37,7 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Nets whose wires are destroyed and routed again
+# Nets whose pins change
 set touched {}
 proc touch {net} {
   if {[lsearch -exact $::touched $net] < 0} {
@@ -154,13 +154,14 @@ foreach bit {0 1 2} {
     if {![string match sg13g2_buf_* [[$next getMaster] getName]]} break
     set value [pin_net $next X]
   }
-  set functional [new_net "revb_smp_thresh_${bit}"]
+  # the driver and the scan load move to a new net, so the functional loads keep their wire
+  set stored_q [new_net "revb_smp_thresh_${bit}_q"]
   foreach iterm [$value getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
-      connect $iterm $functional
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+      connect $iterm $stored_q
     }
   }
-  invert $value $functional $flop "SMP_THRESH\[$bit\] loads"
+  invert $stored_q $value $flop "SMP_THRESH\[$bit\] loads"
 }
 
 # ID 0xDA1D
@@ -202,13 +203,9 @@ foreach net $touched {
   }
 }
 
-# WIRES of the changed nets
+# CHANGED NETS keep their old wires here; flow/revb_wires.py cuts them back to the pins they keep
 set names {}
 foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
   lappend names [$net getName]
 }
 set out [open $stage_dir/changed_nets.txt w]
