@@ -372,3 +372,76 @@ close to release 1.1's, not the same (placement is not repeatable to the
 digit here), and its setup margin is smaller. Its ``--record`` figures
 were not committed: runs/signoff.csv keeps release 1.1's, so the release
 build stays the recorded one.
+
+SECOND CLEAN REBUILD
+--------------------
+
+Release 1.1's flow was built again from an empty ``build/`` on a clean
+clone of commit 1da69a7 (release 1.1's flow, release 1.2's documents),
+``make final NUM_CORES=12`` with nothing else on the machine but one CI
+run for its first 11 minutes, then ``make gds``. Synth through final
+took 95 min; stage times: place 500 s, cts 49, grt 971, route 815, eco
+2,006, trim 1,451, final 27 s. Revision B was then built and signed off
+on it (runs/revb.rst, Routing rounds); revision A's own sign-off was not
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - first clean rebuild
+     - second clean rebuild
+   * - place, TNS
+     - -7.827 ns
+     - -7.815 ns
+     - -7.769 ns
+   * - first global route
+     - 5 extra iterations
+     - 5 extra iterations
+     - 5 extra iterations, overflow 0 (12.73% used)
+   * - slow setup after the grt stage's repair
+     - -0.882 ns
+     - not read
+     - -1.094 ns (TNS -12.9 ns)
+   * - shift hold delay cells at global route
+     - 243
+     - 94
+     - 59 (593 hold buffers before them)
+   * - ECO antenna nets after its diode rounds
+     - 0
+     - 1
+     - 3
+   * - trim: open tie nets, SRAM nets buffered, cells sized, antennas
+     - 1, 2, 16, 1
+     - 1, 4, 13, 1
+     - **0**, 3, 3, 4 (0 after its diode round)
+   * - setup, slow (flow's final stage)
+     - +0.112 ns
+     - +0.047 ns
+     - **-0.114 ns**
+   * - wire length after routing
+     - 4.448 m
+     - 4.447 m
+     - 4.446 m
+
+At sign-off (run on revision B of this build, whose ECO leaves the path
+alone) three items miss:
+
+* setup, func and bist, slow: -0.114 ns from
+  ``u_rpt_port.rpt_data[5]_reg/Q`` to the scan input (SCD) of
+  ``g_channel[0].u_pilot_collar.dout_q[24]_reg``;
+* hold, shift, fast: -0.009 ns from ``u_rpt_port.rpt_data[15]_reg/Q``
+  to the scan input of ``g_channel[0].u_data_collar.dout_q[25]_reg``.
+
+Both are scan hops from the report port's registers, which launch on
+the falling edge of ``clk_core``, into channel 0's collars. The setup path has half a period: the flop drives two
+``buf_16`` of the report pad tree (0.243 and 0.176 pF), and the scan
+load hangs at the end of it through a shift hold buffer. The trim sized
+three cells, and the path stayed. In func and bist ``scan_en`` is 0 and
+the scan input is not selected, but the path is timed, as it must be
+without an exception. So the flow does not yet rebuild to a signed-off
+layout every time: three rebuilds gave +0.112, +0.047 and -0.114 ns.
+The fix belongs in the flow before routing (the scan hop taken from the
+flop ahead of the pad tree, or the chain order keeping the report
+registers next to their own scan neighbours); neither is made.

@@ -268,5 +268,137 @@ against held wires that the rebuild routed elsewhere:
 so the stage stopped, as it must. A metal-only ECO is written for one
 database, and revision B's is release 1.1's. On another database the
 spares to leave out (``REVB_SPARE_EXCLUDE``) or the held neighbours to
-route again would have to be chosen anew; the ECO does not yet release a
-blocking neighbour by itself.
+route again would have to be chosen anew; the ECO of that commit did not
+release a blocking neighbour by itself. The routing rounds below do.
+
+ROUTING ROUNDS
+--------------
+
+Since release 1.2 the ECO keeps what it can of the changed nets' old
+wires and routes in rounds (doc/plan.rst, Metal-only changes):
+
+* a changed net keeps the part of its old wire that joins the pins it
+  keeps, cut back from the pins it loses; only its new pins are routed,
+  to that part;
+* after a round with violations, a kept net in a violation is routed
+  whole next, or else the held signal nets in the violation are released
+  and routed whole; a kept part that its new routes meet off a node is
+  routed whole next; at most four rounds (``REVB_ROUTE_ROUNDS``).
+
+We ran it on the database of a second clean rebuild of release 1.1's
+flow (below), in one clone with ``build/`` empty: ``make final
+NUM_CORES=12`` at commit 1da69a7, then ``make signoff-revb
+NUM_CORES=12`` with the ECO of commit 53b6c49 (its flow/revb files in
+place of 1da69a7's). The ECO picked the same ten
+spare gates as on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets left to route (with a kept part, whole by request)
+     - result
+   * - 1
+     - 26 (10, 0)
+     - 4 violations: a kept tie net against a routed one, and three
+       against held wires; ``spare_15_tie101_net`` whole next,
+       ``net12435`` and ``cfg_code_phase[14]`` released
+   * - 2
+     - 29 (9, 3)
+     - 0 violations; the new routes of ``rd_addr[3]`` and
+       ``smp_thresh[1]`` meet their kept parts off a node, so both whole
+       next
+   * - 3
+     - 29 (7, 5)
+     - 1 violation against the held ``rd_addr[2]``, released
+   * - 4
+     - 30 (7, 6)
+     - 0 violations; 29 nets joined into the database, 7 with part of
+       their old wire
+   * - the stage
+     - 844 s at 12 threads
+     - ECO, four rounds and the join
+
+The sign-off of that build, ``make signoff-revb NUM_CORES=12`` alone on
+the machine, took about 50 min after the views (its drc 2,994 s), and
+our own checks about 15 min after it:
+
+::
+
+   FAIL  slack        54 of 57 items passed, 130 s
+           fail setup/func/slow_1p08V_125C: -0.11449 ns (at least 0), u_core.u_rpt_port.rpt_data[5]_reg/Q to u_core.u_combiner.g_channel[0].u_pilot_collar.dout_q[24]_reg/SCD; 1 of 16453 endpoints miss, by 0.1145 ns in all
+           fail setup/bist/slow_1p08V_125C: -0.11449 ns (at least 0), (the same path)
+           fail hold/shift/fast_1p32V_m40C: -0.008924 ns (at least 0), u_core.u_rpt_port.rpt_data[15]_reg/Q to u_core.u_combiner.g_channel[0].u_data_collar.dout_q[25]_reg/SCD; 1 of 16436 endpoints miss, by 0.008924 ns in all
+   PASS  frozen       11 of 11 items passed, 195 s
+   PASS  routing      5 of 5 items passed, 986 s
+   PASS  lvs          23 of 23 items passed, 1159 s
+   PASS  drc          3 of 3 items passed, 2994 s
+   FAIL  record       16 of 18 items passed, 0 s
+           fail excepted_endpoints: 1186, recorded as 1206 (within 0.02)
+           fail setup_slack_ns: -0.11449, recorded as 0.11223 (within 0.17)
+   SIGNOFF FAIL dalhart_acq-revb (not signed off): 28 passed; failed: slack, record; not applicable: lock, rebuilt, levels, faults
+
+The three slack misses are revision A's: the flow's own final stage of
+that rebuild read the same -0.114 ns before the ECO, on a path the ECO
+does not touch (runs/release1_1.rst, Second clean rebuild). ``lock``
+was not applicable in that clone, which had no copy of the locked
+limits beside it. Every check of the ECO's own work passed: frozen 11 of
+11 (no cell added, removed, resized or moved), routing 5 of 5 (no open
+or short with the kept parts and new routes joined), LVS 23 of 23, DRC,
+antenna, parasitics, equivalence and the RTL check against revision B's
+RTL. Our own checks passed on it too (990 free spares, decap, layers,
+utilization 53.9%, scan shift through all 8 chains, four-state reset on
+RTL and netlist, grid current).
+
+Masks, by scripts/mask_diff.py against that rebuild's revision A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - release 1.2 (release 1.1's database)
+     - routing rounds (second rebuild's database)
+   * - Metal1, Via1
+     - 22 Via1 removed, 31 added
+     - 18 Via1 removed, 26 added
+   * - Metal2, Via2
+     - 122 wires removed, 335 added; 68 Via2 removed, 371 added
+     - 143 wires removed, 392 added; 78 Via2 removed, 370 added
+   * - Metal3
+     - 75 wires removed, 375 added
+     - 76 wires removed, 333 added
+   * - Metal4, Via3
+     - 14 wires and 14 Via3 removed
+     - 15 wires and 18 Via3 removed
+   * - Metal5, Via4
+     - 11 wires and 12 Via4 removed
+     - 7 wires and 8 Via4 removed
+   * - TopVia1 to TopMetal2, base layers
+     - none
+     - none
+
+So the rounds make the ECO close by itself on another database, but they
+do not yet spare Metal4, Metal5, Via3 and Via4. ``rd_addr[1]`` kept its
+10 Metal4 and 2 Metal5 segments; five nets routed whole lost theirs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - why routed whole
+     - Metal4, Metal5, Via3, Via4 before
+   * - ``smp_thresh[0]``
+     - its kept part did not reach the kept pin ``_76546_/B1``
+     - 2, 0, 4, 0
+   * - ``smp_thresh[1]``, ``rd_addr[3]``
+     - new routes met the kept part off a node
+     - 6, 1, 4, 2 and 6, 4, 3, 3
+   * - ``rd_addr[2]``, ``cfg_code_phase[14]``
+     - held neighbours released after a violation
+     - 7, 2, 4, 3 and 2, 0, 3, 0
+
+To keep those layers, a new route that ends inside a kept segment away
+from its centre line needs a joining piece, and a released neighbour
+needs to keep its wire away from the violation. Why the kept part of
+``smp_thresh[0]`` misses one of its pins was not read. None of these is
+done.

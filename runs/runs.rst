@@ -505,3 +505,21 @@ Area is the core.
      - 0
      - 2 Metal2 spacing violations against held wires; stopped
      - 5.85
+   * - release 1.1's flow, second clean rebuild to the final stage (Release 1.1 build, Second clean rebuild)
+     - 1da69a7
+     - final
+     - -0.114
+     - -0.114
+     - +0.073 (fast)
+     - 0
+     - not run for revision A
+     - 5.85
+   * - revision B's ECO with routing rounds on the second rebuild, make signoff-revb (Revision B ECO, Routing rounds)
+     - 1da69a7, ECO of 53b6c49
+     - signoff
+     - -0.114 (revision A's path)
+     - -0.114
+     - -0.009 (shift, fast)
+     - 0
+     - pass; SIGNOFF FAIL, 28 passed, failed slack and record; route clean after 4 rounds
+     - 5.85

@@ -31,7 +31,14 @@ PASS, 29 passed) and its release run (30 passed, record 18 of 18). Both
 were built in parts on a kept build (below). One clean `make signoff`
 of release 1.1's flow from an empty `build/` (commit ee7f939) has now
 passed too (SIGNOFF PASS, 29 passed, every own check; runs/release1_1.rst,
-Clean rebuild), with a close but not identical layout.
+Clean rebuild), with a close but not identical layout. A second clean
+rebuild (commit 1da69a7) does not: its revision A reads -0.114 ns of
+setup and -0.009 ns of shift hold on two scan hops from the report port
+(runs/release1_1.rst, Second clean rebuild), so the flow does not yet
+rebuild to a signed-off layout every time. Since commit 53b6c49 revision
+B's ECO routes in rounds and releases blocking neighbours itself: on that
+rebuild it closed with a clean route, and its sign-off passed every check
+but the slack it inherits (runs/revb.rst, Routing rounds).
 
 ## Releases
 
@@ -290,10 +297,15 @@ and is rebuilt from the committed files.
 
 ## Open
 
-- Revision B's routes change Metal1 to Metal5 and Via1 to Via4. The ECO
-  reroutes every changed net whole, so four nets that ran on Metal4 and
-  Metal5 lose those segments; keeping the routes of nets that only gain a
-  load would spare Metal4, Metal5, Via3 and Via4 for two of them.
+- Revision B's routes change Metal1 to Metal5 and Via1 to Via4. Release
+  1.2's ECO rerouted every changed net whole, so four nets that ran on
+  Metal4 and Metal5 lost those segments. The ECO since 53b6c49 keeps the
+  old wire of a changed net where it can (7 of 29 nets on the second
+  rebuild, one with 12 Metal4 and Metal5 segments), but five nets there
+  were still routed whole and lost theirs: new routes that meet a kept
+  part off a node, a kept part that misses a pin, and two released
+  neighbours (runs/revb.rst, Routing rounds). Release 1.2 itself was
+  built with the ECO of cf9a8ed.
 - Revision B was built on release 1.1's kept build, not from an empty
   `build/` in one `make signoff`. The thresholds 3 and 4 decimate the
   bench's samples alike, so only the register reads tell the two resets
@@ -303,16 +315,24 @@ and is rebuilt from the committed files.
   (commit ee7f939, setup +0.047 ns, hold +0.056 ns), but its layout is
   close to release 1.1's, not the same: placement does not repeat to the
   digit at 12 threads (TNS -7.815, -7.827 and -7.867 ns in three builds).
-- Revision B's ECO stopped on the clean rebuild's database with two
-  spacing violations against held wires: it is written for release
-  1.1's database and does not release a blocking neighbour by itself.
+- A second clean rebuild of release 1.1's flow misses sign-off: setup
+  -0.114 ns (func and bist, slow) from `u_rpt_port.rpt_data[5]_reg` to a
+  scan input of channel 0's pilot collar, and shift hold -0.009 ns (fast)
+  on a like hop into the data collar. The report registers launch on the
+  falling edge, and the scan load sits at the end of the report pad's
+  buffer tree. The three rebuilds read +0.112, +0.047 and -0.114 ns; the
+  fix (the scan hop taken ahead of the pad tree, or another chain order)
+  is not made. Revision A of that rebuild was not signed off on its own;
+  revision B on it failed only slack (these paths) and record.
 - The trim still touches four classes in release 1.1: one open tie net
   (the extraction effect above; it moves the tie cell), two SRAM inputs
   over the ECO's slew bound after the ECO's diode rounds, 16 cells sized
   for setup (-0.098 to +0.112 ns), and one antenna net of its own
   reroute. The aim is none; the ECO has no timing after its reroutes.
+  On the second rebuild it moved no tie cell but still buffered 3 SRAM
+  inputs, sized 3 cells and mended 4 antenna nets of its reroute.
 - Global route: the first route of every pass needs five extra
-  iterations, since no vertical signal layer crosses an SRAM row; a
+  iterations (the second rebuild too), since no vertical signal layer crosses an SRAM row; a
   floorplan that needs none is not made. The cause of a rebuild's larger
   hold repair (759 against 505 endpoints) was not reproduced.
 - The ECO's own clock rule (nearest buffer on the net, without comparing
