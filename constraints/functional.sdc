@@ -35,8 +35,9 @@ set_output_delay -clock clk_rpt -min 0.0 [get_ports {rpt_data[*] rpt_valid}]
 
 # Report words leave on the falling clk_core edge after clk_rpt rises and are
 # captured on the next clk_rpt rise, 1.5 core periods later. The registers load
-# only on that falling edge, so the falling edge half a period before a
-# clk_rpt rise never launches a word; the bench checks every word at clk_rpt.
+# only on that falling edge, a soft reset's clear included, and rst_n alone
+# clears them off it, so the falling edge half a period before a clk_rpt rise
+# never launches a word. The bench checks that the pins change only there.
 set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks clk_rpt]
 # Hold stays on the clk_rpt rise before the launch
 set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks clk_rpt]

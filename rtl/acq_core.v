@@ -29,6 +29,8 @@ module acq_core (
   wire clk_spi_tree;
   wire rst_core_n;
   wire rst_dp_n;
+  wire rst_front_n;
+  wire dp_release;
   wire rst_smp_n;
   wire rst_handoff_n;
   wire soft_reset;
@@ -46,7 +48,9 @@ module acq_core (
     .rst_core_n    (rst_core_n),
     .rst_dp_n      (rst_dp_n),
     .rst_smp_n     (rst_smp_n),
-    .rst_handoff_n (rst_handoff_n)
+    .rst_handoff_n (rst_handoff_n),
+    .rst_front_n   (rst_front_n),
+    .dp_release    (dp_release)
   );
 
   // SAMPLE CAPTURE
@@ -65,7 +69,7 @@ module acq_core (
     .smp_thresh    (smp_thresh),
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
-    .smp_rst_n     (smp_rst_n),
+    .rst_front_n   (rst_front_n),
     .sample_valid  (sample_valid),
     .sample_i      (sample_i),
     .sample_q      (sample_q),
@@ -466,6 +470,7 @@ module acq_core (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .rst_dp_n   (rst_dp_n),
+    .dp_release (dp_release),
     .test_mode  (test_mode),
     .rpt_push   (rpt_push),
     .rpt_word   (rpt_word),

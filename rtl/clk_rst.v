@@ -12,7 +12,9 @@ module clk_rst (
   output wire rst_core_n,
   output wire rst_dp_n,
   output wire rst_smp_n,
-  output wire rst_handoff_n
+  output wire rst_handoff_n,
+  output wire rst_front_n,
+  output reg  dp_release
 );
 
   // CLOCKS
@@ -49,6 +51,14 @@ module clk_rst (
     .rst_out_n (rst_smp_n)
   );
 
+  // A front-end reset of any length reaches the core as a stop
+  rst_sync u_rst_front (
+    .clk       (clk_core),
+    .rst_n     (smp_reset_in_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_front_n)
+  );
+
   rst_sync u_rst_handoff (
     .clk       (clk_smp),
     .rst_n     (rst_n),
@@ -59,7 +69,6 @@ module clk_rst (
   // SOFT RESET
   // The datapath reset is low for the four cycles after the soft_reset pulse
   reg [2:0] soft_count;
-  reg       dp_release;
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

@@ -208,10 +208,16 @@ module regs (
   wire code_abandon     = code_busy & ~code_ack & soft_reset;
   wire code_finish      = code_busy & code_ack;
 
+  // Parts 0 to 2 stage here, so their refusal is decided here too
+  wire [1:0] part_channel = wr_addr[12:11];
+  wire       part_write   = wr_valid & wr_code & (wr_addr[1:0] != 2'd3);
+  wire       part_refused = part_write & (ch_armed[part_channel] | ch_running[part_channel] |
+                                          bist_busy | in_soft_reset);
+
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       code_parts <= 48'd0;
-    end else if (wr_valid & wr_code) begin
+    end else if (part_write & ~part_refused) begin
       case (wr_addr[1:0])
         2'd0:    code_parts[15:0]  <= wr_data;
         2'd1:    code_parts[31:16] <= wr_data;
@@ -252,7 +258,8 @@ module regs (
     end
   end
 
-  wire code_refused_set = (code_write_start & code_blocked)
+  wire code_refused_set = part_refused
+                        | (code_write_start & code_blocked)
                         | (code_read_start & code_blocked)
                         | (code_finish & code_refused)
                         | code_abandon;

@@ -3,6 +3,7 @@ module rpt_port (
   input  wire        clk_core,
   input  wire        rst_core_n,
   input  wire        rst_dp_n,
+  input  wire        dp_release,
   input  wire        test_mode,
   input  wire        rpt_push,
   input  wire [15:0] rpt_word,
@@ -93,13 +94,15 @@ module rpt_port (
     .clk_out     (clk_launch)
   );
 
-  always @(posedge clk_launch or negedge rst_dp_n) begin
-    if (!rst_dp_n) begin
+  // A soft reset reaches the pins as data at the next launch edge, never off it.
+  // dp_release masks the stage while its asynchronous clear settles.
+  always @(posedge clk_launch or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       rpt_valid <= 1'b0;
       rpt_data  <= 16'd0;
-    end else begin
-      rpt_valid <= stage_valid;
-      rpt_data  <= stage_data;
+    end else if (clk_rpt_q) begin
+      rpt_valid <= stage_valid & dp_release;
+      rpt_data  <= stage_data & {16{dp_release}};
     end
   end
 

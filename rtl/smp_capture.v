@@ -8,7 +8,7 @@ module smp_capture (
   input  wire [3:0] smp_thresh,
   input  wire       clk_core,
   input  wire       rst_core_n,
-  input  wire       smp_rst_n,
+  input  wire       rst_front_n,
   output reg        sample_valid,
   output reg  [1:0] sample_i,
   output reg  [1:0] sample_q,
@@ -89,20 +89,12 @@ module smp_capture (
 
   // CORE SIDE
   wire toggle_sync;
-  wire smp_run_sync;
 
   sync_bit u_sync_toggle (
     .clk   (clk_core),
     .rst_n (rst_core_n),
     .d     (held_toggle),
     .q     (toggle_sync)
-  );
-
-  sync_bit u_sync_smp_rst (
-    .clk   (clk_core),
-    .rst_n (rst_core_n),
-    .d     (smp_rst_n),
-    .q     (smp_run_sync)
   );
 
   reg       toggle_seen;
@@ -125,12 +117,12 @@ module smp_capture (
         sample_i   <= held_i;
         sample_q   <= held_q;
         idle_count <= 7'd0;
-        smp_stop   <= ~smp_run_sync;
+        smp_stop   <= ~rst_front_n;
       end else begin
         if (idle_count != 7'd64) begin
           idle_count <= idle_count + 7'd1;
         end
-        smp_stop <= ~smp_run_sync | (idle_count >= 7'd63);
+        smp_stop <= ~rst_front_n | (idle_count >= 7'd63);
       end
     end
   end

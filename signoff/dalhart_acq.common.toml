@@ -92,14 +92,9 @@ reason = "frame_ready only lets spi_csn release the SPI shift logic; it is set w
 [[crossing]]
 scheme = "reset"
 from = ["smp_rst_n"]
-to = ["u_core.u_clk_rst.u_rst_smp.stage1_reg", "u_core.u_clk_rst.u_rst_smp.stage2_reg"]
-reason = "front-end reset of the sample domain, released through a two-flop synchronizer on clk_smp"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["smp_rst_n"]
-to = ["u_core.u_smp_capture.u_sync_smp_rst.stage1_reg"]
-reason = "the core sees the front-end reset as a level through a two-flop synchronizer"
+to = ["u_core.u_clk_rst.u_rst_smp.stage1_reg", "u_core.u_clk_rst.u_rst_smp.stage2_reg",
+      "u_core.u_clk_rst.u_rst_front.stage1_reg", "u_core.u_clk_rst.u_rst_front.stage2_reg"]
+reason = "front-end reset, asserted at once in the sample domain and in the core's stop synchronizer, released through a two-flop synchronizer on clk_smp and on clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
