@@ -63,6 +63,12 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc distance {first second} {
+  lassign [centre $first] x0 y0
+  lassign [centre $second] x1 y1
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
 # FLOPS
 set flops {}
 array set domain {}
@@ -116,8 +122,7 @@ set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed
 # CHAINS
 # Equal cuts of the serpentine. The flops of a clock other than the chain's main one shift as one
 # block where the first of them comes, after a flop of the main clock, so a chain changes clock
-# rarely: the functional constraints time every link. Falling-edge flops (the report output
-# registers) follow at the scan_out end, ahead of the tail.
+# rarely: the functional constraints time every link.
 array set chain {}
 set start 0
 set count [llength $ordered]
@@ -157,7 +162,27 @@ for {set index 0} {$index < $chain_count} {incr index} {
   foreach block_domain $waiting {
     set rising [concat $rising $members($block_domain)]
   }
-  set chain($index) [concat $rising $late [list $tail($index)]]
+
+  # Hops into and out of a falling-edge flop have half a period in func and bist, so the report
+  # registers shift south to north as one block between the two neighbouring flops nearest its ends
+  if {[llength $late] == 0} {
+    set chain($index) [concat $rising [list $tail($index)]]
+    continue
+  }
+  set late [lmap entry [lsort -integer -index 0 [lmap inst $late {list [lindex [centre $inst] 1] $inst}]] {
+    lindex $entry 1
+  }]
+  set after [concat $rising [list $tail($index)]]
+  set best ""
+  for {set position 0} {$position < [llength $after] - 1} {incr position} {
+    set cost [expr {[distance [lindex $after $position] [lindex $late 0]] +
+                    [distance [lindex $late end] [lindex $after [expr {$position + 1}]]]}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $position]
+    }
+  }
+  set position [lindex $best 1]
+  set chain($index) [concat [lrange $after 0 $position] $late [lrange $after [expr {$position + 1}] end]]
 }
 
 # A synchronizer's first stage shifts straight into its own second stage, so its output reaches
@@ -221,6 +246,40 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
   $pad_input connect $previous
 }
+
+# REPORT REGISTER HOPS
+# A report register's pad load goes behind a buffer beside it, so that its scan hop leaves the flop
+# itself and not the end of the pad's buffer tree
+set hop_buffer [$db findMaster sg13g2_buf_4]
+set hop_count 0
+foreach inst $flops {
+  if {!$falling($inst)} {
+    continue
+  }
+  set net [[$inst findITerm Q] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $hop_buffer "report_hop_buffer_$hop_count"]
+  set pad_net [odb::dbNet_create $block "report_hop_net_$hop_count"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $pad_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $pad_net
+  lassign [centre $inst] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr hop_count
+}
+puts "scan: $hop_count report registers drive their pads through a buffer"
 
 # CHAIN FILE
 set lengths [lmap index [lsort -integer [array names chain]] {llength $chain($index)}]
