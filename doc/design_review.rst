@@ -272,8 +272,10 @@ weaknesses of the plan rather than failing cases, and stay listed.
        assembled, so an arm written in that segment can miss its start.
      - minor
      - ``ARM`` must be written while ``SEG_COUNT`` is below
-       ``START_SEG``. A late arm waits for the next match after the count
-       wraps, which the host sees in ``CH_STATUS``.
+       ``START_SEG``. An arm that takes effect while ``SEG_COUNT`` equals
+       ``START_SEG`` may start the dwell with that segment or wait until
+       ``SEG_COUNT`` wraps, and ``CH_STATUS`` shows which once the segment
+       has completed.
      - test=workload, test=align
    * - 4
      - Four mutants of the BIST collars and controller survive every run

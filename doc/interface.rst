@@ -161,7 +161,10 @@ synchronizer) or as 64 core cycles without a decimated sample. At a stop the
 partial segment is discarded and every running dwell is aborted (see
 `Resets`_). When samples resume, the first decimated sample that reaches the
 core after the stop starts a new segment, which takes the next number in
-``SEG_COUNT``. After ``smp_rst_n`` the raw-sample count restarts as above;
+``SEG_COUNT``. A decimated sample is handed to the core on the ``clk_smp``
+rising edge after its last raw sample, so a clock stopped right after that
+sample holds it until the clock resumes, and it then starts the new segment.
+After ``smp_rst_n`` the raw-sample count restarts as above;
 after a clock stop without ``smp_rst_n`` the grouping of raw samples into
 decimated samples carries on where it stopped.
 
@@ -196,9 +199,10 @@ on the next rising edge. Edges below are counted from 1 at the first rising
      - host samples D[7:0] on edges 33 to 40
 
 A write frame may carry any number of 16-bit words, to consecutive
-addresses. A word takes effect in the core within 40 core cycles after its
-last bit, and exactly once, whatever ``spi_csn`` does after that bit. A word
-cut short by ``spi_csn`` rising is dropped. A read frame returns one word;
+addresses. The address of a burst wraps from 0x7FFF to 0x0000. A word
+takes effect in the core within 40 core cycles after its last bit, and
+exactly once, whatever ``spi_csn`` does after that bit. A word cut short by
+``spi_csn`` rising is dropped. A read frame returns one word;
 ``spi_miso`` is 0 after edge 40 and while ``spi_csn`` is high. The eight
 dummy cycles give the core time to fetch the word, so reads need ``clk_spi``
 at most 20 MHz and ``clk_core`` running. ``spi_csn`` must stay high for at
@@ -281,6 +285,10 @@ they differ.
 and ``BIST_FAIL`` also by the next accepted ``BIST_START``. ``SMP_ACTIVE``
 is 1 while decimated samples arrive without a stop.
 
+Bits set in one write of ``CONTROL`` all act, except that ``SOFT_RESET``
+cancels ``BIST_START``. A ``BIST_REFUSED`` set by a write stays set after
+that write's ``CLEAR_STICKY``.
+
 Channel ``c`` (0 to 3) has 16 addresses at 0x0010 + 0x10 * c.
 
 .. list-table:: Channel registers (offset from the channel's base)
@@ -345,7 +353,10 @@ Channel ``c`` (0 to 3) has 16 addresses at 0x0010 + 0x10 * c.
      - bit 0 armed, bit 1 running, bit 2 ``ABORTED``, bit 3 ``DONE``
 
 ``ABORTED`` and ``DONE`` are sticky and cleared by the next write of
-``ARM`` = 1 to the channel, or by ``CLEAR_STICKY``.
+``ARM`` = 1 to the channel, or by ``CLEAR_STICKY``. A write of ``CONFIG``
+with ``ARM`` = 0 changes only ``SHIFT`` and does not disarm the channel,
+which ``STOP`` alone does. With ``STOP`` and ``ARM`` both 1 the channel
+ends idle, and ``ABORTED`` and ``DONE`` clear as for any ``ARM`` = 1.
 
 Code memory
 -----------
@@ -393,18 +404,28 @@ A channel is armed by writing ``CONFIG`` with ``ARM`` = 1. When segment
 ``START_SEG`` completes and the channel is armed and not running, the dwell
 starts with that segment: ``ARM`` clears, the channel's registers are copied
 into working registers, and the channel runs for ``PERIOD_SEGS`` *
-``DWELL_PERIODS`` segments. While a channel is armed, writes to its
-registers other than ``CONFIG`` are refused and set ``CFG_REFUSED``, because
-the replica for its first segment is fetched from them before the dwell
-starts. Writes to a channel's registers during a dwell, while it is not
-armed, take effect at its next dwell. A channel may be armed again while it runs;
-the next dwell then starts at its ``START_SEG``, which can be the segment
-right after the last one of the running dwell. The first replica of a dwell is
-fetched while segment ``START_SEG`` is being assembled, so ``ARM`` must be
-written while ``SEG_COUNT`` is still below ``START_SEG``. An arm that comes
-later, or a ``START_SEG`` that has already passed, is met again only after
-``SEG_COUNT`` wraps. ``STOP`` ends a
-running dwell at once, and clears ``ARM``; no report is sent for it.
+``DWELL_PERIODS`` segments. The running bit clears and ``DONE`` sets
+together, 2,304 core cycles after the dwell's last segment completes.
+
+While a channel is armed, writes to its RW registers other than ``CONFIG``
+are refused and set ``CFG_REFUSED``, because the replica for its first
+segment is fetched from them before the dwell starts. Writes to a channel's
+registers during a dwell, while it is not armed, take effect at its next
+dwell. A channel may be armed again while it runs; the next dwell then
+starts at its ``START_SEG``, which can be the segment right after the last
+one of the running dwell.
+
+The first replica of a dwell is fetched while segment ``START_SEG`` is
+being assembled, so ``ARM`` must be written while ``SEG_COUNT`` is still
+below ``START_SEG``. An arm that takes effect while ``SEG_COUNT`` equals
+``START_SEG`` may start the dwell with that segment or wait until
+``SEG_COUNT`` wraps, and ``CH_STATUS`` shows which once the segment has
+completed. A ``START_SEG`` that has already passed is met again only after
+``SEG_COUNT`` wraps.
+
+``STOP`` ends a running dwell at once, and clears ``ARM``; no report is sent
+for it. ``STOP`` while the channel shows running, also after its report is
+out, clears running without setting ``DONE``.
 
 Within a dwell, segment t (t = 0 at the first) lies in code period q = t /
 ``PERIOD_SEGS`` at segment k = t mod ``PERIOD_SEGS`` of that period. The host
@@ -507,15 +528,22 @@ order on four consecutive ``clk_rpt`` cycles with ``rpt_valid`` high.
 
 An aborted dwell reports word 0 with only the aborted bit and the channel
 set, its ``START_SEG`` in word 1, and 0 in words 2 and 3. ``clk_rpt`` runs
-from the release of ``rst_n``. Between reports ``rpt_valid`` and
-``rpt_data`` are 0.
+from the release of ``rst_n``. ``rpt_valid`` and ``rpt_data`` are 0 in every
+``clk_rpt`` cycle that carries no report word. Reports can follow one
+another with no idle ``clk_rpt`` cycle, so the receiver frames them by
+counting four words.
+
+A soft reset ends a report on the wire after the word being sent, which
+keeps its whole ``clk_rpt`` cycle. The receiver drops a report of fewer
+than four words.
 
 Timing of a dwell. When a segment completes, the sweep of its 2,048
 hypotheses starts at once: channel 0 to 3, in each bin 0 to 3, in each
 phase 0 to 127, one hypothesis per core cycle. A channel's report follows
 its window within the datapath pipeline. The last word of a report leaves
 the east pads at most 2,200 core cycles after the last raw sample of its
-dwell's last segment is captured at the west pads. Reports from one segment
+dwell's last segment is captured at the west pads. An abort report leaves
+the east pads within 2,200 core cycles of the stop. Reports from one segment
 leave in channel order.
 
 Memory BIST
@@ -528,8 +556,9 @@ failing SRAM, ``BIST_FAIL`` is their OR, and every SRAM holds 0. A start
 while a channel is armed or running, or while BIST runs, is refused: it sets
 ``BIST_REFUSED`` and changes nothing else. While BIST runs, writes of
 ``ARM`` = 1 are refused (``ARM_REFUSED`` is set), code memory accesses are
-refused, and ``STATUS`` and ``BIST_MAP`` may be read at any time. BIST takes
-under 25,000 core cycles.
+refused, and ``STATUS`` and ``BIST_MAP`` may be read at any time. A refused
+write of ``ARM`` = 1 is dropped whole, ``SHIFT`` and ``STOP`` included. BIST
+takes under 25,000 core cycles.
 
 Resets
 ------
@@ -552,11 +581,17 @@ Resets
      - the SPI bit counter and shift register, which ends a frame
      - a word already complete, which still takes effect once
    * - ``SOFT_RESET``
-     - the core datapath: channel states (no report), the sweep, the sums'
-       control, the peak unit, the report queue (``rpt_valid`` and
-       ``rpt_data`` low), segment assembly, ``SEG_COUNT``, ``SWEEP_LEN``,
-       BIST control and its status
-     - registers, thresholds, code memory contents, SPI, ``clk_rpt``
+     - the core datapath: channel states with ``ABORTED`` and ``DONE`` (no
+       report), the sweep, the sums' control, the peak unit, the report
+       queue and a report on the wire (see `Reports`_), segment assembly,
+       ``SEG_COUNT``, ``SWEEP_LEN``, BIST control, ``BIST_BUSY``,
+       ``BIST_DONE``, ``BIST_FAIL`` and ``BIST_MAP``
+     - registers, thresholds, code memory contents, SPI, ``clk_rpt``,
+       ``BIST_REFUSED``, ``CODE_REFUSED``, ``ARM_REFUSED`` and
+       ``CFG_REFUSED``
+
+A low pulse on ``rst_n`` or ``smp_rst_n`` must last at least 5 ns, and it
+need not contain a clock edge.
 
 ``SOFT_RESET`` lasts four core cycles from the write taking effect.
 The host should hold ``spi_csn`` high while ``rst_n`` rises. If ``rst_n``
@@ -582,7 +617,8 @@ Requests that meet
        access to an armed or running channel is refused
    * - SPI register write to a channel during its dwell
      - stored, and used from the channel's next dwell
-   * - SPI register write to an armed channel (other than ``CONFIG``)
+   * - SPI write to an RW register of an armed channel other than
+       ``CONFIG``
      - refused, ``CFG_REFUSED`` set
    * - ``ARM`` written while the channel runs
      - accepted; the next dwell starts at ``START_SEG`` once the running
@@ -597,7 +633,9 @@ Requests that meet
      - returns the current value; the run goes on
    * - front-end stop during a dwell
      - each running channel stops, sets ``ABORTED`` and sends an abort
-       report; armed channels stay armed
+       report; armed channels stay armed. A stop after the dwell's last
+       segment has completed does not abort it, and the dwell reports
+       normally.
    * - ``SOFT_RESET`` during a dwell or BIST
      - both end at once, without a report or BIST result
    * - two channels' reports due at once
