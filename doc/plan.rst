@@ -211,6 +211,18 @@ indexed by channel pack channel c at bits [c*W +: W].
      - ``clk_rst``
      - datapath, ``rpt_port`` queue, ``mbist``
      - ``rst_core_n`` and not in soft reset; ``rst_n`` in test mode
+   * - ``dp_release``
+     - 1
+     - ``clk_rst``
+     - ``rpt_port``
+     - not in soft reset, as data: clears the report registers at their
+       launch edge
+   * - ``rst_front_n``
+     - 1
+     - ``clk_rst``
+     - ``smp_capture``
+     - ``rst_n`` and ``smp_rst_n``, asserted at once and released on
+       ``clk_core``, so a pulse of any length stops the front end
    * - ``sample_valid``
      - 1
      - ``smp_capture``
@@ -225,8 +237,8 @@ indexed by channel pack channel c at bits [c*W +: W].
      - 1
      - ``smp_capture``
      - ``seg_buffer``, ``regs``
-     - level: front end stopped (``smp_rst_n`` low after its synchronizer,
-       or 64 cycles without a sample since the last one)
+     - level: front end stopped (``rst_front_n`` low, or 64 cycles without
+       a sample since the last one)
    * - ``cfg_shift``
      - 4 x 4
      - ``regs``
@@ -450,7 +462,8 @@ Clocks and resets
   SRAM one, opened by its pair's folds, dwell-end reads and BIST. Every gate
   has its test enable on ``scan_en``.
 * Crossings: the decimated sample (toggle and held word, reset by ``rst_n``
-  only and frozen while ``smp_rst_n`` is low), ``smp_rst_n`` into the core,
+  only and frozen while ``smp_rst_n`` is low), ``smp_rst_n`` into the core
+  through a reset synchronizer on ``clk_core``,
   the SPI write (toggle with held address, data and command, reset by
   ``rst_n`` only), the SPI read request and its reply, and ``SMP_THRESH``,
   which is static while samples are used.
