@@ -65,13 +65,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets",
-      "+test=spi",
+      "+test=resets,soft_report",
+      "+test=spi,code_parts",
       "+test=bist",
       "+test=pairs",
       "+test=saturation",
       "+test=codeload",
-      "+test=abort",
+      "+test=abort,smp_pulse",
       "+test=short",
       "+test=align",
       "+test=rounding",

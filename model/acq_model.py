@@ -90,6 +90,8 @@ SEG_LAT = 400000
 REPORT_LAT = 2300 * CORE
 STOP_TIMEOUT = 64 * CORE
 STOP_SLACK = 400000
+# Channel c's report cannot leave before its window of the sweep has passed
+SWEEP_WINDOW = BINS * PHASES * CORE
 # March C- makes ten passes over 512 words, so a run shorter than 2,000 cycles is not expected
 BIST_MIN = 2000 * CORE
 BIST_MAX = 25000 * CORE
@@ -99,7 +101,7 @@ READ_GUARD = 100000
 # BENCH COMMANDS
 # A command line of cmd.hex is op (8 bits), a (24), b (32), c (32) and d (32), in hex.
 OP_SETUP = 0x01        # b watchdog ns, c report count, d bit 0 prints the figures
-OP_RESET = 0x10        # a resets (bit 8 forks), b delay ns, c low ns, d sample base
+OP_RESET = 0x10        # a resets (bit 8 forks, bit 9 exact), b delay, c low (ns, or ps if exact), d sample base
 OP_RESET_LOW = 0x11    # a resets, d sample base
 OP_RESET_HIGH = 0x12   # a resets, released 20 ns after a clk_smp edge
 OP_WRITE = 0x20        # a address, b words, c bit 0 late spi_csn, d clk_spi edges
@@ -107,12 +109,21 @@ OP_DATA = 0x21         # d word of the write above
 OP_READ = 0x22         # a address, b mask and value, c poll, sweep, 8 more edges (bits 0 to 2), d tries
 OP_WAIT_PTR = 0x30     # b raw samples taken
 OP_WAIT_NS = 0x31      # b ns
+OP_WAIT_REPORT = 0x32  # a report, b its last raw sample, c ps from the lag of report d (signed)
 OP_SMP_CLOCK = 0x40    # a clk_smp runs
-OP_END = 0x7F          # b ns for the last reports
+OP_END = 0x7F          # b ns for the last reports, c reports a soft reset must cut short
 
 RST_N = 1
 SMP_RST_N = 2
 FORK = 1 << 8
+EXACT = 1 << 9
+
+# A write frame's last bit follows its start by this much
+WRITE_LEAD = SPI_HALF + 31 * SPI_BIT
+# Both clocks come back to their phase of time zero after this many clk_smp periods
+PHASE_PERIOD = 851 * SMP
+# Least distance of a short reset pulse from a rising clk_smp edge
+PULSE_CLEAR = 12000
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -444,10 +455,12 @@ class Chip:
             for c in range(CHANNELS):
                 self.learn(ch_addr(c, CH_STATUS), 0xC)
 
-    def soft_reset(self, t):
+    # A soft reset placed against a report acts somewhere in t to t_hi and may cut that report
+    def soft_reset(self, t, t_hi=None, placed=None):
+        t_hi = t if t_hi is None else t_hi
         if self.bist_busy:
             raise ModelError("soft reset during BIST leaves the SRAM contents open")
-        self.soft_resets.append(t)
+        self.soft_resets.append((t, t_hi, placed))
         self.armed = [False] * CHANNELS
         self.running = [False] * CHANNELS
         self.dwells = [None] * CHANNELS
@@ -464,7 +477,7 @@ class Chip:
         self.assembly = []
         self.assembly_first = None
         self.align_known = False
-        self.log.append((t, t + WRITE_LAT + SEG_LAT, STATUS, SMP_ACTIVE))
+        self.log.append((t, t_hi + WRITE_LAT + SEG_LAT, STATUS, SMP_ACTIVE))
 
     def bist_check(self, t):
         for lo, hi in self.bist_windows:
@@ -529,18 +542,15 @@ class Chip:
 
     def code_refused(self, t, c):
         self.bist_check(t)
-        for s in self.soft_resets:
-            if s - WRITE_LAT <= t <= s + WRITE_LAT + 8 * CORE:
+        for lo, hi, _ in self.soft_resets:
+            if lo - WRITE_LAT <= t <= hi + WRITE_LAT + 8 * CORE:
                 raise ModelError("code access near a soft reset")
         return self.armed[c] or self.running[c] or self.bist_busy
 
     def code_write(self, t, addr, data):
         c, word, part = self.code_target(addr)
         if self.code_refused(t, c):
-            if part == 3:
-                self.sticky |= CODE_REFUSED
-            else:
-                self.staging = None
+            self.sticky |= CODE_REFUSED
             return
         if part < 3:
             if self.staging is None:
@@ -959,6 +969,29 @@ class Run:
             self.advance(self.t)
         return t_release
 
+    # The pulse falls fall_ps after the first rising clk_core edge at which it keeps PULSE_CLEAR
+    # from every rising clk_smp edge, and rises low_ps later without waiting for clk_smp
+    def short_reset(self, mask, fall_ps, low_ps, base=None):
+        self.known_time()
+        base = self.ptr if base is None else base
+        if fall_ps + low_ps >= CORE:
+            raise ModelError("reset pulse runs past the next rising clk_core edge")
+        edge = CORE // 2 + (self.t - CORE // 2) // CORE * CORE + CORE
+        while True:
+            t_assert = edge + fall_ps
+            t_release = t_assert + low_ps
+            k = (t_assert - SMP_HALF) // SMP
+            before = SMP_HALF + k * SMP
+            if t_assert - before >= PULSE_CLEAR and before + SMP - t_release >= PULSE_CLEAR:
+                break
+            edge += CORE
+        self.emit(OP_RESET, mask | EXACT, t_assert - self.t, low_ps, base)
+        self.schedule(t_assert, lambda time: self.assert_reset(time, mask, base))
+        self.schedule(t_release, lambda time: self.release_reset(time, mask))
+        self.t = t_release
+        self.advance(self.t)
+        return t_assert
+
     def reset_low(self, mask, base=None):
         self.known_time()
         base = self.ptr if base is None else base
@@ -1012,6 +1045,13 @@ class Run:
 
     def at(self, seg, offset):
         self.wait_ptr(self.chip.predict_first(seg) + offset)
+
+    def wait_edge(self, t):
+        """Waits for the raw sample taken at the rising clk_smp edge at t, with samples running."""
+        edges, rest = divmod(t - self.capture[self.ptr - 1], SMP)
+        if rest or edges < 1:
+            raise ModelError("%.3f us is no later clk_smp edge" % (t / 1e6))
+        self.wait_ptr(self.ptr + edges)
 
     # SPI
     def frame_start(self):
@@ -1113,6 +1153,33 @@ class Run:
     def control(self, action, late=False):
         self.write(CONTROL, action, late=late)
 
+    # The bench takes the lag of report reference behind its last raw sample, and lands the last
+    # bit of a SOFT_RESET write offset ps after the first word of the newest report of channel c
+    # would be taken at that lag. A report of a placed reset is taken whole only when the write
+    # starts after the reference itself has been taken; any other may be cut short or never sent.
+    def soft_reset_on_report(self, c, offset, reference):
+        self.frame_start()
+        number = max(n for n, r in enumerate(self.chip.reports)
+                     if (r["words"][0] >> 11) & 3 == c and r["index"] is not None)
+        report = self.chip.reports[number]
+        if number == reference and offset - WRITE_LEAD < 8 * CORE:
+            raise ModelError("placed write starts before its reference report is taken")
+        if number != reference:
+            report["cut"] = True
+        lo = report["t"] + SWEEP_WINDOW * (c + 1) + offset
+        hi = report["t"] + REPORT_LAT + offset
+        if lo - WRITE_LEAD < self.t:
+            raise ModelError("placed write may start before the command")
+        self.emit(OP_WAIT_REPORT, number, report["index"], (offset - WRITE_LEAD) & 0xFFFFFFFF, reference)
+        self.emit(OP_WRITE, CONTROL, 1, 0, 32)
+        self.emit(OP_DATA, 0, 0, 0, SOFT_RESET)
+        self.schedule(lo, lambda time: self.chip.soft_reset(time, hi + WRITE_LAT, report))
+        self.schedule(lo, lambda time: self.chip.commit(time, hi + WRITE_LAT))
+        self.write_windows.append((lo, hi + WRITE_LAT, CONTROL))
+        self.advance(lo)
+        self.frame_end(hi + SPI_BIT)
+        self.t_open = self.t
+
     def dwell_values(self, satellite, seg, periods, phase=None, bin_index=1, bin_step=16384, wide=False):
         first = self.chip.predict_first(seg)
         pos = first + satellite.offset
@@ -1155,12 +1222,12 @@ class Run:
         self.arm(c, shift)
         return expected
 
-    def end(self, extra_us=30):
+    def end(self, extra_us=30, cut=0):
         self.known_time()
         reports = self.chip.reports
         last = max([r["t"] for r in reports] + [0])
         timeout = max(0, last + REPORT_LAT - self.t) + extra_us * 1000000
-        self.emit(OP_END, 0, timeout // 1000)
+        self.emit(OP_END, 0, timeout // 1000, cut)
         self.t_end = self.t + timeout
 
     # FINISH
@@ -1210,10 +1277,13 @@ class Run:
             for lo, hi in pending:
                 if aborts and lo <= t < hi:
                     raise ModelError("front-end stop at %.3f us while reports are in flight" % (t / 1e6))
-        for t in chip.resets + chip.soft_resets:
-            for lo, hi in pending + [(r["t"], r["t"] + REPORT_LAT) for r in chip.reports]:
-                if lo <= t < hi:
-                    raise ModelError("reset at %.3f us while a report is in flight" % (t / 1e6))
+        in_flight = [(lo, hi, None) for lo, hi in pending] + [(r["t"], r["t"] + REPORT_LAT, r) for r in chip.reports]
+        for t_lo, t_hi, placed in [(t, t, None) for t in chip.resets] + chip.soft_resets:
+            for lo, hi, report in in_flight:
+                if placed is not None and (report is placed or report is None and lo == placed["t"]):
+                    continue
+                if t_lo < hi and t_hi >= lo:
+                    raise ModelError("reset at %.3f us while a report is in flight" % (t_lo / 1e6))
         for t, c in chip.stop_writes:
             for c_t, _, reported in chip.completions:
                 if reported and c_t <= t < c_t + REPORT_LAT:
@@ -1227,7 +1297,8 @@ class Run:
 
     # smp.hex packs 16 raw samples a line, sample 16 * line + k in bits 4k + 3 to 4k as
     # {smp_i, smp_q}. rpt.hex has one report a line: the index of the raw sample that closes the
-    # dwell (all ones for an abort report), then words 0 to 3.
+    # dwell (all ones for an abort report), then words 0 to 3. A report that a soft reset may cut
+    # short or drop has a leading digit 1.
     def files(self):
         commands = ["%02x%06x%08x%08x%08x" % tuple(c) for c in self.commands]
         count = max(list(self.capture) + [0]) + 1 + 2048
@@ -1239,7 +1310,8 @@ class Run:
         reports = []
         for report in self.chip.reports:
             index = 0xFFFFFFFF if report["index"] is None else report["index"]
-            reports.append("%08x" % index + "".join("%04x" % w for w in report["words"]))
+            flag = "1" if report.get("cut") else ""
+            reports.append(flag + "%08x" % index + "".join("%04x" % w for w in report["words"]))
         return {"cmd.hex": commands, "smp.hex": samples, "rpt.hex": reports}
 
     def cycles(self):
@@ -1259,6 +1331,13 @@ def place_secondary(satellite, seg, sec_phase):
     """Puts secondary chip sec_phase on the code period in progress at segment seg of a stream from reset."""
     d0 = (SEG_RAW * seg + satellite.offset) // 4
     satellite.sec_offset = (sec_phase - d0 // satellite.samples) % len(satellite.secondary)
+
+
+def period_start(run, satellite, seg):
+    """The first segment from seg where the satellite's code period starts inside the window."""
+    while (run.chip.predict_first(seg) + satellite.offset) // 4 % satellite.samples >= WINDOW:
+        seg += 1
+    return seg
 
 
 def fresh_base(run, gap):
@@ -1865,6 +1944,128 @@ def run_codeload():
     return run
 
 
+def run_code_parts():
+    run = Run("code_parts", 23)
+    run.bring_up()
+    parts = [0x1357, 0x2468, 0x369C, 0x48AF]
+    run.write(code_addr(1, 17), parts)
+    run.control(CLEAR_STICKY)
+
+    # Parts 0 to 2 to an armed channel
+    run.write(ch_addr(2, START_SEG), (run.chip.seg_count + 30) & 0xFFFF)
+    run.arm(2)
+    run.write(code_addr(2, 100), [0xAAAA, 0xBBBB, 0xCCCC])
+    run.read(STATUS, expect=0x4000 | SMP_ACTIVE | CODE_REFUSED)
+    run.stop(2)
+    run.write(code_addr(1, 40, 3), 0x9999)
+    for part, value in enumerate(parts[:3] + [0x9999]):
+        run.read(code_addr(1, 40, part), expect=value)
+
+    # Parts 0 to 2 while BIST runs, started clear of a segment completion
+    run.control(CLEAR_STICKY)
+    run.at(run.chip.seg_count + 1, 24)
+    run.control(BIST_START, late=True)
+    start = run.t
+    run.write(code_addr(0, 3), [0xDDDD, 0xEEEE, 0xFFFF])
+    run.read(STATUS, expect=SMP_ACTIVE | BIST_BUSY | CODE_REFUSED)
+    run.poll(STATUS, BIST_DONE, BIST_BUSY | BIST_DONE | BIST_FAIL, start + BIST_MAX)
+    run.wait_ptr(run.ptr + (BIST_MAX + 20000000) // SMP)
+    run.read(code_addr(1, 40, 3), expect=0)
+    run.write(code_addr(3, 250, 3), 0x7777)
+    for part, value in enumerate(parts[:3] + [0x7777]):
+        run.read(code_addr(3, 250, part), expect=value)
+    run.read(STATUS, expect=SMP_ACTIVE | BIST_DONE | CODE_REFUSED)
+    run.end(extra_us=5)
+    return run
+
+
+def run_smp_pulse():
+    run = Run("smp_pulse", 24)
+    s0 = 8
+    sats = [new_satellite(run, 2, sec_len=3, amplitude=0.5, doppler=900, offset=4 * 29),
+            new_satellite(run, 3, at=(s0, 150), sec_len=2, amplitude=0.5, doppler=-1600),
+            new_satellite(run, 2, sec_len=4, amplitude=0.5, doppler=2500, offset=4 * 250),
+            new_satellite(run, 3, at=(s0, 40), sec_len=1, amplitude=0.5, doppler=-300)]
+    run.bring_up()
+    run.set_det(0x0000C000)
+    load_all(run, sats)
+    first_dwell_segment(run, s0)
+
+    # Each pulse comes two clk_smp cycles after a decimated sample is complete, so that the first one
+    # after the restart follows it in under 64 core cycles and only the pulse itself stops the core
+
+    # Pulse of 2 ns under four running dwells
+    run.dwell(0, sats[0], s0, 2)
+    run.dwell(1, sats[1], s0, 1)
+    run.dwell(2, sats[2], s0, 1)
+    run.dwell(3, sats[3], s0, 2)
+    run.at(s0 + 1, LATE + 2)
+    run.short_reset(SMP_RST_N, 300, 2000, base=fresh_base(run, 500))
+    run.wait_ns(1000)
+    run.read(STATUS)
+    for c in range(CHANNELS):
+        run.read(ch_addr(c, CH_STATUS), expect=0x4)
+    run.read(SEG_COUNT, expect=s0 + 1)
+
+    # Pulse of 4.5 ns with one channel running and one armed
+    s1 = period_start(run, sats[1], run.chip.seg_count + 1)
+    run.dwell(1, sats[1], s1, 1)
+    run.dwell(2, sats[2], s1 + 2, 1, aligned=False)
+    run.at(s1 + 1, LATE + 2)
+    run.short_reset(SMP_RST_N, 650, 4500, base=fresh_base(run, 500))
+    run.wait_ns(1000)
+    run.read(STATUS)
+    run.read(ch_addr(1, CH_STATUS), expect=0x4)
+    run.read(ch_addr(2, CH_STATUS), expect=0x1)
+    run.read(SEG_COUNT, expect=s1 + 1)
+
+    # Pulse of 7 ns in the last segment of one dwell and the fourth of another
+    s2 = period_start(run, sats[3], run.chip.seg_count + 3)
+    run.dwell(3, sats[3], s2, 2, bin_index=2)
+    run.dwell(0, sats[0], s2 + 2, 1, bin_index=0)
+    run.at(s2 + 3, LATE + 2)
+    run.short_reset(SMP_RST_N, 1000, 7000, base=fresh_base(run, 500))
+    run.wait_ns(1000)
+    run.read(STATUS)
+    run.read(ch_addr(0, CH_STATUS), expect=0x4)
+    run.read(ch_addr(3, CH_STATUS), expect=0x4)
+    run.read(SEG_COUNT, expect=s2 + 3)
+
+    # A dwell after the last pulse
+    s3 = run.chip.seg_count + 2
+    run.dwell(0, sats[0], s3, 1, bin_index=2, detected=True)
+    finish_after(run, s3 + 1)
+    return run
+
+
+def run_soft_report():
+    run = Run("soft_report", 25)
+    sat = new_satellite(run, 2, sec_len=1, amplitude=0.5, doppler=-600, offset=4 * 57)
+    run.bring_up()
+    run.set_det(0x0000C000)
+    run.load_code(3, sat)
+
+    # The first report gives the bench its lag and is taken whole. Each later dwell on channel 3
+    # lands the last bit of its SOFT_RESET two core cycles later against its report, over the 40
+    # cycles that a write may take to act and the four words. Every dwell starts two phase periods
+    # after the one before, so that the report and the write keep their place on both clocks.
+    offsets = [WRITE_LEAD + 16 * CORE] + [n * CORE for n in range(-42, 9, 2)]
+    run.wait_ptr(run.ptr + 8)
+    anchor = run.t
+    for offset in offsets:
+        # smp_rst_n stays low long enough that the next dwell's start falls after the latest soft
+        # reset and before a segment could complete after the earliest
+        run.reset(SMP_RST_N, low_ns=9000, base=fresh_base(run, 500), delay_ns=40)
+        seg = run.chip.seg_count
+        run.dwell(3, sat, seg + 1, 1, check=False)
+        run.wait_ptr(run.chip.predict_first(seg + 3))
+        run.soft_reset_on_report(3, offset, 0)
+        anchor += 2 * PHASE_PERIOD
+        run.wait_edge(anchor)
+    run.end(extra_us=5, cut=1)
+    return run
+
+
 # SRAM FAULT RUNS
 # The fault bench plants one fault in the chosen macro for the first BIST run. The second
 # run finds every SRAM good again and must clear the fail bit.
@@ -1905,7 +2106,7 @@ def run_bist_port_b():
 
 
 RUNS = [run_workload, run_resets, run_spi, run_bist, run_pairs, run_saturation, run_codeload, run_abort,
-        run_short, run_align, run_rounding, run_stop]
+        run_short, run_align, run_rounding, run_stop, run_code_parts, run_smp_pulse, run_soft_report]
 FAULT_RUNS = [run_bist_stuck, run_bist_coupling, run_bist_decoder, run_bist_port_b]
 
 

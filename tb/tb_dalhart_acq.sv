@@ -3,17 +3,21 @@
 module tb_dalhart_acq;
 
   // COMMAND CODES
-  localparam int OP_SETUP      = 8'h01;
-  localparam int OP_RESET      = 8'h10;
-  localparam int OP_RESET_LOW  = 8'h11;
-  localparam int OP_RESET_HIGH = 8'h12;
-  localparam int OP_WRITE      = 8'h20;
-  localparam int OP_DATA       = 8'h21;
-  localparam int OP_READ       = 8'h22;
-  localparam int OP_WAIT_PTR   = 8'h30;
-  localparam int OP_WAIT_NS    = 8'h31;
-  localparam int OP_SMP_CLOCK  = 8'h40;
-  localparam int OP_END        = 8'h7f;
+  localparam int OP_SETUP       = 8'h01;
+  localparam int OP_RESET       = 8'h10;
+  localparam int OP_RESET_LOW   = 8'h11;
+  localparam int OP_RESET_HIGH  = 8'h12;
+  localparam int OP_WRITE       = 8'h20;
+  localparam int OP_DATA        = 8'h21;
+  localparam int OP_READ        = 8'h22;
+  localparam int OP_WAIT_PTR    = 8'h30;
+  localparam int OP_WAIT_NS     = 8'h31;
+  localparam int OP_WAIT_REPORT = 8'h32;
+  localparam int OP_SMP_CLOCK   = 8'h40;
+  localparam int OP_END         = 8'h7f;
+
+  localparam int MASK_RST_N = 1;
+  localparam int MASK_SMP_RST_N = 2;
 
   localparam int CMD_WORDS = 8192;
   localparam int SMP_WORDS = 8192;
@@ -71,14 +75,17 @@ module tb_dalhart_acq;
   // TEST CASE
   logic [127:0] cmd_mem [0:CMD_WORDS-1];
   logic [63:0]  smp_mem [0:SMP_WORDS-1];
-  logic [95:0]  rpt_mem [0:RPT_WORDS-1];
+  logic [99:0]  rpt_mem [0:RPT_WORDS-1];
   realtime      cap_time [0:SMP_COUNT-1];
 
+  string   test_list;
   string   test_name;
   real     core_period_ns = 8.51;
   real     watchdog_ns = 5.0e6;
+  realtime case_start = 0.0;
   int      pc = 0;
   int      rpt_total = 0;
+  int      cut_least = 0;
   bit      print_figures = 1'b0;
 
   // Sample feeder
@@ -96,12 +103,16 @@ module tb_dalhart_acq;
   // Report monitor
   int          rpt_count = 0;
   int          rpt_words = 0;
+  int          rpt_cut = 0;
+  int          rpt_unsent = 0;
   logic [15:0] rpt_buf [0:3];
+  realtime     rpt_first = 0.0;
+  realtime     rpt_lag [0:RPT_WORDS-1];
   int          latency_max = 0;
   int          sweep_max = 0;
 
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s (command %0d, %0.3f ns)", reason, pc, $realtime);
+    $display("BENCH FAIL %s (%s, command %0d, %0.3f ns)", reason, test_name, pc, $realtime - case_start);
     $finish;
     forever #1000.0;
   endtask
@@ -155,11 +166,31 @@ module tb_dalhart_acq;
   task automatic run_watchdog();
     forever begin
       #1000.0;
-      if ($realtime > watchdog_ns) fail("watchdog");
+      if ($realtime - case_start > watchdog_ns) fail("watchdog");
     end
   endtask
 
   // REPORT PORT
+  // A report that a soft reset may cut short or keep from leaving carries bit 96
+  function automatic bit may_cut(input int number);
+    return number < rpt_total && rpt_mem[number][96];
+  endfunction
+
+  task automatic check_word();
+    logic [15:0] expected;
+    expected = rpt_mem[rpt_count][63 - 16 * rpt_words -: 16];
+    if (rpt_data !== expected)
+      fail($sformatf("report %0d word %0d is %04h, expected %04h", rpt_count, rpt_words, rpt_data, expected));
+  endtask
+
+  task automatic skip_unsent(input int number);
+    while (rpt_count < number) begin
+      if (!may_cut(rpt_count) || rpt_words != 0) fail($sformatf("report %0d not received", rpt_count));
+      rpt_unsent = rpt_unsent + 1;
+      rpt_count = rpt_count + 1;
+    end
+  endtask
+
   task automatic check_report();
     logic [95:0] expected;
     logic [63:0] words;
@@ -178,6 +209,7 @@ module tb_dalhart_acq;
     end
     index = expected[95:64];
     if (index >= 0 && index < SMP_COUNT) begin
+      rpt_lag[rpt_count] = rpt_first - cap_time[index];
       latency = ($realtime - cap_time[index]) / core_period_ns;
       cycles = int'($ceil(latency - 1.0e-6));
       if (cycles > latency_max) latency_max = cycles;
@@ -192,6 +224,8 @@ module tb_dalhart_acq;
       if (!rst_n) begin
         rpt_words = 0;
       end else if (rpt_valid === 1'b1) begin
+        if (rpt_words == 0) rpt_first = $realtime;
+        if (may_cut(rpt_count)) check_word();
         rpt_buf[rpt_words] = rpt_data;
         rpt_words = rpt_words + 1;
         if (rpt_words == 4) begin
@@ -201,7 +235,12 @@ module tb_dalhart_acq;
       end else begin
         if (rpt_valid !== 1'b0) fail("rpt_valid unknown");
         if (rpt_data !== 16'h0000) fail($sformatf("rpt_data %04h between reports", rpt_data));
-        if (rpt_words != 0) fail("report words not on consecutive clk_rpt cycles");
+        if (rpt_words != 0 && !may_cut(rpt_count)) fail("report words not on consecutive clk_rpt cycles");
+        if (rpt_words != 0) begin
+          rpt_cut = rpt_cut + 1;
+          rpt_count = rpt_count + 1;
+          rpt_words = 0;
+        end
       end
     end
   endtask
@@ -218,6 +257,17 @@ module tb_dalhart_acq;
           $realtime - rpt_rise_time > 0.55 * core_period_ns)
         fail("report word not launched half a core period after clk_rpt rises");
     end
+  end
+
+  // Any change of the report pins, a soft reset's clear included, comes on a launch edge.
+  // rst_n clears them at once.
+  realtime core_fall_time = -1.0;
+
+  always @(negedge clk_core) core_fall_time = $realtime;
+
+  always @(rpt_valid or rpt_data) begin
+    if (rst_n === 1'b1 && ($realtime != core_fall_time || clk_rpt !== 1'b1))
+      fail("rpt_valid or rpt_data changed off the falling clk_core edge after clk_rpt rises");
   end
 
   // RESETS
@@ -241,6 +291,15 @@ module tb_dalhart_acq;
     assert_resets(mask, base);
     #(low_ns * 1.0);
     release_resets(mask);
+  endtask
+
+  // Placed to the picosecond, and released without waiting for clk_smp
+  task automatic pulse_exact(input int mask, input int delay_ps, input int low_ps, input int base);
+    #(delay_ps / 1000.0);
+    assert_resets(mask, base);
+    #(low_ps / 1000.0);
+    if (mask[0]) rst_n = 1'b1;
+    if (mask[1]) smp_rst_n = 1'b1;
   endtask
 
   // SPI
@@ -319,28 +378,44 @@ module tb_dalhart_acq;
     if (flags[1] && value > sweep_max) sweep_max = value;
   endtask
 
-  // END OF RUN
+  // The first word of report number is expected at its last raw sample's capture plus the lag that
+  // report reference showed; the wait ends offset_ps from there
+  task automatic wait_report(input int number, input int last, input int offset_ps, input int reference);
+    realtime target;
+    skip_unsent(number);
+    wait (rpt_count > reference);
+    wait (smp_ptr > last);
+    target = cap_time[last] + rpt_lag[reference] + offset_ps / 1000.0;
+    if (target < $realtime) fail($sformatf("place of report %0d already passed", number));
+    #(target - $realtime);
+  endtask
+
+  // END OF CASE
   // Stay on after the last report long enough for a stray one from the last segment to show.
-  task automatic finish_run(input int timeout_ns);
+  // Reports that a soft reset may have dropped are over by the end of the commands.
+  task automatic finish_case(input int timeout_ns);
     realtime deadline;
     realtime quiet;
     deadline = $realtime + timeout_ns;
     quiet = $realtime + QUIET_NS;
     while (rpt_count < rpt_total) begin
-      if ($realtime > deadline) fail($sformatf("%0d of %0d reports received", rpt_count, rpt_total));
-      #100.0;
+      if (may_cut(rpt_count) && rpt_words == 0) begin
+        skip_unsent(rpt_count + 1);
+      end else begin
+        if ($realtime > deadline) fail($sformatf("%0d of %0d reports received", rpt_count, rpt_total));
+        #100.0;
+      end
     end
     if ($realtime < quiet) #(quiet - $realtime);
     #2000.0;
     if (rpt_words != 0) fail("report cut short");
+    if (rpt_cut < cut_least) fail($sformatf("%0d reports cut short by a soft reset, expected at least %0d", rpt_cut, cut_least));
+    if (rpt_cut + rpt_unsent > 0) $display("%s: %0d reports cut short, %0d not sent", test_name, rpt_cut, rpt_unsent);
     if (print_figures) begin
       $display("FIGURE sweep_cycles %0d", sweep_max);
       $display("FIGURE report_latency_cycles %0d", latency_max);
       if (sweep_max > SWEEP_LIMIT) fail($sformatf("sweep of %0d cycles", sweep_max));
     end
-    $display("BENCH PASS");
-    $finish;
-    forever #1000.0;
   endtask
 
   // COMMANDS
@@ -365,7 +440,9 @@ module tb_dalhart_acq;
           print_figures = d[0];
         end
         OP_RESET: begin
-          if (a[8]) begin
+          if (a[9]) begin
+            pulse_exact(a, b, c, d);
+          end else if (a[8]) begin
             fork_mask = a;
             fork_delay = b;
             fork_low = c;
@@ -386,22 +463,76 @@ module tb_dalhart_acq;
         OP_READ: do_read(a, b[15:0], b[31:16], c, d);
         OP_WAIT_PTR: wait (smp_ptr >= b);
         OP_WAIT_NS: #(b * 1.0);
+        OP_WAIT_REPORT: wait_report(a, b, c, d);
         OP_SMP_CLOCK: smp_run = a[0];
-        OP_END: finish_run(b);
+        OP_END: begin
+          cut_least = c;
+          finish_case(b);
+          return;
+        end
         default: fail($sformatf("unknown command %02h", op));
       endcase
       pc = pc + 1;
     end
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.51;
+  // CASES
+  // A run may name several cases, test=NAME,NAME, which follow one another in one simulation
+  function automatic void split_list(input string text, ref string names [$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic load_case(input string name);
+    test_name = name;
     for (int i = 0; i < CMD_WORDS; i++) cmd_mem[i] = '0;
     $readmemh({"tests/cases/", test_name, "/cmd.hex"}, cmd_mem);
     $readmemh({"tests/cases/", test_name, "/smp.hex"}, smp_mem);
     $readmemh({"tests/cases/", test_name, "/rpt.hex"}, rpt_mem);
     if (cmd_mem[0][127:120] != OP_SETUP[7:0]) fail({"no test case for ", test_name});
+    pc = 0;
+    rpt_count = 0;
+    rpt_cut = 0;
+    rpt_unsent = 0;
+    latency_max = 0;
+    sweep_max = 0;
+  endtask
+
+  // A later case starts with both resets low, at a time when both clocks are back in their phase
+  // of time zero, since the model times its pins to the clock edges
+  task automatic next_case();
+    real smp_period;
+    real cycles;
+    real error;
+    realtime period;
+    assert_resets(MASK_RST_N | MASK_SMP_RST_N, 0);
+    smp_run = 1'b1;
+    smp_edges = 0;
+    smp_ptr = 0;
+    smp_period = 2.0 * SMP_HALF_NS;
+    period = 0.0;
+    for (int k = 1; k <= 100000 && period == 0.0; k++) begin
+      cycles = k * smp_period / core_period_ns;
+      error = cycles - $floor(cycles + 0.5);
+      if (error * error < 1.0e-12) period = k * smp_period;
+    end
+    if (period == 0.0) fail("clk_core and clk_smp share no period");
+    case_start = period * ($floor($realtime / period) + 1.0);
+    #(case_start - $realtime);
+  endtask
+
+  initial begin
+    string names [$];
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.51;
+    split_list(test_list, names);
+    load_case(names[0]);
     fork
       run_core_clock();
       run_sample_clock();
@@ -409,7 +540,15 @@ module tb_dalhart_acq;
       run_watchdog();
       run_report_monitor();
     join_none
-    run_commands();
+    foreach (names[index]) begin
+      if (index > 0) begin
+        next_case();
+        load_case(names[index]);
+      end
+      run_commands();
+    end
+    $display("BENCH PASS");
+    $finish;
   end
 
 endmodule
