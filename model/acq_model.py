@@ -122,7 +122,8 @@ EXACT = 1 << 9
 WRITE_LEAD = SPI_HALF + 31 * SPI_BIT
 # Both clocks come back to their phase of time zero after this many clk_smp periods
 PHASE_PERIOD = 851 * SMP
-# Least distance of a short reset pulse from a rising clk_smp edge
+# Shortest reset pulse, and least distance of a short one from a rising clk_smp edge
+PULSE_MIN = 5000
 PULSE_CLEAR = 12000
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -974,6 +975,8 @@ class Run:
     def short_reset(self, mask, fall_ps, low_ps, base=None):
         self.known_time()
         base = self.ptr if base is None else base
+        if low_ps < PULSE_MIN:
+            raise ModelError("reset pulse shorter than %d ps" % PULSE_MIN)
         if fall_ps + low_ps >= CORE:
             raise ModelError("reset pulse runs past the next rising clk_core edge")
         edge = CORE // 2 + (self.t - CORE // 2) // CORE * CORE + CORE
@@ -1994,25 +1997,25 @@ def run_smp_pulse():
     # Each pulse comes two clk_smp cycles after a decimated sample is complete, so that the first one
     # after the restart follows it in under 64 core cycles and only the pulse itself stops the core
 
-    # Pulse of 2 ns under four running dwells
+    # Pulse of 5 ns under four running dwells
     run.dwell(0, sats[0], s0, 2)
     run.dwell(1, sats[1], s0, 1)
     run.dwell(2, sats[2], s0, 1)
     run.dwell(3, sats[3], s0, 2)
     run.at(s0 + 1, LATE + 2)
-    run.short_reset(SMP_RST_N, 300, 2000, base=fresh_base(run, 500))
+    run.short_reset(SMP_RST_N, 300, 5000, base=fresh_base(run, 500))
     run.wait_ns(1000)
     run.read(STATUS)
     for c in range(CHANNELS):
         run.read(ch_addr(c, CH_STATUS), expect=0x4)
     run.read(SEG_COUNT, expect=s0 + 1)
 
-    # Pulse of 4.5 ns with one channel running and one armed
+    # Pulse of 6 ns with one channel running and one armed
     s1 = period_start(run, sats[1], run.chip.seg_count + 1)
     run.dwell(1, sats[1], s1, 1)
     run.dwell(2, sats[2], s1 + 2, 1, aligned=False)
     run.at(s1 + 1, LATE + 2)
-    run.short_reset(SMP_RST_N, 650, 4500, base=fresh_base(run, 500))
+    run.short_reset(SMP_RST_N, 650, 6000, base=fresh_base(run, 500))
     run.wait_ns(1000)
     run.read(STATUS)
     run.read(ch_addr(1, CH_STATUS), expect=0x4)
