@@ -107,7 +107,7 @@ $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/pdn/pdn.odb FORCE
 	$(call stamp,flow/place.tcl flow/stitch.tcl flow/spare_ties.tcl flow/ties.tcl flow/timing.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES),$(PLACE_VARS))
 
 $(BUILD_DIR)/place/place.odb: $(BUILD_DIR)/place/inputs.sha256
-	$(call run,STAGE_DIR=$(@D) $(OPENROAD) flow/place.tcl)
+	$(call run,STAGE_DIR=$(@D) openroad -exit -no_init -threads $(PLACE_CORES) flow/place.tcl)
 
 # GLOBAL ROUTE, a trial ahead of the clock tree
 $(BUILD_DIR)/groute/inputs.sha256: $(BUILD_DIR)/place/place.odb FORCE

@@ -1,5 +1,8 @@
 # GENERAL
 export NUM_CORES ?= 8
+# Placement runs at a thread count of its own: its timing-driven passes were proved against OpenSTA's
+# abort (flow/place.tcl) at this count, and the result repeats only at a fixed one
+export PLACE_CORES ?= 7
 export KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 export TECH_LEF ?= $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef

@@ -208,7 +208,10 @@ foreach adjustment $::env(GRT_ADJUSTMENTS) {
   lassign [split $adjustment :] layer value
   set_global_routing_layer_adjustment $layer $value
 }
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+# The first timing-driven pass keeps no resizer change. Keeping both, the second pass's rebuffer
+# aborted in OpenSTA's required-time search on this netlist (vector index out of range in
+# RequiredCmp::requiredsSave, at 10 and 12 threads); keeping neither cost 1 ns of placed setup.
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -keep_resize_below_overflow 0.5
 
 # SCAN CHAINS
 source flow/stitch.tcl

@@ -248,8 +248,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 # REPORT REGISTER HOPS
-# A report register's pad load goes behind a buffer beside it, so that its scan hop leaves the flop
-# itself and not the end of the pad's buffer tree
+# A report register's functional loads, its pad or the pad's buffer tree, go behind a buffer beside
+# it, so that its scan hop leaves the flop itself and not the end of that tree
 set hop_buffer [$db findMaster sg13g2_buf_4]
 set hop_count 0
 foreach inst $flops {
@@ -259,7 +259,7 @@ foreach inst $flops {
   set net [[$inst findITerm Q] getNet]
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
       lappend loads $iterm
     }
   }
@@ -279,7 +279,7 @@ foreach inst $flops {
   $buffer setPlacementStatus PLACED
   incr hop_count
 }
-puts "scan: $hop_count report registers drive their pads through a buffer"
+puts "scan: $hop_count report registers drive their loads through a buffer"
 
 # CHAIN FILE
 set lengths [lmap index [lsort -integer [array names chain]] {llength $chain($index)}]
