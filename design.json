@@ -65,7 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets,soft_report",
+      "+test=resets,soft_report,rst_pulse",
       "+test=spi,code_parts",
       "+test=bist",
       "+test=pairs",

@@ -2069,6 +2069,56 @@ def run_soft_report():
     return run
 
 
+def run_rst_pulse():
+    run = Run("rst_pulse", 26)
+    sats = [new_satellite(run, 2, sec_len=3, amplitude=0.5, doppler=1300, offset=4 * 83),
+            new_satellite(run, 2, sec_len=2, amplitude=0.5, doppler=-2100, offset=4 * 171)]
+    run.bring_up()
+    run.set_det(0x0000C000)
+    load_all(run, sats)
+    s0 = run.chip.seg_count + 2
+
+    # Raw offset 126 of a segment comes one clk_smp edge after the hand-off of its decimated sample 30.
+    # A pulse there follows an odd number of hand-offs since rst_n, so the hand-off toggle and its
+    # first core stage are at 1, and it stays clear of the next hand-off.
+
+    # Pulse of 5 ns in the middle of a dwell
+    run.dwell(0, sats[0], s0, 1, detected=True)
+    run.dwell(1, sats[1], s0 + 1, 2, bin_index=2)
+    run.at(s0 + 3, 126)
+    run.short_reset(RST_N, 1500, 5000, base=fresh_base(run, 500))
+    run.wait_ns(100)
+    run.read(SEG_COUNT, expect=0)
+    run.read(ch_addr(1, CH_STATUS), expect=0)
+    run.read(ch_addr(1, START_SEG), expect=0)
+    run.read(DET_LO, expect=0)
+    run.read(DET_HI, expect=0x0010)
+    run.read(STATUS)
+    run.read(code_addr(1, 0, 1))
+
+    # The first segments after the pulse
+    run.set_det(0x0000C000)
+    run.dwell(0, sats[0], 2, 1, bin_index=2, detected=True)
+    run.dwell(1, sats[1], 2, 1, bin_index=0, detected=True)
+
+    # Pulse of 6 ns with an armed channel
+    run.at(4, LATE)
+    run.write(ch_addr(0, START_SEG), 9)
+    run.arm(0, 3)
+    run.at(5, 126)
+    run.short_reset(RST_N, 1000, 6000, base=fresh_base(run, 500))
+    run.wait_ns(100)
+    run.read(ch_addr(0, CH_STATUS), expect=0)
+    run.read(ch_addr(0, CONFIG), expect=0)
+    run.read(ch_addr(0, START_SEG), expect=0)
+    run.read(SEG_COUNT, expect=0)
+    run.set_det(0x0000C000)
+    run.dwell(0, sats[0], 2, 1, bin_index=3, detected=True)
+    run.dwell(1, sats[1], 2, 2, bin_index=1, detected=True)
+    finish_after(run, 5)
+    return run
+
+
 # SRAM FAULT RUNS
 # The fault bench plants one fault in the chosen macro for the first BIST run. The second
 # run finds every SRAM good again and must clear the fail bit.
@@ -2109,7 +2159,8 @@ def run_bist_port_b():
 
 
 RUNS = [run_workload, run_resets, run_spi, run_bist, run_pairs, run_saturation, run_codeload, run_abort,
-        run_short, run_align, run_rounding, run_stop, run_code_parts, run_smp_pulse, run_soft_report]
+        run_short, run_align, run_rounding, run_stop, run_code_parts, run_smp_pulse, run_soft_report,
+        run_rst_pulse]
 FAULT_RUNS = [run_bist_stuck, run_bist_coupling, run_bist_decoder, run_bist_port_b]
 
 
