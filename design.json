@@ -71,7 +71,7 @@
       "+test=pairs",
       "+test=saturation",
       "+test=codeload",
-      "+test=abort,smp_pulse",
+      "+test=abort,smp_pulse,abort_order",
       "+test=short",
       "+test=align",
       "+test=rounding",

@@ -346,6 +346,7 @@ class Chip:
         self.seg_times = {}
         self.completions = []
         self.stops = []
+        self.placed_stops = []
         self.resets = []
         self.stop_writes = []
         self.det_writes = []
@@ -1183,6 +1184,22 @@ class Run:
         self.frame_end(hi + SPI_BIT)
         self.t_open = self.t
 
+    # A front-end stop after_ps past the capture of the last raw sample of channel c's newest report.
+    # That report and the stop's abort reports may leave in either order, but the note queues reports
+    # as they fall due, so the report comes before every abort or after all of them.
+    def stop_on_report(self, c, after_ps, low_ps, base):
+        report = [r for r in self.chip.reports if (r["words"][0] >> 11) & 3 == c and r["index"] is not None][-1]
+        target = self.capture[report["index"]] + after_ps
+        if target < self.t or target < report["t"] + SEG_LAT:
+            raise ModelError("placed stop before its report's last segment has completed")
+        self.wait_ns((target - self.t) // 1000)
+        count = len(self.chip.reports)
+        t_assert = self.short_reset(SMP_RST_N, 1000, low_ps, base)
+        if t_assert >= report["t"] + REPORT_LAT or len(self.chip.reports) == count:
+            raise ModelError("placed stop is past its report or aborts no dwell")
+        report["trail"] = len(self.chip.reports) - count
+        self.chip.placed_stops.append((t_assert, report))
+
     def dwell_values(self, satellite, seg, periods, phase=None, bin_index=1, bin_step=16384, wide=False):
         first = self.chip.predict_first(seg)
         pos = first + satellite.offset
@@ -1276,9 +1293,10 @@ class Run:
                         raise ModelError("write to 0x%04x at %.3f us meets a change of its channel"
                                          % (addr, w_lo / 1e6))
         pending = [(t, t + REPORT_LAT) for t, _, reported in chip.completions if reported]
+        placed = {(t, report["t"]) for t, report in chip.placed_stops}
         for t, aborts in chip.stops:
             for lo, hi in pending:
-                if aborts and lo <= t < hi:
+                if aborts and lo <= t < hi and (t, lo) not in placed:
                     raise ModelError("front-end stop at %.3f us while reports are in flight" % (t / 1e6))
         in_flight = [(lo, hi, None) for lo, hi in pending] + [(r["t"], r["t"] + REPORT_LAT, r) for r in chip.reports]
         for t_lo, t_hi, placed in [(t, t, None) for t in chip.resets] + chip.soft_resets:
@@ -1300,8 +1318,9 @@ class Run:
 
     # smp.hex packs 16 raw samples a line, sample 16 * line + k in bits 4k + 3 to 4k as
     # {smp_i, smp_q}. rpt.hex has one report a line: the index of the raw sample that closes the
-    # dwell (all ones for an abort report), then words 0 to 3. A report that a soft reset may cut
-    # short or drop has a leading digit 1.
+    # dwell (all ones for an abort report), then words 0 to 3. A leading digit holds flags: bit 0
+    # for a report that a soft reset may cut short or drop, and bits 3 to 1 for the count of next
+    # reports that this one may instead follow.
     def files(self):
         commands = ["%02x%06x%08x%08x%08x" % tuple(c) for c in self.commands]
         count = max(list(self.capture) + [0]) + 1 + 2048
@@ -1313,7 +1332,8 @@ class Run:
         reports = []
         for report in self.chip.reports:
             index = 0xFFFFFFFF if report["index"] is None else report["index"]
-            flag = "1" if report.get("cut") else ""
+            flags = (report.get("trail", 0) << 1) | (1 if report.get("cut") else 0)
+            flag = "%x" % flags if flags else ""
             reports.append(flag + "%08x" % index + "".join("%04x" % w for w in report["words"]))
         return {"cmd.hex": commands, "smp.hex": samples, "rpt.hex": reports}
 
@@ -2119,6 +2139,34 @@ def run_rst_pulse():
     return run
 
 
+def run_abort_order():
+    run = Run("abort_order", 27)
+    sats = [new_satellite(run, 2, sec_len=3, amplitude=0.5, doppler=1700, offset=4 * 19),
+            new_satellite(run, 2, sec_len=2, amplitude=0.7, doppler=300, offset=4 * 116)]
+    run.bring_up()
+    run.set_det(0x0000C000)
+    load_all(run, [sats[0]] * 3 + [sats[1]])
+    seg = run.chip.seg_count + 3
+
+    # Channel 3 ends its dwell and channels 0 to 2 are one segment into theirs when smp_rst_n pulses,
+    # 2,058 to 2,078 core cycles after the last raw sample of channel 3's dwell. The current RTL has
+    # channel 3's report due about 2,070 cycles after that sample, so the middle stops put their
+    # aborts in the queue with it.
+    for after in range(2058, 2079, 2):
+        for c in range(3):
+            run.dwell(c, sats[0], seg, 2, bin_index=c)
+        run.dwell(3, sats[1], seg, 1, bin_index=3, detected=True)
+        run.at(seg + 2, 0)
+        run.stop_on_report(3, after * CORE, 5000, fresh_base(run, 500))
+        run.wait_ns(4000)
+        run.at(run.chip.seg_count, 24)
+        seg = run.chip.seg_count + 2
+    run.read(ch_addr(0, CH_STATUS), expect=0x4)
+    run.read(ch_addr(3, CH_STATUS), expect=0x8)
+    run.end()
+    return run
+
+
 # SRAM FAULT RUNS
 # The fault bench plants one fault in the chosen macro for the first BIST run. The second
 # run finds every SRAM good again and must clear the fail bit.
@@ -2160,7 +2208,7 @@ def run_bist_port_b():
 
 RUNS = [run_workload, run_resets, run_spi, run_bist, run_pairs, run_saturation, run_codeload, run_abort,
         run_short, run_align, run_rounding, run_stop, run_code_parts, run_smp_pulse, run_soft_report,
-        run_rst_pulse]
+        run_rst_pulse, run_abort_order]
 FAULT_RUNS = [run_bist_stuck, run_bist_coupling, run_bist_decoder, run_bist_port_b]
 
 

@@ -176,6 +176,21 @@ module tb_dalhart_acq;
     return number < rpt_total && rpt_mem[number][96];
   endfunction
 
+  // A report that may instead follow the next ones carries their count in bits 99 to 97. It comes
+  // either first or after all of them, so it is moved behind them when the next one shows first.
+  task automatic allow_trail(input logic [63:0] words);
+    logic [99:0] held;
+    int          count;
+    if (rpt_count >= rpt_total) return;
+    count = int'(rpt_mem[rpt_count][99:97]);
+    if (count == 0 || rpt_count + count >= rpt_total) return;
+    if (words === rpt_mem[rpt_count][63:0] || words !== rpt_mem[rpt_count + 1][63:0]) return;
+    held = rpt_mem[rpt_count];
+    held[99:97] = 3'd0;
+    for (int k = 0; k < count; k++) rpt_mem[rpt_count + k] = rpt_mem[rpt_count + k + 1];
+    rpt_mem[rpt_count + count] = held;
+  endtask
+
   task automatic check_word();
     logic [15:0] expected;
     expected = rpt_mem[rpt_count][63 - 16 * rpt_words -: 16];
@@ -200,8 +215,9 @@ module tb_dalhart_acq;
     if (rpt_count >= rpt_total) begin
       fail($sformatf("unexpected report %04h %04h %04h %04h", rpt_buf[0], rpt_buf[1], rpt_buf[2], rpt_buf[3]));
     end
-    expected = rpt_mem[rpt_count];
     words = {rpt_buf[0], rpt_buf[1], rpt_buf[2], rpt_buf[3]};
+    allow_trail(words);
+    expected = rpt_mem[rpt_count];
     if (words !== expected[63:0]) begin
       fail($sformatf("report %0d is %04h %04h %04h %04h, expected %04h %04h %04h %04h", rpt_count,
                      words[63:48], words[47:32], words[31:16], words[15:0],
