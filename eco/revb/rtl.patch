@@ -9,7 +9,7 @@
        det_lo     <= 16'h0000;
        det_hi     <= 16'h0010;
      end else if (wr_valid & wr_global) begin
-@@ -332,7 +332,7 @@
+@@ -339,7 +339,7 @@
  
    always @(*) begin
      case (rd_addr[3:0])

@@ -8,7 +8,7 @@
    real     core_period_ns = 8.51;
    real     watchdog_ns = 5.0e6;
    realtime case_start = 0.0;
-@@ -492,9 +493,9 @@
+@@ -508,9 +509,9 @@
    task automatic load_case(input string name);
      test_name = name;
      for (int i = 0; i < CMD_WORDS; i++) cmd_mem[i] = '0;
@@ -21,7 +21,7 @@
      if (cmd_mem[0][127:120] != OP_SETUP[7:0]) fail({"no test case for ", test_name});
      pc = 0;
      rpt_count = 0;
-@@ -530,6 +531,7 @@
+@@ -546,6 +547,7 @@
    initial begin
      string names [$];
      if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
