@@ -294,10 +294,35 @@ weaknesses of the plan rather than failing cases, and stay listed.
        ``compare_data`` of code memory 2, and it stays a survivor. It is
        loaded on every edge that loads ``compare_read``, which has a
        reset, so its start value never reaches the compare. The fault
-       bench does not count at a release, where the score stays at 26 of
-       30 and 16 of 20, above the bars.
+       bench does not count at a release. Release 1.1's draw scored 26 of
+       30 and 16 of 20 there, above the bars; for the draw of the present
+       RTL see row 5.
      - test=bist_stuck, test=bist_coupling, test=bist_decoder,
        test=bist_port_b; ``compare_data`` listed as a surviving mutant
+   * - 5
+     - Three more mutants change nothing at the pins. The first flop of
+       the sample toggle synchronizer without its reset: ``rst_n`` also
+       clears the hand-off toggle, and the first ``clk_core`` edge after
+       the release loads that flop while the core's reset synchronizer
+       still holds the second one in reset. Its stale value would pass
+       only with ``test_mode`` high, where every internal reset follows
+       ``rst_n``, and func and bist tie that pin low. ``cap_first`` in the
+       combiner loaded in every cycle rather than at ``sweep_start``:
+       ``seg_first`` changes only at the segment end that raises
+       ``sweep_start`` one cycle later. Bit 3 of channel 3's segment
+       counter stuck at 1 after the increment: only the counter's return
+       to 0 is used, which comes at a dwell start, or on an idle channel
+       after 131,072 segments without one, and the next start clears the
+       flags that it touches again.
+     - minor
+     - None possible at the pins; listed as surviving mutants. The
+       general survivors of the present RTL's draw are the phase-2 test
+       of row 1, ``compare_data`` of row 4 and this synchronizer flop,
+       which leave the design's own bench at 25 of 30, one under the bar;
+       in control logic it catches 16 of 20. test=rst_pulse puts 5 and
+       6 ns ``rst_n`` pulses over a hand-off toggle at 1 and passes with
+       the synchronizer's mutant.
+     - test=rst_pulse; surviving mutants
 
 SRAM fault bench
 ----------------

@@ -344,6 +344,12 @@ and is rebuilt from the committed files.
   start value never reaches the compare. The SRAM fault bench kills the
   port-B compare and clear-phase mutants, but sign-off counts it only
   outside a release (design review, weaknesses and SRAM fault bench).
+- Mutants on the present RTL: the design's own bench catches 25 of 30
+  general mutants, one under the release bar, and 16 of 20 in control
+  logic. The three general survivors, the side-peak rule's phase-2 test,
+  `compare_data` and the first flop of the sample toggle synchronizer
+  without reset, change nothing at the pins in func and bist (design
+  review, weaknesses 1, 4 and 5), so no test can take the score to 26.
 - The trim's open-net finder reads only the SPEF, so an input pin that the
   extraction drops is still not found; sign-off's parasitics check finds
   it.
