@@ -65,13 +65,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets,soft_report",
+      "+test=resets,soft_report,rst_pulse",
       "+test=spi,code_parts",
       "+test=bist",
       "+test=pairs",
       "+test=saturation",
       "+test=codeload",
-      "+test=abort,smp_pulse",
+      "+test=abort,smp_pulse,abort_order",
       "+test=short",
       "+test=align",
       "+test=rounding",
