@@ -116,6 +116,23 @@ proc pull_macro_clock_buffers {} {
 }
 pull_macro_clock_buffers
 
+# REPORT LAUNCH CLOCK
+# The builder drives the report registers' clock mux from two places: its test input (A1) from the
+# root, and its func input through the inverter from a leaf, with a long wire on the inverter. Shift
+# then clocks the registers about 0.5 ns ahead of the rest, and the hold cells that their scan hop
+# out gets cost that hop its half period in func (-0.87 ns at global route). The test input moves to
+# the inverter's own leaf, and the inverter gets the strength for its wire.
+set launch_mux [$block findInst u_core.u_rpt_port.u_launch_mux.u_cell]
+set launch_inverter [[net_driver [[$launch_mux findITerm A0] getNet]] getInst]
+if {![string match sg13g2_inv_* [[$launch_inverter getMaster] getName]]} {
+  error "report launch clock: [$launch_inverter getName] drives the mux's func input, not an inverter"
+}
+set launch_leaf [[$launch_inverter findITerm A] getNet]
+[$launch_mux findITerm A1] disconnect
+[$launch_mux findITerm A1] connect $launch_leaf
+$launch_inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_4]
+puts "report launch clock: mux test input on [$launch_leaf getName], [$launch_inverter getName] as sg13g2_inv_4"
+
 # CLOCK LEAVES
 # Trees of fewer than 200 registers (every gated tree here) are built without sink clustering, and
 # the builder places each of their buffers one segment of its level from the parent, the segment

@@ -166,9 +166,20 @@ foreach bit {0 1 2} {
 
 # ID 0xDA1D
 # Bit 0 of the global read value, ORed with the decode of offset 0: the NAND that takes it into
-# rd_data[0] gets value | (rd_addr[3:0] == 0) from two NORs, an AOI and an inverter
-set merge [find_inst _76548_]
-set value [pin_net $merge A]
+# rd_data[0] gets value | (rd_addr[3:0] == 0) from two NORs, an AOI and an inverter. The value is
+# the output of synthesis's NAND4 _77009_ over the global registers' bit 0
+set value [pin_net [find_inst _77009_] Y]
+set merge_pins {}
+foreach iterm [$value getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend merge_pins $iterm
+  }
+}
+if {[llength $merge_pins] != 1} {
+  error "revision B: the global read value of bit 0 has [llength $merge_pins] loads, not one"
+}
+set merge_pin [lindex $merge_pins 0]
+set merge [$merge_pin getInst]
 set address {}
 foreach bit {0 1 2 3} {
   lappend address [pin_net [find_inst "u_core.u_spi_slave.rd_addr\[$bit\]_reg"] Q]
@@ -177,7 +188,7 @@ set low [new_net revb_id_offset_low]
 set high [new_net revb_id_offset_high]
 set value_n [new_net revb_id_value_n]
 set value_id [new_net revb_id_value]
-connect [pin $merge A] $value_id
+connect $merge_pin $value_id
 use_spare [free_spare sg13g2_nor2_2 $merge] [list A [lindex $address 0] B [lindex $address 1]] $low "ID offset bits 1:0"
 use_spare [free_spare sg13g2_nor2_2 $merge] [list A [lindex $address 2] B [lindex $address 3]] $high "ID offset bits 3:2"
 use_spare [free_spare sg13g2_a21oi_2 $merge] [list A1 $low A2 $high B1 $value] $value_n "ID bit 0"
