@@ -42,8 +42,9 @@ $(REVB_BUILD)/synth/synth.v: $(REVB_BUILD)/synth/inputs.sha256
 export REVB_ROUTING_LAYERS ?= Metal2-Metal3
 # Routing rounds: after a round with violations, the changed nets in them that keep part of their
 # wire are routed whole, or else the held signal nets in them are released and routed whole; a kept
-# wire that its new routes miss is routed whole too
-export REVB_ROUTE_ROUNDS ?= 4
+# wire that its new routes miss is routed whole too. Release 1.3's layout needs five: its fourth round
+# routed clean, but one new route met a kept wire off a node
+export REVB_ROUTE_ROUNDS ?= 5
 # Spares whose pins have no access past the held wires. spare_15_4's output lies under a Metal2 wire
 # of u_core.rd_data[4], which the router may not move
 export REVB_SPARE_EXCLUDE ?= spare_15_4

@@ -35,7 +35,10 @@ netlist and its RTL check against revision B's RTL.
 * ``ID`` bit 0: the NAND that takes bit 0 of the global read value into
   ``rd_data[0]`` gets ``value | (rd_addr[3:0] == 0)``, from two NOR2 on
   the offset bits, an AOI21 and an inverter. The value is 0 at offset 0
-  in revision A, so the OR changes only the ID read.
+  in revision A, so the OR changes only the ID read. On release 1.3's
+  synthesis the value is the output of the NAND4 ``_77009_`` and the
+  ECO takes its one load as that NAND (``_77010_``); release 1.1's was
+  ``_76548_``.
 
 .. list-table::
    :header-rows: 1

@@ -75,8 +75,9 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core.u_clk_rst.u_rst_core.stage1_reg", "u_core.u_clk_rst.u_rst_core.stage2_reg",
       "u_core.u_clk_rst.u_rst_smp.stage1_reg", "u_core.u_clk_rst.u_rst_smp.stage2_reg",
-      "u_core.u_clk_rst.u_rst_handoff.stage1_reg", "u_core.u_clk_rst.u_rst_handoff.stage2_reg"]
-reason = "chip reset, released through a two-flop synchronizer in the core and sample domains"
+      "u_core.u_clk_rst.u_rst_handoff.stage1_reg", "u_core.u_clk_rst.u_rst_handoff.stage2_reg",
+      "u_core.u_clk_rst.u_rst_front.stage1_reg", "u_core.u_clk_rst.u_rst_front.stage2_reg"]
+reason = "chip reset, released through a two-flop synchronizer in the core and sample domains, the core's front-end stop synchronizer included"
 
 [[crossing]]
 scheme = "other"
