@@ -1,0 +1,114 @@
+Release 1.3 build
+=================
+
+Release 1.3 mends three faults of the RTL that directed tests found at the
+chip's pins, on revision A and revision B alike. Both revisions are built
+again: revision A as a new layout from the mended RTL, and revision B as
+its metal-only change on that layout (runs/revb.rst), so the mends reach
+every revision that is released. The ECO of revision B is the only
+metal change still in use; no ECO was written for the mends themselves.
+
+THE FAULTS
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - seen at the pins
+     - cause
+     - mend
+   * - code parts 0 to 2 not refused
+     - parts written to an armed or running channel, or during BIST, left
+       ``CODE_REFUSED`` clear and went into the next word written
+     - the register file staged every part write, and only part 3 and
+       reads had a refusal
+     - a part write to a channel that is armed or running, during BIST or
+       in a soft reset's window is dropped and sets ``CODE_REFUSED``
+   * - a short ``smp_rst_n`` pulse gives no front-end stop
+     - a pulse between two rising ``clk_core`` edges restarted the sample
+       domain, but no dwell was aborted and the channels went on running
+     - the core sampled ``smp_rst_n`` as a level through a two-flop
+       synchronizer, which a pulse shorter than a core period can miss
+     - ``smp_rst_n`` clears a reset synchronizer on ``clk_core``
+       (``u_rst_front``) at once, as it clears the one on ``clk_smp``, so
+       every pulse that resets the sample domain reaches the core as a stop
+   * - ``SOFT_RESET`` changes the report pins off their launch edge
+     - ``rpt_valid`` and ``rpt_data`` fell at a rising ``clk_core`` edge,
+       one core period before the receiver's capture or at it
+     - the output registers were cleared asynchronously by the datapath
+       reset, which rises and falls on ``clk_core``
+     - the output registers clear on ``rst_n`` only and load only at their
+       launch edge (falling ``clk_core`` with ``clk_rpt`` high); in a soft
+       reset they load 0, masked by ``dp_release`` as data, so the clear
+       is a timed path and the report multicycle's reason holds for it
+
+We looked for the same causes elsewhere. No other write is staged ahead
+of its refusal (channel fields and ``CONFIG`` are refused at the write),
+``smp_rst_n`` was the only reset pin read as a level, and the report port
+was the only output that a reset other than ``rst_n`` changed. ``spi_miso``
+falls when ``spi_csn`` rises, which the interface note specifies.
+
+TESTS
+-----
+
+Each mend has a bench case that fails on the RTL before it and passes
+after it (``signoff run ... --only lock,design,bench``). A run may now
+chain cases, so the bench keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - checks
+     - before the mend
+   * - code_parts (spi)
+     - parts 0 to 2 to an armed channel and during BIST are dropped and set
+       ``CODE_REFUSED``; a later part 3 takes the last accepted parts
+     - ``read of 0002 gave 4040, expected 4050``
+   * - smp_pulse (abort)
+     - ``smp_rst_n`` pulses of 5, 6 and 7 ns between two rising ``clk_core``
+       edges abort the running dwells with abort reports and keep armed
+       channels armed
+     - ``read of 0002 gave 0f40, expected 0040``
+   * - soft_report (resets)
+     - a soft reset moved in steps of two core cycles across a report; a
+       pin monitor in every run fails any change of ``rpt_valid`` or
+       ``rpt_data`` off the falling ``clk_core`` edge with ``clk_rpt`` high
+     - ``rpt_valid or rpt_data changed off the falling clk_core edge after clk_rpt rises``
+
+Two more cases aim at surviving mutants: rst_pulse (``rst_n`` pulses of 5
+and 6 ns with the sample toggle at 1) and abort_order (front-end stops in
+the window where an abort and a normal report fall due together), which
+kills control mutant 106. The general mutants left (three) and two control
+ones change nothing at the pins in func and bist (design review,
+weaknesses), so the design's own bench catches 25 of 30 general mutants,
+one under the release bar, and 16 of 20 control ones; with the SRAM fault
+bench 27 of 30.
+
+FLOW CHANGES
+------------
+
+Three changes of the flow came with the new layout, each from a run that
+failed without it.
+
+* Placement. On the mended RTL the placer's second timing-driven pass
+  aborted inside OpenSTA (``RequiredCmp::requiredsSave``, a vector index
+  out of range in the rebuffer's required-time search), at 10 and at 12
+  threads. With no resizer change kept in either pass it ran, but placed
+  setup fell to -1.402 ns (TNS -16.98 ns). Keeping only the second pass's
+  changes (``-keep_resize_below_overflow 0.5``) ran at 7 threads and gave
+  -0.358 ns (TNS -5.49 ns), so placement now runs at ``PLACE_CORES`` = 7.
+* Report register scan hops. The report registers launch on the falling
+  edge, so their scan hops in and out have half a period in func and
+  bist. Stitching now puts them in one block between the two neighbours
+  nearest its ends, and a buffer beside each takes its functional loads,
+  so that the hop out leaves the flop ahead of the pad tree.
+* Report launch clock. The tree builder drove the launch mux's test input
+  from the root and its func input, through the inverter, from a leaf:
+  in shift the report registers were clocked 0.5 ns ahead of the rest,
+  the hold repair put two or three delay cells on each hop out, and in
+  func those hops, with the registers' clock 2.8 ns later than the mean,
+  read -0.87 ns at global route. The tree stage now moves the test input
+  to the inverter's leaf and sizes the inverter up; at the tree stage the
+  hops out read +0.70 ns in func and the registers come last in shift.

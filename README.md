@@ -19,31 +19,23 @@ straps across the SRAMs and the logic rows and the TopMetal1 and
 TopMetal2 grid, with fill and decap hidden. The routed and filled picture
 of the same layout is runs/final.png.
 
-Status: **release 1.2 (revision B) and release 1.1 (revision A) are
-signed off by their whole runs.** Revision B is a metal-only change of release 1.1: `ID`
-reads 0xDA1D and `SMP_THRESH` resets to 3, made with 10 of the 1,000
-spare gates on release 1.1's database. Its `make signoff-revb` passed
-with every own check (SIGNOFF PASS, 30 passed, frozen 11 of 11: no cell
-added, removed, resized or moved, 26 nets rerouted), and so did its
-release run (SIGNOFF PASS, 31 passed, record 18 of 18; below). Release 1.1's layout
-(commit 5fe4871) passed `make signoff` with every own check (SIGNOFF
-PASS, 29 passed) and its release run (30 passed, record 18 of 18). Both
-were built in parts on a kept build (below). One clean `make signoff`
-of release 1.1's flow from an empty `build/` (commit ee7f939) has now
-passed too (SIGNOFF PASS, 29 passed, every own check; runs/release1_1.rst,
-Clean rebuild), with a close but not identical layout. A second clean
-rebuild (commit 1da69a7) does not: its revision A reads -0.114 ns of
-setup and -0.009 ns of shift hold on two scan hops from the report port
-(runs/release1_1.rst, Second clean rebuild), so the flow does not yet
-rebuild to a signed-off layout every time. Since commit 53b6c49 revision
-B's ECO routes in rounds and releases blocking neighbours itself: on that
-rebuild it closed with a clean route, and its sign-off passed every check
-but the slack it inherits (runs/revb.rst, Routing rounds).
+Status: **release 1.3 is in sign-off; releases 1.1 and 1.2 carry three
+RTL faults.** Release 1.3 mends them (code parts 0 to 2 not refused, a
+short `smp_rst_n` pulse without a front-end stop, `SOFT_RESET` changing
+the report pins off their launch edge; runs/release1_3.rst). Revision A
+is a new layout of the mended RTL, built from an empty `build/` in one
+`make final` (commit 7e15ace): the flow's final stage reads +0.168 ns of
+setup at the slow corner and +0.054 ns of hold at the fast one. Its
+sign-off run is SIGNOFF_A_RESULT. Revision B, the same metal-only change
+as release 1.2, is built on it by the ECO of `flow/revb.mk`:
+REVB_RESULT. Releases 1.1 and 1.2 keep their layouts and verdicts below,
+with the faults.
 
 ## Releases
 
 | release | commit | layout | whole run | release run |
 |---|---|---|---|---|
+| 1.3, revisions A and B | (this section) | new layout of the mended RTL; revision B as release 1.2's ECO on it | SIGNOFF_A_ROW | not run |
 | 1.2, revision B | cf9a8ed (ECO flow 09edb5d) | release 1.1 with 10 spare gates rewired: `ID` 0xDA1D, `SMP_THRESH` reset 3; Metal1 to Metal5 and Via1 to Via4 change | SIGNOFF PASS, 30 passed, every own check passing | SIGNOFF PASS, 31 passed (at 93a8031, documents only after cf9a8ed) |
 | 1.1, revision A | 6961c50 (layout 5fe4871) | Metal5 straps across the logic; sign-off on the kit's Liberty 0.1.4 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
 | 1.0 | d32acc0 (layout b53a159) | Metal5 straps over the SRAMs only, not across the logic; sign-off on the reference flow's Liberty 0.1.3 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
@@ -51,6 +43,44 @@ but the slack it inherits (runs/revb.rst, Routing rounds).
 Release 1.0 lacks the specification's Metal5 straps across the logic and
 stays as that layout (runs/release1.rst). Full passes 4 and 5
 (runs/pass4.rst, runs/pass5.rst) led from it to release 1.1.
+
+## Release 1.3
+
+Three RTL mends, each with a bench case that fails before it and passes
+after it (runs/release1_3.rst, The faults and Tests):
+
+- a write of code parts 0 to 2 to a channel that is armed or running,
+  during BIST or in a soft reset's window, is dropped and sets
+  `CODE_REFUSED`, as part 3 and reads already were;
+- `smp_rst_n` clears a reset synchronizer on `clk_core` at once, so a
+  pulse of any length that resets the sample domain gives the core a
+  front-end stop;
+- the report registers clear on `rst_n` only and load only at their
+  launch edge, a soft reset's clear included, so the report multicycle's
+  reason holds for every path it covers.
+
+The flow changed with the new layout (runs/release1_3.rst, Flow
+changes): placement keeps only the second timing-driven pass's resizer
+changes and runs at 7 threads, since keeping both aborted OpenSTA on the
+mended RTL; the report registers shift as one block and drive their
+loads through a buffer, so their scan hop out leaves the flop; and the
+tree stage takes the report launch mux's test input from the func
+inverter's leaf, which removed the shift hold cells that had cost that
+hop its half period. The hop that failed the second clean rebuild
+(-0.114 ns) reads +0.70 ns at the tree stage.
+
+| stage, revision A | figure |
+|---|---|
+| place | WNS -0.382 ns, TNS -5.61 ns (7 threads) |
+| tree | -0.034 ns |
+| global route, after repair | -1.296 ns; 5 extra iterations, overflow 0 |
+| routed, before the ECO | -2.095 ns (997 slow drivers) |
+| after the ECO and trim, extracted | setup +0.168 ns slow, hold +0.054 ns fast |
+| stage times at 12 threads | cts 94 s, grt 1,902, route 1,382, eco 3,210, trim 1,987, final 47 |
+
+The `ID` values stay those of the specification's register map, 0xDA1C
+and 0xDA1D, so a host cannot tell release 1.3 from releases 1.1 and 1.2
+by `ID`.
 
 ## Release 1.2 (revision B)
 
@@ -267,6 +297,13 @@ and is rebuilt from the committed files.
 
 ## Closed
 
+- The three RTL faults of releases 1.1 and 1.2 are mended in the RTL,
+  each with a bench case that fails without the mend; the bench's pin
+  monitor checks in every run that the report pins change only at their
+  launch edge.
+- The report registers' scan hops out (the second clean rebuild's
+  misses) are taken from the flop with a balanced shift clock (release
+  1.3).
 - Release 1.2, revision B: a metal-only ECO on release 1.1's database
   with 10 spare gates, at SIGNOFF PASS with every own check, no cell
   added, removed, resized or moved, equivalence proved against the
@@ -315,15 +352,23 @@ and is rebuilt from the committed files.
   (commit ee7f939, setup +0.047 ns, hold +0.056 ns), but its layout is
   close to release 1.1's, not the same: placement does not repeat to the
   digit at 12 threads (TNS -7.815, -7.827 and -7.867 ns in three builds).
-- A second clean rebuild of release 1.1's flow misses sign-off: setup
-  -0.114 ns (func and bist, slow) from `u_rpt_port.rpt_data[5]_reg` to a
-  scan input of channel 0's pilot collar, and shift hold -0.009 ns (fast)
-  on a like hop into the data collar. The report registers launch on the
-  falling edge, and the scan load sits at the end of the report pad's
-  buffer tree. The three rebuilds read +0.112, +0.047 and -0.114 ns; the
-  fix (the scan hop taken ahead of the pad tree, or another chain order)
-  is not made. Revision A of that rebuild was not signed off on its own;
-  revision B on it failed only slack (these paths) and record.
+- A second clean rebuild of release 1.1's flow missed sign-off on two scan
+  hops out of the report registers (-0.114 ns setup, -0.009 ns shift
+  hold). Release 1.3's flow changes the chain order, the buffering and the
+  launch clock behind those hops (above); one build of it has been made,
+  so its repeatability is not shown.
+- Release 1.3's timing comes from the ECO stage: routed setup read
+  -2.095 ns before it (997 slow drivers), against -0.882 ns at global
+  route on release 1.1. The ECO took 53 min.
+- The sign-off checklist (doc/signoff.rst) and the integration notes
+  still give release 1.1's figures; release 1.3's are in this README and
+  runs/release1_3.rst.
+- Release runs (`--release`) of release 1.3 were not run. Their mutant bar
+  would fail: the design's own bench catches 25 of 30 general mutants on
+  the mended RTL, one under 85% (below).
+- The interface note says no report is sent for a stopped dwell; a
+  `STOP` that comes after the channel's window has ended but before its
+  report is out still lets the report out.
 - The trim still touches four classes in release 1.1: one open tie net
   (the extraction effect above; it moves the tie cell), two SRAM inputs
   over the ECO's slew bound after the ECO's diode rounds, 16 cells sized
