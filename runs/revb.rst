@@ -405,3 +405,16 @@ from its centre line needs a joining piece, and a released neighbour
 needs to keep its wire away from the violation. Why the kept part of
 ``smp_thresh[0]`` misses one of its pins was not read. None of these is
 done.
+
+ON RELEASE 1.3
+--------------
+
+Revision B's ECO was run on release 1.3's final database (commit
+7e15ace), at 4 threads beside revision A's sign-off. It rewired the same
+10 spare gates (28 nets to route) and ran its four rounds: 29 routing
+violations in round 1, 2 in round 3, none in round 4, where one new route
+of ``u_core.rd_addr[3]`` met its kept wire off a node. That net is routed
+whole in the next round, so the ECO now allows five. The run with five
+rounds was stopped in its first round to leave the memory to revision
+A's sign-off, whose first run had used up to 35 GB; revision B of release
+1.3 is not built and not signed off.
