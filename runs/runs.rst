@@ -523,3 +523,12 @@ Area is the core.
      - 0
      - pass; SIGNOFF FAIL, 28 passed, failed slack and record; route clean after 4 rounds
      - 5.85
+   * - release 1.3, revision A, make final from an empty build (Release 1.3 build)
+     - 7e15ace
+     - final
+     - +0.168 (extracted, flow's final stage)
+     - 0
+     - +0.054 (fast)
+     - 0, 5 extra iterations in the first route
+     - sign-off at 3429bf0: every finished check passed, DRC not finished
+     - 5.85
