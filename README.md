@@ -27,10 +27,11 @@ is a new layout of the mended RTL, built from an empty `build/` in one
 `make final` (commit 7e15ace): the flow's final stage reads +0.168 ns of
 setup at the slow corner and +0.054 ns of hold at the fast one. Its
 sign-off run (`make signoff-reva NUM_CORES=10 SIGNOFF_FLAGS=--record`
-at commit 3429bf0) passed every check it had finished when this was
-written, LVS (23 of 23), routing, slack (57 of 57), crossings, equiv and
-gatesim included; its DRC was still running, so release 1.3 is not yet
-signed off and runs/signoff.csv is not renewed. Revision B, the same metal-only change
+at commit 3429bf0) ended SIGNOFF FAIL, 28 passed, failed drc (3 of 4
+items, cause not yet read); LVS 23 of 23, routing, slack 57 of 57,
+crossings, equiv and gatesim passed. Our own utilization check failed too
+(54.0% against 53 +- 1). Release 1.3 is not signed off, and
+runs/signoff.csv is not renewed. Revision B, the same metal-only change
 as release 1.2, is to be built on it by the ECO of `flow/revb.mk`; its
 first run needed a fifth routing round, and the run with five was stopped
 for memory (runs/revb.rst, On release 1.3), so revision B of release 1.3
@@ -41,7 +42,7 @@ with the faults.
 
 | release | commit | layout | whole run | release run |
 |---|---|---|---|---|
-| 1.3, revisions A and B | (this section) | new layout of the mended RTL; revision B as release 1.2's ECO on it | revision A: every check but DRC passed, DRC not finished; revision B not built | not run |
+| 1.3, revisions A and B | (this section) | new layout of the mended RTL; revision B as release 1.2's ECO on it | revision A: SIGNOFF FAIL, 28 passed, failed drc; utilization check 54.0%; revision B not built | not run |
 | 1.2, revision B | cf9a8ed (ECO flow 09edb5d) | release 1.1 with 10 spare gates rewired: `ID` 0xDA1D, `SMP_THRESH` reset 3; Metal1 to Metal5 and Via1 to Via4 change | SIGNOFF PASS, 30 passed, every own check passing | SIGNOFF PASS, 31 passed (at 93a8031, documents only after cf9a8ed) |
 | 1.1, revision A | 6961c50 (layout 5fe4871) | Metal5 straps across the logic; sign-off on the kit's Liberty 0.1.4 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
 | 1.0 | d32acc0 (layout b53a159) | Metal5 straps over the SRAMs only, not across the logic; sign-off on the reference flow's Liberty 0.1.3 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
