@@ -17,6 +17,11 @@ TILE = 100.0
 # its 60% maximum
 LAYERS = (("Metal1", 8, False, (1.0,)), ("Metal2", 10, True, (3.0, 1.0)), ("Metal3", 30, False, (3.0, 1.0)),
           ("Metal4", 50, True, (1.0,)), ("Metal5", 67, False, (1.0,)))
+# Layers whose strips between wires are filled whole before the lattices. Release 1.3's ECO buffering
+# left one 800 um window over the logic at 24.87% Metal2 against 25%: a 1 um lattice shape takes
+# little of a free strip 1 to 5 um wide, the strip itself takes it all (39.4% in that window)
+STRIP_LAYERS = (10,)
+GRID = 0.005
 TRACK_X = 0.48
 TRACK_Y = 0.42
 # Lattice offsets from a track that leave 0.54 um to a wire of 0.2 um on either side
@@ -31,7 +36,16 @@ def micron(value):
 def on_grid(value):
     # the kit's drawing grid is 5 nm: lattice phases off it gave 60,000 Offgrid markers on Metal2
     # and Metal3
-    return round(round(value / 0.005) * 0.005, 3)
+    return round(round(value / GRID) * GRID, 3)
+
+
+def grid_box(box, outward):
+    grid = micron(GRID)
+    if outward:
+        return pya.Box(box.left // grid * grid, box.bottom // grid * grid,
+                       -(-box.right // grid) * grid, -(-box.top // grid) * grid)
+    return pya.Box(-(-box.left // grid) * grid, -(-box.bottom // grid) * grid,
+                   box.right // grid * grid, box.top // grid * grid)
 
 
 def region(number, datatype, box):
@@ -68,21 +82,47 @@ def corners(tile, pitch_x, pitch_y, phase_x, phase_y):
     return points
 
 
+def opening(shapes, width):
+    # square corners kept, so Manhattan shapes stay Manhattan and on the grid
+    return shapes.sized(-micron(width / 2)).sized(micron(width / 2))
+
+
+def strips(free):
+    # STRIPS
+    # Free area too narrow for a 5 um square, taken whole where 1 um wide or more: its shapes stay
+    # within the kit's 1 to 5 um width. Corner to corner spaces and widths under the kit's
+    # (Euclidean) are cut out as boxes on the grid, and what still fails after three cuts is dropped
+    shapes = opening(free - opening(free, 5.0).sized(micron(SPACE)), 1.0)
+    for attempt in range(4):
+        found = shapes.space_check(micron(SPACE)).extents() + shapes.width_check(micron(1.0)).extents()
+        if found.is_empty():
+            return shapes
+        cuts = pya.Region([grid_box(polygon.bbox(), True) for polygon in found.each()])
+        if attempt == 3:
+            return shapes - shapes.interacting(cuts)
+        shapes = opening(shapes - cuts.sized(micron(0.5)), 1.0)
+
+
 def fill_tile(job):
     number, vertical, lengths, box = job
     tile = pya.Box(*box)
     near = tile.enlarged(micron(2.0), micron(2.0))
     # half the spacing in from the tile's edges, so shapes of neighbouring tiles keep it too
-    core = tile.enlarged(-micron(SPACE / 2), -micron(SPACE / 2))
+    core = grid_box(tile.enlarged(-micron(SPACE / 2), -micron(SPACE / 2)), False)
     free = (inside & pya.Region(core)) - region(number, 0, near).sized(micron(SPACE)) \
         - region(number, 23, near) - region(number, 24, near) \
         - region(26, 0, near).sized(micron(1.0)) - region(160, 0, near) - corner_cells
     shapes = []
+    polygons = []
+    if number in STRIP_LAYERS:
+        found = strips(free)
+        polygons = [polygon.to_s() for polygon in found.each()]
+        free -= found.sized(micron(SPACE))
     for width, height, pitch_x, pitch_y, phases_x, phases_y in lattices(vertical, lengths):
         for phase_x in phases_x:
             for phase_y in phases_y:
                 if free.is_empty():
-                    return shapes
+                    return shapes, polygons
                 # lower-left corners at which the shape fits
                 fits = free.sized(-micron(width / 2), -micron(height / 2), 2).moved(
                     -micron(width / 2), -micron(height / 2))
@@ -94,7 +134,7 @@ def fill_tile(job):
                     placed.insert(pya.Box(*shape))
                     shapes.append(shape)
                 free -= placed.sized(micron(SPACE))
-    return shapes
+    return shapes, polygons
 
 
 started = time.time()
@@ -121,7 +161,11 @@ with multiprocessing.get_context("fork").Pool(processes) as pool:
         layer_started = time.time()
         count = 0
         jobs = [(number, vertical, lengths, tile) for tile in tiles]
-        for boxes in pool.imap(fill_tile, jobs, chunksize=4):
+        strip_cell = layout.create_cell(f"{name}_FILL_STRIPS")
+        for boxes, polygons in pool.imap(fill_tile, jobs, chunksize=4):
+            for polygon in polygons:
+                strip_cell.shapes(layout.layer(number, 22)).insert(pya.Polygon.from_s(polygon))
+            count += len(polygons)
             for left, bottom, right, top_edge in boxes:
                 key = (number, right - left, top_edge - bottom)
                 if key not in fill_cells:
@@ -130,6 +174,7 @@ with multiprocessing.get_context("fork").Pool(processes) as pool:
                     fill_cells[key] = cell.cell_index()
                 top.insert(pya.CellInstArray(fill_cells[key], pya.Trans(pya.Vector(left, bottom))))
             count += len(boxes)
+        top.insert(pya.CellInstArray(strip_cell.cell_index(), pya.Trans()))
         area = pya.Region(top.begin_shapes_rec(layout.layer(number, 22))).area() * dbu * dbu
         print(f"metal fill: {name} {count} shapes over {area / 1e6:.2f} mm2 in "
               f"{time.time() - layer_started:.0f} s", flush=True)
