@@ -87,20 +87,36 @@ def opening(shapes, width):
     return shapes.sized(-micron(width / 2)).sized(micron(width / 2))
 
 
+def cut(shapes):
+    # Sign-off holds each fill shape's box to 5 um on both sides (MFil.a2), so strips are cut every
+    # 5 um, from each shape's own corner, by a gap of the spacing
+    gaps = pya.Region()
+    length, pitch, gap = micron(5.0), micron(5.0 + SPACE), micron(SPACE)
+    for polygon in shapes.each():
+        box = polygon.bbox()
+        for y in range(box.bottom + length, box.top, pitch):
+            gaps.insert(pya.Box(box.left, y, box.right, y + gap))
+        for x in range(box.left + length, box.right, pitch):
+            gaps.insert(pya.Box(x, box.bottom, x + gap, box.top))
+    return opening(shapes - gaps, 1.0)
+
+
 def strips(free):
     # STRIPS
-    # Free area too narrow for a 5 um square, taken whole where 1 um wide or more: its shapes stay
-    # within the kit's 1 to 5 um width. Corner to corner spaces and widths under the kit's
-    # (Euclidean) are cut out as boxes on the grid, and what still fails after three cuts is dropped
-    shapes = opening(free - opening(free, 5.0).sized(micron(SPACE)), 1.0)
+    # Free area too narrow for a 5 um square, taken whole where 1 um wide or more, in pieces of 1
+    # to 5 um. Corner to corner spaces and widths under the kit's (Euclidean) are cut out as boxes
+    # on the grid, and what still fails after three cuts is dropped
+    shapes = cut(opening(free - opening(free, 5.0).sized(micron(SPACE)), 1.0))
     for attempt in range(4):
         found = shapes.space_check(micron(SPACE)).extents() + shapes.width_check(micron(1.0)).extents()
         if found.is_empty():
-            return shapes
+            break
         cuts = pya.Region([grid_box(polygon.bbox(), True) for polygon in found.each()])
         if attempt == 3:
-            return shapes - shapes.interacting(cuts)
+            shapes -= shapes.interacting(cuts)
+            break
         shapes = opening(shapes - cuts.sized(micron(0.5)), 1.0)
+    return shapes.with_bbox_max(0, micron(5.0) + 1)
 
 
 def fill_tile(job):
