@@ -112,3 +112,96 @@ failed without it.
   read -0.87 ns at global route. The tree stage now moves the test input
   to the inverter's leaf and sizes the inverter up; at the tree stage the
   hops out read +0.70 ns in func and the registers come last in shift.
+
+SIGN-OFF OF REVISION A
+----------------------
+
+The first whole run (``make signoff-reva NUM_CORES=10
+SIGNOFF_FLAGS=--record``, commit 3429bf0, on the build of 7e15ace) passed
+every check but one:
+
+::
+
+   FAIL  drc          3 of 4 items passed, 5624 s
+   rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler
+   coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+   window_bbox_um (400.000,1200.000) - (1200.000,2000.000)
+   ratio_percent 24.874, area_gap_um2 805.317
+
+That window lies over the west logic. Its drawn Metal2 covers 14.3% and
+our fill 10.5%. Over a 100 um square there the free area (0.44 um clear of
+Metal2) was 29.8% and the part of it 1 um wide or more 19.8%, of which
+the fill's 1 um lattice took 7.1%: between vertical wires the free strips
+are 1 to 2 um wide, and a lattice shape of 1 um leaves the rest. Finer
+lattice phases or the kit's 0.42 um spacing gave 25.1 to 25.3%.
+
+The fill now takes Metal2's free strips whole before the lattices: the
+free area that no 5 um square fits, opened to 1 um, cut into pieces of
+at most 5 um a side (the kit's Metal2 filler width is 1 to 5 um, and
+sign-off holds each shape's box to 5 um), with spaces and widths under
+the kit's cut out. The first version left the strips uncut; its run
+(commit 3808aed) failed M2Fil.a2 with 21,072 markers (SIGNOFF FAIL, 28
+passed, drc 3 of 4 items), and the pieces followed in 46314f6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fill
+     - Metal2, die
+     - worst 800 um window
+   * - lattice only (3429bf0)
+     - 43.08%
+     - 24.87% at (400, 1200)
+   * - whole strips (3808aed)
+     - 48.62%
+     - 39.39% at (400, 1200)
+   * - strips in pieces of 5 um (46314f6)
+     - 47.62%
+     - 36.82% at (400, 1200)
+
+The last two rows are our own count on the GDS, in 100 um tiles (the die
+figure agrees with sign-off's density table for the lattice). Metal2
+stays under its 60% maximum, and the other layers are unchanged.
+
+UTILIZATION
+-----------
+
+Our floorplan check fails on revision A's final database: 54.035% of the
+core in macros and cells other than fill and decap, against 53 +- 1,
+0.035 points or about 2,050 um2 over. We counted each stage's database
+of the build of 7e15ace with the check's own rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - utilization
+     - buffers, inverters and delay cells (um2)
+     - diodes (um2)
+   * - place
+     - 52.155%
+     - 96,443
+     - 0
+   * - tree
+     - 53.160%
+     - 155,207
+     - 0
+   * - global route, after repair
+     - 53.579%
+     - 177,300
+     - 1,698
+   * - ECO
+     - 54.031%
+     - 200,261
+     - 5,166
+   * - trim, final
+     - 54.035%
+     - 200,444
+     - 5,198
+
+The plan allowed 30% of growth over the synthesized cells and the layout
+took 35%; the ECO's buffering of 997 slow drivers (+22,961 um2) and its
+637 diodes (+3,468 um2) carried it past the limit. The outline is fixed,
+so only smaller repair mends it: the ECO and every stage after it, and
+both revisions' sign-off, would run again. That is not done in release
+1.3, and the check stays failed.

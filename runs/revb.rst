@@ -418,3 +418,13 @@ whole in the next round, so the ECO now allows five. The run with five
 rounds was stopped in its first round to leave the memory to revision
 A's sign-off, whose first run had used up to 35 GB; revision B of release
 1.3 is not built and not signed off.
+
+The five-round run was made at commit 3429bf0's ECO (``make revb-final
+NUM_CORES=8``, alone on the machine). Its rounds read 29, 4, 2, 0 and 0
+routing violations; round 4's clean route again met
+``u_core.rd_addr[3]``'s kept wire off a node, so round 5 routed that net
+whole, and its new routes met the 7 kept wires. 36 changed nets were
+joined into the database, 7 with part of their old wire, and 15 were
+routed whole. The ECO took 2,723 s. The final stage reads setup
++0.168 ns at the slow corner and hold +0.054 ns at the fast one, the
+same as revision A, since no changed net lies on a worst path.
