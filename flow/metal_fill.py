@@ -92,7 +92,7 @@ def cut(shapes):
     # 5 um, from each shape's own corner, by a gap of the spacing
     gaps = pya.Region()
     length, pitch, gap = micron(5.0), micron(5.0 + SPACE), micron(SPACE)
-    for polygon in shapes.each():
+    for polygon in shapes.each_merged():
         box = polygon.bbox()
         for y in range(box.bottom + length, box.top, pitch):
             gaps.insert(pya.Box(box.left, y, box.right, y + gap))
@@ -116,7 +116,8 @@ def strips(free):
             shapes -= shapes.interacting(cuts)
             break
         shapes = opening(shapes - cuts.sized(micron(0.5)), 1.0)
-    return shapes.with_bbox_max(0, micron(5.0) + 1)
+    return pya.Region([polygon for polygon in shapes.each_merged()
+                       if max(polygon.bbox().width(), polygon.bbox().height()) <= micron(5.0)])
 
 
 def fill_tile(job):
@@ -132,7 +133,7 @@ def fill_tile(job):
     polygons = []
     if number in STRIP_LAYERS:
         found = strips(free)
-        polygons = [polygon.to_s() for polygon in found.each()]
+        polygons = [polygon.to_s() for polygon in found.each_merged()]
         free -= found.sized(micron(SPACE))
     for width, height, pitch_x, pitch_y, phases_x, phases_y in lattices(vertical, lengths):
         for phase_x in phases_x:
