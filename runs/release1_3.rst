@@ -141,7 +141,14 @@ at most 5 um a side (the kit's Metal2 filler width is 1 to 5 um, and
 sign-off holds each shape's box to 5 um), with spaces and widths under
 the kit's cut out. The first version left the strips uncut; its run
 (commit 3808aed) failed M2Fil.a2 with 21,072 markers (SIGNOFF FAIL, 28
-passed, drc 3 of 4 items), and the pieces followed in 46314f6.
+passed, drc 3 of 4 items), and the pieces followed in 46314f6. Its run
+left 303 M2Fil.a2 markers (SIGNOFF FAIL, 28 passed, drc 3 of 4 items):
+the strips were cut from each raw polygon's box, and raw polygons of one
+merged shape took different cut phases, so some merged pieces reached
+6.8 um; our filter of the pieces (KLayout's ``with_bbox_max`` with two
+arguments, which reads the second as an inverse flag) let them pass. Since
+28acc59 the cuts follow each merged shape's box and every piece is held
+to 5 um by its own box.
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +165,9 @@ passed, drc 3 of 4 items), and the pieces followed in 46314f6.
    * - strips in pieces of 5 um (46314f6)
      - 47.62%
      - 36.82% at (400, 1200)
+   * - pieces cut by the merged shape (28acc59)
+     - see below
+     - 36.75% at (400, 1200)
 
 The last two rows are our own count on the GDS, in 100 um tiles (the die
 figure agrees with sign-off's density table for the lattice). Metal2

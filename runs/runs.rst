@@ -530,5 +530,23 @@ Area is the core.
      - 0
      - +0.054 (fast)
      - 0, 5 extra iterations in the first route
-     - sign-off at 3429bf0: every finished check passed, DRC not finished
+     - sign-off at 3429bf0: M2Fil.h, one window at 24.874%; every other check passed
+     - 5.85
+   * - release 1.3, revision A, GDS with Metal2 strip fill, make signoff-reva (Release 1.3 build, Sign-off of revision A)
+     - 3808aed; 46314f6
+     - signoff
+     - +0.168
+     - 0
+     - +0.054 (fast)
+     - 0
+     - M2Fil.a2: 21,072; then 303; every other check passed
+     - 5.85
+   * - revision B's ECO on release 1.3, five rounds, make revb-final revb-gds revb-views (Revision B ECO, On release 1.3)
+     - 3429bf0 (ECO), GDS of 28acc59
+     - final
+     - +0.168
+     - 0
+     - +0.054 (fast)
+     - 0 (changed nets alone)
+     - route clean in round 5; sign-off not run
      - 5.85
