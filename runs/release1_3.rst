@@ -166,10 +166,10 @@ to 5 um by its own box.
      - 47.62%
      - 36.82% at (400, 1200)
    * - pieces cut by the merged shape (28acc59)
-     - see below
+     - 47.60%
      - 36.75% at (400, 1200)
 
-The last two rows are our own count on the GDS, in 100 um tiles (the die
+The last three rows are our own count on the GDS, in 100 um tiles (the die
 figure agrees with sign-off's density table for the lattice). Metal2
 stays under its 60% maximum, and the other layers are unchanged.
 
