@@ -169,6 +169,12 @@ to 5 um by its own box.
      - 47.60%
      - 36.75% at (400, 1200)
 
+The run with the fill of 28acc59 (commit 632f94d) ended SIGNOFF PASS,
+29 passed: DRC 3 of 3 items with no marker outside the kit's pad cells,
+LVS 23 of 23, setup +0.168 ns at the slow corner, hold +0.054 ns at the
+fast one, clock slew 56.6 ps, IR drop 0.507%, 84.24 mW at the workload.
+Every own check passed but utilization (below).
+
 The last three rows are our own count on the GDS, in 100 um tiles (the die
 figure agrees with sign-off's density table for the lattice). Metal2
 stays under its 60% maximum, and the other layers are unchanged.

@@ -550,3 +550,12 @@ Area is the core.
      - 0 (changed nets alone)
      - route clean in round 5; sign-off not run
      - 5.85
+   * - release 1.3, revision A, fill of 28acc59, make signoff-reva (Release 1.3 build, Sign-off of revision A)
+     - 632f94d
+     - signoff
+     - +0.168
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0; SIGNOFF PASS, 29 passed
+     - 5.85

@@ -20,33 +20,31 @@ the logic rows and the TopMetal1 and TopMetal2 grid, with fill and decap
 hidden. The routed picture of the same layout is runs/final.png
 (`make image-final`).
 
-Status: **release 1.3 is in sign-off; releases 1.1 and 1.2 carry three
+Status: **release 1.3 revision A is at SIGNOFF PASS (29 passed); its
+revision B is built but not signed off; releases 1.1 and 1.2 carry three
 RTL faults.** Release 1.3 mends them (code parts 0 to 2 not refused, a
 short `smp_rst_n` pulse without a front-end stop, `SOFT_RESET` changing
 the report pins off their launch edge; runs/release1_3.rst). Revision A
 is a new layout of the mended RTL, built from an empty `build/` in one
-`make final` (commit 7e15ace): setup +0.168 ns at the slow corner and
-hold +0.054 ns at the fast one, extracted. Three whole sign-off runs of
-it (`make signoff-reva NUM_CORES=10 SIGNOFF_FLAGS=--record`) each ended
-SIGNOFF FAIL with 28 checks passed and DRC alone failing, on the Metal2
-fill: one 800 um window at 24.87% against 25% (commit 3429bf0), then
-fill shapes over the kit's 5 um (3808aed: 21,072 markers; 46314f6: 303).
-The fill of 28acc59 takes the free strips between wires in pieces of at
-most 5 um (worst window 36.75%); its sign-off run is the one that
-decides revision A (runs/release1_3.rst, Sign-off of revision A). LVS 23
-of 23, routing, slack 57 of 57, crossings, equiv and gatesim passed in
-each run. Our own utilization check fails (54.035% against 53 +- 1) and
-is not mended in release 1.3. Revision B, the same metal-only change as
-release 1.2, is built on revision A by the ECO of `flow/revb.mk` (five
-routing rounds, routed clean; runs/revb.rst, On release 1.3); its
-sign-off run is not made yet. runs/signoff.csv is not renewed. Releases
-1.1 and 1.2 keep their layouts and verdicts below, with the faults.
+`make final` (commit 7e15ace), with the GDS's Metal2 fill of commit
+28acc59. Its whole run (`make signoff-reva NUM_CORES=10
+SIGNOFF_FLAGS=--record`, commit 632f94d) ended SIGNOFF PASS, 29 passed:
+setup +0.168 ns (slow), hold +0.054 ns (fast), DRC 0 markers, LVS 23 of
+23, IR 0.507%, 84.24 mW at the workload; runs/signoff.csv is its record.
+Three runs before it failed DRC alone, on the Metal2 fill (runs/release1_3.rst,
+Sign-off of revision A). Our own utilization check fails (54.035% against
+53 +- 1) and is not mended in release 1.3; every other own check passed.
+Revision B, the same metal-only change as release 1.2, is built on
+revision A by the ECO of `flow/revb.mk` (five routing rounds, routed
+clean; runs/revb.rst, On release 1.3); its sign-off run is not made.
+Releases 1.1 and 1.2 keep their layouts and verdicts below, with the
+faults.
 
 ## Releases
 
 | release | commit | layout | whole run | release run |
 |---|---|---|---|---|
-| 1.3, revisions A and B | (this section) | new layout of the mended RTL; revision B as release 1.2's ECO on it | revision A: SIGNOFF FAIL, 28 passed, failed drc (Metal2 fill) at 3429bf0, 3808aed and 46314f6; run of 28acc59 in progress; utilization check 54.035%; revision B built, not signed off | not run |
+| 1.3, revisions A and B | (this section) | new layout of the mended RTL; revision B as release 1.2's ECO on it | revision A: SIGNOFF PASS, 29 passed (632f94d, fill of 28acc59), utilization check failing (54.035%); three earlier runs failed DRC on the fill; revision B built, not signed off | not run |
 | 1.2, revision B | cf9a8ed (ECO flow 09edb5d) | release 1.1 with 10 spare gates rewired: `ID` 0xDA1D, `SMP_THRESH` reset 3; Metal1 to Metal5 and Via1 to Via4 change | SIGNOFF PASS, 30 passed, every own check passing | SIGNOFF PASS, 31 passed (at 93a8031, documents only after cf9a8ed) |
 | 1.1, revision A | 6961c50 (layout 5fe4871) | Metal5 straps across the logic; sign-off on the kit's Liberty 0.1.4 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
 | 1.0 | d32acc0 (layout b53a159) | Metal5 straps over the SRAMs only, not across the logic; sign-off on the reference flow's Liberty 0.1.3 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
@@ -100,7 +98,7 @@ Sign-off of revision A (runs/release1_3.rst, Sign-off of revision A):
 | 3429bf0 | lattice only | SIGNOFF FAIL, 28 passed; drc: M2Fil.h, one 800 um window at 24.874% of Metal2 |
 | 3808aed | free strips whole | SIGNOFF FAIL, 28 passed; drc: M2Fil.a2, 21,072 fill shapes over 5 um |
 | 46314f6 | strips cut by raw polygon | SIGNOFF FAIL, 28 passed; drc: M2Fil.a2, 303 shapes |
-| 28acc59 | strips cut by merged shape | in progress |
+| 632f94d (fill of 28acc59) | strips cut by merged shape | SIGNOFF PASS, 29 passed; DRC 3 of 3 items, 0 markers |
 
 Revision B on release 1.3 (runs/revb.rst, On release 1.3): the ECO's five
 routing rounds read 29, 4, 2, 0 and 0 violations and routed clean (2,723 s
@@ -359,9 +357,8 @@ and is rebuilt from the committed files.
 
 ## Open
 
-- Release 1.3 is not signed off: revision A's run with the fill of
-  28acc59 decides it, and revision B's run (`make signoff-revb`) is not
-  made.
+- Release 1.3 revision B is not signed off: its run (`make
+  signoff-revb`) is not made, so release 1.3 is not released.
 - Our utilization check fails on release 1.3 revision A: 54.035% against
   53 +- 1 (runs/release1_3.rst, Utilization). The ECO's buffering of 997
   slow drivers and its 637 diodes took the cells 35% over synthesis,
