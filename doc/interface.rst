@@ -424,8 +424,10 @@ completed. A ``START_SEG`` that has already passed is met again only after
 ``SEG_COUNT`` wraps.
 
 ``STOP`` ends a running dwell at once, and clears ``ARM``; no report is sent
-for it. ``STOP`` while the channel shows running, also after its report is
-out, clears running without setting ``DONE``.
+for it. A ``STOP`` that takes effect after the channel's window in the sweep
+of the dwell's last segment still lets that report out. ``STOP`` while the
+channel shows running, also after its report is out, clears running without
+setting ``DONE``.
 
 Within a dwell, segment t (t = 0 at the first) lies in code period q = t /
 ``PERIOD_SEGS`` at segment k = t mod ``PERIOD_SEGS`` of that period. The host
@@ -624,7 +626,8 @@ Requests that meet
      - accepted; the next dwell starts at ``START_SEG`` once the running
        dwell has ended
    * - ``STOP`` while armed or running
-     - the channel goes idle at once, without a report
+     - the channel goes idle at once, without a report unless its window
+       in the sweep of the dwell's last segment has ended
    * - ``BIST_START`` during a search or during BIST
      - refused, ``BIST_REFUSED`` set
    * - ``ARM`` during BIST

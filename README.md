@@ -398,9 +398,6 @@ and is rebuilt from the committed files.
 - Release runs (`--release`) of release 1.3 were not run. Their mutant bar
   would fail: the design's own bench catches 25 of 30 general mutants on
   the mended RTL, one under 85% (below).
-- The interface note says no report is sent for a stopped dwell; a
-  `STOP` that comes after the channel's window has ended but before its
-  report is out still lets the report out.
 - The trim still touches four classes in release 1.1: one open tie net
   (the extraction effect above; it moves the tie cell), two SRAM inputs
   over the ECO's slew bound after the ECO's diode rounds, 16 cells sized
