@@ -268,8 +268,8 @@ runs first and extracts the routed wires once with the kit's extraction
 rules. The rules are nominal, so the typical SPEF is that extraction, and
 the slow and fast SPEF carry it with the capacitance scaled by 1.12 and
 0.88 (``RC_SLOW_CAP_FACTOR`` and ``RC_FAST_CAP_FACTOR``), which is how the
-final stage and sign-off time those corners. The views of release 1.1
-took 155 s at 12 threads.
+final stage and sign-off time those corners. The views of release 1.3
+revision A took 164 s at 10 threads.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +332,8 @@ same case values and budgets as func, so its SDC is the same file in
 content. The shift SDC has one clock, ``clk_core`` at 50 ns, with the
 tester budgets of 25 ns on every port.
 
-What we ran on the views of release 1.1 (commit 5fe4871):
+What we ran on the views of release 1.3 revision A (layout of commit
+7e15ace, views at 632f94d):
 
 .. list-table::
    :header-rows: 1
@@ -342,14 +343,14 @@ What we ran on the views of release 1.1 (commit 5fe4871):
      - result
    * - timing models
      - the session's own timing at its corner, func, report port included
-     - slow setup +0.112 ns, hold +0.222 ns; typical +1.657 and
-       +0.109 ns; fast +2.433 and +0.054 ns
+     - slow setup +0.168 ns, hold +0.120 ns; typical +1.813 and
+       +0.094 ns; fast +2.644 and +0.054 ns
    * - SDC
      - timing of bist and shift at the slow and fast corners in their own
        sessions; on pass 3's views also each written file read back into a
        fresh session at the slow corner
-     - bist as func; shift setup +14.751 ns slow, +20.734 ns fast, hold
-       +0.222 and +0.054 ns; on pass 3 the files read back with no
+     - bist as func; shift setup +15.046 ns slow, +20.794 ns fast, hold
+       +0.120 and +0.054 ns; on pass 3 the files read back with no
        warning and the same worst slacks (not repeated since)
    * - SPEF
      - read back by the timing of each session, compared by checksum with
@@ -363,7 +364,7 @@ What we ran on the views of release 1.1 (commit 5fe4871):
 
 The models are timed with the kit's cell Liberty (revision 0.1.4), as
 sign-off is since release 1.1, and the slow model's worst setup slack,
-+0.112 ns, is sign-off's to the digit. Release 1.0's sign-off timed with
++0.168 ns, is sign-off's to the digit. Release 1.0's sign-off timed with
 the reference flow's copy of the library (revision 0.1.3), whose cells are
 1 to 3% faster (run record, flow and sign-off timing).
 
@@ -371,9 +372,8 @@ What we did not run:
 
 * No parent design has read the abstract or the timing models, so pin
   access and the models' arcs in context are untried.
-* The models were not compared arc by arc with the flat timing. The order
-  of the arcs of ``clk_rpt`` changes from one build to the next while their
-  values stay the same.
+* The models were not compared arc by arc with the flat timing. The arcs
+  of ``clk_rpt`` change from one build to the next (Revision B below).
 * Sign-off extracts its own parasitics and reads the mode SDC from
   ``constraints/``, so it has not judged the SPEF or SDC views.
 * A reader that accepts only 1, 10 or 100 as the ``*C_UNIT`` multiplier
@@ -383,37 +383,44 @@ What we did not run:
 Revision B
 ----------
 
-Revision B (release 1.2) is a metal-only change of release 1.1. Two
-reset values change and nothing else: ``ID`` reads 0xDA1D in place of
-0xDA1C, so that a host can tell the revisions apart, and ``SMP_THRESH``
-resets to 3 in place of 4. The pins, pads, timing budgets and test modes
-are those of release 1.1. Ten of the 1,000 spare gates carry the change
-(run record, revision B ECO), and 990 stay free for the next one.
+Revision B is a metal-only change of revision A. Two reset values change
+and nothing else: ``ID`` reads 0xDA1D in place of 0xDA1C, so that a host
+can tell the revisions apart, and ``SMP_THRESH`` resets to 3 in place of
+4. The pins, pads, timing budgets and test modes are those of revision
+A. Ten of the 1,000 spare gates carry the change (run record, Revision B
+ECO), and 990 stay free for the next one.
 
 The masks that change are Metal1 to Metal5 and Via1 to Via4, with the
 metal fill around the changed wires. Activ, GatPoly, Cont and every
 layer below, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of
-release 1.1, and no cell moved.
+revision A, and no cell moved.
 
 ``make revb-views`` writes revision B's views into
-``build/dalhart_acq_revb/views`` in the same seven sessions as release
-1.1's (167 s at 4 threads). Against release 1.1's:
+``build/dalhart_acq_revb/views`` in the same seven sessions as revision
+A's (187 s at 4 threads on release 1.3). Against revision A's:
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - revision B against release 1.1
+     - revision B against revision A, release 1.3
    * - abstract, SDC per mode
      - identical
    * - netlist
-     - ten spare gates connected, 26 nets changed
+     - ten spare gates connected, 10 nets added
    * - parasitics
-     - the 26 changed nets extracted again
+     - 10 nets added; 1,427 of the 65,635 others carry other values
    * - timing models
-     - within 1.4 ps (slow), 0.8 ps (typical) and 0.5 ps (fast) on every
-       value, with the arcs of ``clk_rpt`` in another order, as between
-       any two builds
+     - within 5.9 ps (slow), 3.1 ps (typical) and 1.7 ps (fast) on every
+       arc but one: the fall of ``clk_rpt`` after its rising edge reads
+       0.217 ns in revision A's slow model and 4.407 ns in revision B's
+       at 2 pF (0.142 and 2.694 ns typical, 0.102 and 1.765 ns fast)
    * - the views' own timing
      - the same worst slacks in every corner and mode: slow setup
-       +0.112 ns, fast hold +0.054 ns, shift setup +14.751 ns slow
+       +0.168 ns, fast hold +0.054 ns, shift setup +15.046 ns slow
+
+The ``clk_rpt`` arcs of the timing models are not stable from one build
+to the next, and we have not found why. Sign-off and the views' own
+timing read the netlist, not the models, so their figures stand. A
+parent that times the report port should use the budgets under Port
+budgets, not the models' ``clk_rpt`` arcs.

@@ -4,34 +4,30 @@ Dalhart-ACQ sign-off
 Dalhart-ACQ is a Galileo E1 and GPS L1C acquisition chip in IHP SG13G2, one
 flat level ``dalhart_acq`` with the core ``acq_core``, 14 SRAMs and a
 72-pad ring, clocked at 117.5 MHz. These notes are the checklist of
-release 1.1, the layout of commit 5fe4871 with the Metal5 straps of the
-core grid across the logic. Every figure comes from the sign-off run of
-that layout (run record, Release 1.1 build) unless its row says
-otherwise. Sign-off times with the kit's own cell Liberty, revision
-0.1.4, the one the flow repairs to. A figure we could not get is written
-as not measured, with the reason.
+release 1.3: revision A, the layout of commit 7e15ace with the GDS fill of
+commit 28acc59, and revision B, its metal-only change. Every figure of
+revision A comes from its sign-off run at commit 632f94d (run record,
+Release 1.3 build, Sign-off of revision A) unless its row says otherwise,
+and the run column names it "1.3 A". Sign-off times with the kit's own
+cell Liberty, revision 0.1.4, the one the flow repairs to. A figure we
+could not get is written as not measured, with the reason.
 
-Release run
------------
+Release runs
+------------
 
-The release layout was built from an empty ``build/`` by ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean clone, with nothing else running. The
-target brings the GDS and the views up to date, runs ``signoff run
-signoff/dalhart_acq.toml`` and then our own checks on the final database,
-the netlists and the IR run. Every check runs, and the target fails if any
-did. The build was made in two parts: the first, at commit 69d11e5, failed
-sign-off on one SRAM input's slew; the trim was mended (commit 5fe4871)
-and ``make signoff`` ran again on the kept build, which rebuilt the trim
-and every stage after it. A clean rebuild of 5fe4871 from an empty
-``build/`` was not run. The second part ended in ``SIGNOFF PASS
-dalhart_acq: 29 passed`` with every own check passing. ``signoff run
-signoff/dalhart_acq.toml --release`` then ran on the same build at the
-release commit 6961c50, which adds only the recorded figures and
-records. It ended in ``SIGNOFF PASS dalhart_acq: 30 passed``, its record
-check comparing 18 figures with the whole run's. At a release of over
-10,000 cells its DRC leaves out the kit's extra rules, which the whole
-run had run and passed (863 rules). ``make decap-estimate`` was run on
-the same results.
+Revision A was built from an empty ``build/`` by ``make final`` at commit
+7e15ace. Its GDS was written again with the Metal2 fill of commit 28acc59,
+which changes only the fill, and ``make signoff-reva NUM_CORES=10
+SIGNOFF_FLAGS=--record`` ran on that build at commit 632f94d, with nothing
+else running. The target brings the GDS and the views up to date, runs
+``signoff run signoff/dalhart_acq.toml`` and then our own checks on the
+final database, the netlists and the IR run. Every check runs, and the
+target fails if any did. Sign-off ended in ``SIGNOFF PASS dalhart_acq: 29
+passed``, and every own check passed but utilization, so the target
+failed. Three earlier runs on the same layout failed DRC on the Metal2
+fill alone (run record, Sign-off of revision A). ``make decap-estimate``
+was run on the same results. The release runs of release 1.3 (``signoff
+run`` with ``--release``) were not run.
 
 Specification targets
 ---------------------
@@ -50,108 +46,108 @@ the bars of the locked limits and of the sign-off configuration.
    * - sweep of 2,048 hypotheses
      - at most 2,048 core cycles
      - 2,048
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - report latency, last sample to last word
      - at most 2,200 core cycles
      - 2,093
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - setup, slow corner, func and bist, ``clk_core`` 8.51 ns
      - worst slack 0 or more
-     - +0.112 ns (``square_in[23]`` from
-       ``g_channel[1].pilot_pin[6]``)
-     - release 1.1, 5fe4871
+     - +0.168 ns (``shadow_p[63]`` of the code generator from
+       ``fetch_ch[1]``)
+     - release 1.3 A
    * - setup, slow corner, shift
      - worst slack 0 or more
-     - +14.751 ns
-     - release 1.1, 5fe4871
+     - +15.046 ns
+     - release 1.3 A
    * - recovery, slow corner
      - worst slack 0 or more
-     - +0.475 ns (``g_mem[2]`` collar, ``addr_q[5]``)
-     - release 1.1, 5fe4871
+     - +1.821 ns (``doppler[7]`` of channel 0 from the core
+       reset synchronizer)
+     - release 1.3 A
    * - hold, every mode and corner, shift included
      - worst slack 0 or more
-     - +0.054 ns (fast, every mode, ``B_BIST_ADDR[2]`` of the
+     - +0.054 ns (fast, every mode, ``B_BIST_DIN[3]`` of the
        pilot SRAM of channel 0)
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - port budgets of the interface note
      - every budget constrained
      - 31 of 31 items
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - clock slew, typical corner
      - 150 ps
-     - 47.2 ps, 0 of 7,143 register pins over, no clock pin
+     - 56.6 ps, 0 of 7,143 register pins over, no clock pin
        moved after routing
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - slew, capacitance, fanout
      - Liberty's limits at every corner
-     - pass, 28 of 28 items; two SRAM inputs buffered by the
-       trim (run record)
-     - release 1.1, 5fe4871
+     - pass, 28 of 28 items
+     - release 1.3 A
    * - static IR drop per rail
      - 2% at 1.25 times the workload's power
-     - VDD 0.62%, VSS 0.52% at 1.25 times (table below)
-     - release 1.1, 5fe4871
+     - VDD 0.63%, VSS 0.53% at 1.25 times (table below)
+     - release 1.3 A
    * - power at the workload
      - figure only
-     - 80.88 mW, 70.52 mW of it without the pads
-     - release 1.1, 5fe4871
+     - 84.24 mW, 71.26 mW of it without the pads
+     - release 1.3 A
    * - die and core
      - 3,160.08 um and 2,419.2 um square
      - 3,160.08 um, 2,419.2 um; 9,986,105.6 um2
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - core utilization
      - 53%, within one point
-     - 53.9%
-     - release 1.1, 5fe4871
+     - 54.035%, missed (own check, below)
+     - release 1.3 A
    * - standard cells, buffers and ties aside
      - about 32,000 planned, 64,000 in the limits, 96,000 at most
-     - 50,871
-     - release 1.1, 5fe4871
+     - 51,031
+     - release 1.3 A
    * - line and branch coverage
      - 90%
-     - 99.7% and 99.0% with the SRAM fault bench; 99.2% and
+     - 99.8% and 99.0% with the SRAM fault bench; 99.3% and
        98.5% by the design's own bench, which binds at a release
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - mutants caught
      - 85% general, 70% control
-     - 93.3% (28 of 30) and 80% with the SRAM fault bench;
-       86.7% and 80% by the design's own bench, which binds
-       at a release
-     - release 1.1, 5fe4871
+     - 90% (27 of 30) and 80% with the SRAM fault bench;
+       83.3% (25 of 30) and 80% by the design's own bench,
+       which binds at a release and is under its bar
+     - release 1.3 A
    * - scan chains
      - 8, each shifting
      - 8 chains of 892 to 893 flops, all shift on the final
        netlist
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - memory BIST, March C- on the 14 SRAMs
      - passes on the final netlist
      - test=bist passes on the synthesized and final netlists
        from four start states
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - spare cells
      - about 1.5%, inputs tied, 200 um reach
-     - 1,000 gates, 1.53% of 65,179, all tied, 170.47 um
-     - release 1.1, 5fe4871
+     - 1,000 gates, 1.52% of 65,718, all tied, 170.51 um
+     - release 1.3 A
    * - decap
      - every row gap of 4 sites or more
-     - 167,366 cells, no gap left
-     - release 1.1, 5fe4871
+     - 166,893 cells, no gap left
+     - release 1.3 A
    * - signal routing
      - Metal1 to Metal5
-     - every wire of 65,094 nets
-     - release 1.1, 5fe4871
+     - every wire of 65,635 nets
+     - release 1.3 A
    * - antennas
      - none
      - 0 nets
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - DRC, the kit's deck with density
      - no marker
      - pass, 3 of 3 items, 863 rules
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - LVS
      - no open, short or port error
      - pass, 23 of 23 items
-     - release 1.1, 5fe4871
+     - release 1.3 A
 
 Checks of ``signoff``
 ---------------------
@@ -167,90 +163,90 @@ Checks of ``signoff``
    * - lock
      - pass
      - limits and configuration as locked
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - design
      - pass
      - 14 items
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - size
      - pass
-     - 50,871 cells, every cell type mapped
-     - release 1.1, 5fe4871
+     - 51,031 cells, every cell type mapped
+     - release 1.3 A
    * - bench
      - pass
      - 12 runs and 5 items on the RTL
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - coverage
      - pass
-     - 3 items, 99.7% lines, 99.0% branches (99.2% and 98.5% by
+     - 3 items, 99.8% lines, 99.0% branches (99.3% and 98.5% by
        the design's own bench)
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - mutants
      - pass
-     - 28 of 30 caught, 16 of 20 control (26 of 30 by the
+     - 27 of 30 caught, 16 of 20 control (25 of 30 by the
        design's own bench)
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - gatesim
      - pass
      - 24 items, 12 runs each on the synthesized and final
        netlists
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - equiv
      - pass
      - 6 items, final netlist against the synthesized one
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - rtl, structure
      - pass
      - 6 and 6 items
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - crossings
      - pass
-     - 16 items
-     - release 1.1, 5fe4871
+     - 15 items
+     - release 1.3 A
    * - placement, macros, grid
      - pass
      - 3, 11 and 11 items
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - routing
      - pass
-     - 5 items; 0 opens of 65,144 signal nets, 0 shorts, 0
-       violations, 4.45 m of wire
-     - release 1.1, 5fe4871
+     - 5 items; 0 opens of 65,683 signal nets, 0 shorts, 0
+       violations, 4.70 m of wire
+     - release 1.3 A
    * - antenna, parasitics
      - pass
-     - 0 nets over the ratio; 65,094 loaded nets whole at each
+     - 0 nets over the ratio; 65,635 loaded nets whole at each
        corner
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - slack, corners, clocks, electrical
      - pass
      - 57, 15, 21 and 28 items on the kit's Liberty; figures in
        the table above
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - sdc, constrained, exceptions
      - pass
      - 31, 26 and 3 items
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - power, ir
      - pass
      - 5 and 2 items
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - drc, lvs
      - pass
      - 3 and 23 items
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - goals
      - pass
      - 12 items (sweep, latency, die area, die and core sides)
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - record
-     - pass in the release run
-     - figures within 2% of runs/signoff.csv, which the whole
-       run wrote with ``--record``
-     - release run, 6961c50
+     - not applicable
+     - the whole run wrote 16 figures to runs/signoff.csv with
+       ``--record``; a release run compares them
+     - release 1.3 A
    * - frozen, rebuilt, levels, faults
      - n/a
      - nothing listed for them
-     - release 1.1, 5fe4871
+     - release 1.3 A
 
 The locked limits name no top routing layer, since every signal port of
 the chip is a TopMetal2 bond pad. The specification's signal layers,
@@ -270,37 +266,47 @@ Own checks and scripts
    * - ``check-final``
      - spare groups, their ties and reach; decap in every gap
      - pass
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - ``check-layers-final``
      - every signal wire on Metal1 to Metal5
      - pass
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - ``check-floorplan-final``
      - die, utilization, pads, macros
-     - pass
-     - release 1.1, 5fe4871
+     - fail, utilization 54.035% against 53 +- 1; every other
+       item passes
+     - release 1.3 A
    * - ``check-scan-final``
      - every chain shifts on the final netlist
      - pass
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - ``check-xcheck``, ``check-xcheck-synth``
      - no control output unknown after reset, RTL and
        synthesized netlist
      - pass
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - ``check-grid-current``
      - strap and via currents of the IR run against the kit's
        DC limits
-     - pass, worst 37.7%
-     - release 1.1, 5fe4871
+     - pass, worst 44.5%
+     - release 1.3 A
    * - ``decap-estimate``
      - decap capacitance, current step, first droop
      - estimates below
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - ``views``
      - LEF, netlist, Liberty and SPEF per corner, SDC per mode
-     - built in 155 s
-     - release 1.1, 5fe4871
+     - built in 164 s at 10 threads
+     - release 1.3 A
+
+Utilization is counted as macros and standard cells other than fill and
+decap over the core. Placement left 52.2%, and the repair after routing
+took it over the limit. The ECO's repair of 997 slow drivers (684
+buffered, 313 sized up), 59 SRAM nets and hold added 22,961 um2 of
+buffers, inverters and delay cells, and its 637 diodes 3,468 um2, which
+gave 54.031%. Only smaller repair from the ECO on can
+mend it, with both revisions signed off again. Release 1.3 keeps the miss
+(run record, Release 1.3 build, Utilization).
 
 IR drop per rail
 ----------------
@@ -319,17 +325,17 @@ workload's power is 1.25 times the measured one. The specification allows
      - limit
      - run
    * - ``VDD``
-     - 0.497%, 5.96 mV
-     - ``eco_buffer_634``, (1631.96, 1674.99)
-     - 0.621%, 7.45 mV
+     - 0.507%, 6.09 mV
+     - ``clkbuf_leaf_233_core_clk_core_regs``, (1473.08, 1584.27)
+     - 0.634%, 7.61 mV
      - 2%
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - ``VSS``
-     - 0.420%, 5.04 mV
-     - ``eco_buffer_631``, (1644.44, 1678.02)
-     - 0.524%, 6.30 mV
+     - 0.424%, 5.09 mV
+     - ``clkbuf_8_199__f_core_clk_core_regs``, (1273.88, 1716.42)
+     - 0.531%, 6.36 mV
      - 2%
-     - release 1.1, 5fe4871
+     - release 1.3 A
 
 Grid current
 ------------
@@ -350,19 +356,19 @@ Metal1 inside standard cells is the library's part and is not judged.
      - largest share at 1.25 times
      - run
    * - ``VDD``
-     - Metal1 rail, 0.150 of 0.44 mA (34.1%)
-     - Via4, one cut, 0.078 of 0.4 mA (19.6%)
-     - 42.6%
-     - release 1.1, 5fe4871
+     - Metal1 rail, 0.119 of 0.44 mA (27.0%)
+     - Via4, one cut, 0.076 of 0.4 mA (19.0%)
+     - 33.7%
+     - release 1.3 A
    * - ``VSS``
-     - Metal1 rail, 0.166 of 0.44 mA (37.7%)
-     - TopVia1, one cut, 0.162 of 1.4 mA (11.6%)
-     - 47.1%
-     - release 1.1, 5fe4871
+     - Metal1 rail, 0.196 of 0.44 mA (44.5%)
+     - TopVia1, one cut, 0.160 of 1.4 mA (11.4%)
+     - 55.7%
+     - release 1.3 A
 
 The worst VDD strap is a Metal1 rail at the west edge of the core and the
 worst VSS strap one at the east edge, where the rails meet the core ring.
-The Metal5 straps across the logic carry at most 17.1% of their limit.
+The Metal5 straps across the logic carry at most 16.9% of their limit.
 
 Decap and first droop
 ---------------------
@@ -376,25 +382,25 @@ Every figure here rests on typical-corner models and is an estimate.
      - value
      - run
    * - placed decap
-     - 154,354 ``sg13g2_decap_8`` at 39.13 fF, 13,012
-       ``sg13g2_decap_4`` at 19.57 fF, 6.30 nF
-     - release 1.1, 5fe4871
+     - 154,736 ``sg13g2_decap_8`` at 39.13 fF, 12,157
+       ``sg13g2_decap_4`` at 19.57 fF, 6.29 nF
+     - release 1.3 A
    * - idle core, clocks running
-     - 54.27 mW
-     - release 1.1, 5fe4871
+     - 54.60 mW
+     - release 1.3 A
    * - core during a sweep
-     - 75.57 mW
-     - release 1.1, 5fe4871
+     - 76.44 mW
+     - release 1.3 A
    * - current step, idle to sweep
-     - 17.75 mA
-     - release 1.1, 5fe4871
+     - 18.20 mA
+     - release 1.3 A
    * - first droop, I t / C over one core period
-     - 24.0 mV, 2.0%
-     - release 1.1, 5fe4871
+     - 24.6 mV, 2.05%
+     - release 1.3 A
    * - first droop, I sqrt(L / C)
      - not measured: the documents give no package inductance;
-       7.07 mV times the square root of L in nH
-     - release 1.1, 5fe4871
+       7.26 mV times the square root of L in nH
+     - release 1.3 A
 
 Each cell's capacitance is its gate area in the kit's SPICE netlist times
 the thin-oxide capacitance, 3.9 e0 over the oxide thickness of the process
@@ -405,7 +411,7 @@ Sign-off's power check has one window, the whole workload of 350.8 us, so
 it gives no idle and sweep figures of its own. We split its figures: the
 idle core keeps the clock tree and the registers' clock-pin share (the
 commonest register power, 5.07 uW), and the logic, the SRAMs and the
-registers' data power (1.84 mW) all go into the sweep windows, which fill
+registers' data power (1.83 mW) all go into the sweep windows, which fill
 76.3% of the workload (``hyp_valid`` high). That overstates the step.
 
 .. list-table::
@@ -416,81 +422,84 @@ registers' data power (1.84 mW) all go into the sweep windows, which fill
      - run
    * - SRAMs
      - 1.71 mW
-     - release 1.1, 5fe4871
+     - release 1.3 A
    * - clock
-     - 23.30 mW
-     - release 1.1, 5fe4871
+     - 23.61 mW
+     - release 1.3 A
    * - registers
-     - 32.81 mW
-     - release 1.1, 5fe4871
+     - 32.82 mW
+     - release 1.3 A
    * - logic
-     - 12.70 mW
-     - release 1.1, 5fe4871
+     - 13.13 mW
+     - release 1.3 A
    * - pads
-     - 10.36 mW
-     - release 1.1, 5fe4871
+     - 12.98 mW
+     - release 1.3 A
    * - total, leakage 0.147 mW of it
-     - 80.88 mW
-     - release 1.1, 5fe4871
+     - 84.24 mW
+     - release 1.3 A
 
 Revision B
 ----------
 
-Release 1.2 is revision B, a metal-only change of release 1.1 by ten
-spare gates (run record, Revision B ECO). ``make signoff-revb`` ran on
-release 1.1's kept build, where the stamps of every revision A stage held,
-so make built revision B's sources, synthesis, ECO, final, GDS and views
-and then ran ``signoff run signoff/dalhart_acq_revb.toml`` and our own
-checks on revision B. It ended in ``SIGNOFF PASS dalhart_acq-revb: 30
-passed`` with every own check passing. The release run on the same build,
-alone on the machine at commit 93a8031 (documents only after cf9a8ed),
-ended in ``SIGNOFF PASS dalhart_acq-revb: 31 passed`` with record 18 of
-18; two earlier tries were killed when the machine ran out of memory
-beside another sign-off run.
+Revision B is the metal-only change of release 1.2 made again on revision
+A's layout, ten spare gates rewired (run record, Revision B ECO, On
+release 1.3). ``make signoff-revb NUM_CORES=10 SIGNOFF_FLAGS=--record``
+ran at commit 0472d68 on the build whose revision A is signed off above,
+where the stamps of every revision A stage held, so make ran only
+``signoff run signoff/dalhart_acq_revb.toml`` and our own checks on
+revision B. It ended in ``SIGNOFF PASS dalhart_acq-revb: 30 passed``, and
+every own check passed but utilization, as on revision A.
 
-Every check of the list above ran on revision B as on release 1.1. Where
+Every check of the list above ran on revision B as on revision A. Where
 the figures differ:
 
 .. list-table::
    :header-rows: 1
 
    * - check or script
-     - release 1.1
+     - revision A
      - revision B
-   * - frozen, against release 1.1's final database
+   * - frozen, against revision A's final database
      - not applicable
      - 11 of 11 items; cells added, removed, resized and moved 0;
-       26 nets rerouted; TopVia1 to TopMetal2 unchanged
+       36 nets rerouted; TopVia1 to TopMetal2 unchanged
    * - equiv and rtl
      - 6 and 6 items
      - 6 and 6 items against revision B's resynthesized netlist and RTL
+   * - size
+     - 51,031 cells
+     - 51,413 cells of revision B's resynthesized netlist
    * - setup, slow
-     - +0.112233 ns
-     - +0.112227 ns
+     - +0.167799 ns
+     - +0.167748 ns
    * - recovery, slow
-     - +0.475 ns
-     - +0.480 ns
+     - +1.821 ns
+     - +1.806 ns
    * - routing, parasitics
-     - 65,144 nets, 65,094 loaded
-     - 65,154 nets, 65,104 loaded, none open
+     - 65,683 nets, 65,635 loaded
+     - 65,693 nets, 65,645 loaded, none open
    * - wire length
-     - 4.4480 m
-     - 4.4509 m
+     - 4.7049 m
+     - 4.7091 m
+   * - IR drop, VSS
+     - 0.424%
+     - 0.425%
    * - power at the workload
-     - 80.883 mW
-     - 80.885 mW
+     - 84.244 mW
+     - 84.246 mW
    * - ``check-final``: spares
-     - 1,000 gates, 1.53%
-     - 990 free gates and 10 in use, 1.52%, every free input tied
+     - 1,000 gates, 1.52%
+     - 990 free gates and 10 in use, 1.51%, every free input tied
    * - ``check-layers-final``
-     - 65,094 nets
-     - 65,104 nets, every wire on Metal1 to Metal5
+     - 65,635 nets
+     - 65,645 nets, every wire on Metal1 to Metal5
 
 Hold, slew, capacitance, fanout, clock slew, antennas, DRC (the same 960
-Pad.fR markers inside the pad cells), LVS, IR drop per rail, grid
+Pad.fR markers inside the pad cells), LVS, IR drop on ``VDD``, grid
 current, decap, utilization, scan shift on all 8 chains and the
 four-state reset check (on revision B's RTL and synthesized netlist) give
-release 1.1's figures.
+revision A's figures.
 
 Not measured
 ------------
@@ -504,7 +513,6 @@ Not measured
 * Stuck-at coverage of the scan patterns: the flow has no pattern
   generator, so only shifting through the chains is checked.
 * The hand-off views in a parent design: no parent has read them yet.
-* A clean rebuild of commit 5fe4871 itself: the release build reused the
-  first part's stages up to the ECO. The same flow at commit ee7f939 was
-  rebuilt from an empty ``build/`` to SIGNOFF PASS (run record, Release
-  1.1 build, Clean rebuild), with a close, not identical, layout.
+* Release runs of release 1.3 (``--release``): not run. Their mutant bar
+  would fail, since the design's own bench catches 25 of 30 general
+  mutants.

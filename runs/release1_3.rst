@@ -179,6 +179,17 @@ The last three rows are our own count on the GDS, in 100 um tiles (the die
 figure agrees with sign-off's density table for the lattice). Metal2
 stays under its 60% maximum, and the other layers are unchanged.
 
+SIGN-OFF OF REVISION B
+----------------------
+
+Revision B's whole run on this layout (``make signoff-revb NUM_CORES=10
+SIGNOFF_FLAGS=--record``, commit 0472d68) ended SIGNOFF PASS, 30 passed:
+frozen 11 of 11 against revision A's final database, no cell added,
+removed, resized or moved, 36 nets rerouted, setup +0.168 ns, hold
++0.054 ns, DRC 3 of 3 items, LVS 23 of 23 (runs/revb.rst, On release
+1.3). Both revisions of release 1.3 are signed off by the sign-off
+command; our utilization check fails on both.
+
 UTILIZATION
 -----------
 

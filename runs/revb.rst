@@ -428,3 +428,48 @@ joined into the database, 7 with part of their old wire, and 15 were
 routed whole. The ECO took 2,723 s. The final stage reads setup
 +0.168 ns at the slow corner and hold +0.054 ns at the fast one, the
 same as revision A, since no changed net lies on a worst path.
+
+Sign-off on release 1.3 (``make signoff-revb NUM_CORES=10
+SIGNOFF_FLAGS=--record`` at commit 0472d68, on the build above, with a
+trial ECO at 4 threads beside it; 90 min) passed:
+
+::
+
+   PASS  frozen       11 of 11 items passed, 456 s
+   PASS  drc          3 of 3 items passed, 5326 s
+   PASS  lvs          23 of 23 items passed, 2295 s
+   SIGNOFF PASS dalhart_acq-revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - cells added, removed, resized, moved
+     - (start)
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - (start)
+     - 36
+   * - setup, slow
+     - +0.167799 ns
+     - +0.167748 ns
+   * - hold, fast
+     - +0.0538 ns
+     - +0.0538 ns
+   * - recovery, slow
+     - +1.821 ns
+     - +1.806 ns
+   * - wire length
+     - 4.7049 m
+     - 4.7091 m
+   * - power at the workload
+     - 84.244 mW
+     - 84.246 mW
+
+The record rows of revision B in runs/signoff.csv are this run's. Every
+own check passed but utilization, which counts 54.035% as on revision A
+(990 free spares and 10 in use, 1.51%; scan shift on all 8 chains;
+four-state reset on revision B's RTL and netlist; grid current 44.5% at
+most).

@@ -559,3 +559,12 @@ Area is the core.
      - 0
      - 0; SIGNOFF PASS, 29 passed
      - 5.85
+   * - release 1.3, revision B, make signoff-revb (Revision B ECO, On release 1.3)
+     - 0472d68
+     - signoff
+     - +0.168
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0; SIGNOFF PASS, 30 passed; frozen 11 of 11
+     - 5.85

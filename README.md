@@ -20,9 +20,9 @@ the logic rows and the TopMetal1 and TopMetal2 grid, with fill and decap
 hidden. The routed picture of the same layout is runs/final.png
 (`make image-final`).
 
-Status: **release 1.3 revision A is at SIGNOFF PASS (29 passed); its
-revision B is built but not signed off; releases 1.1 and 1.2 carry three
-RTL faults.** Release 1.3 mends them (code parts 0 to 2 not refused, a
+Status: **release 1.3 revisions A and B are at SIGNOFF PASS (29 and 30
+passed); our utilization check misses on both (54.035% against 53 +- 1);
+releases 1.1 and 1.2 carry three RTL faults.** Release 1.3 mends them (code parts 0 to 2 not refused, a
 short `smp_rst_n` pulse without a front-end stop, `SOFT_RESET` changing
 the report pins off their launch edge; runs/release1_3.rst). Revision A
 is a new layout of the mended RTL, built from an empty `build/` in one
@@ -32,11 +32,14 @@ SIGNOFF_FLAGS=--record`, commit 632f94d) ended SIGNOFF PASS, 29 passed:
 setup +0.168 ns (slow), hold +0.054 ns (fast), DRC 0 markers, LVS 23 of
 23, IR 0.507%, 84.24 mW at the workload; runs/signoff.csv is its record.
 Three runs before it failed DRC alone, on the Metal2 fill (runs/release1_3.rst,
-Sign-off of revision A). Our own utilization check fails (54.035% against
-53 +- 1) and is not mended in release 1.3; every other own check passed.
-Revision B, the same metal-only change as release 1.2, is built on
-revision A by the ECO of `flow/revb.mk` (five routing rounds, routed
-clean; runs/revb.rst, On release 1.3); its sign-off run is not made.
+Sign-off of revision A). Revision B, the same metal-only change as
+release 1.2, is built on revision A by the ECO of `flow/revb.mk` (five
+routing rounds, routed clean) and its whole run (`make signoff-revb
+NUM_CORES=10 SIGNOFF_FLAGS=--record`, commit 0472d68) ended SIGNOFF PASS,
+30 passed, with frozen 11 of 11 and no cell added, removed, resized or
+moved (runs/revb.rst, On release 1.3). Our own utilization check fails on
+both (54.035% against 53 +- 1) and is not mended in release 1.3; every
+other own check passed.
 Releases 1.1 and 1.2 keep their layouts and verdicts below, with the
 faults.
 
@@ -44,7 +47,7 @@ faults.
 
 | release | commit | layout | whole run | release run |
 |---|---|---|---|---|
-| 1.3, revisions A and B | (this section) | new layout of the mended RTL; revision B as release 1.2's ECO on it | revision A: SIGNOFF PASS, 29 passed (632f94d, fill of 28acc59), utilization check failing (54.035%); three earlier runs failed DRC on the fill; revision B built, not signed off | not run |
+| 1.3, revisions A and B | (this section) | new layout of the mended RTL; revision B as release 1.2's ECO on it | revision A: SIGNOFF PASS, 29 passed (632f94d, fill of 28acc59); three earlier runs failed DRC on the fill; revision B: SIGNOFF PASS, 30 passed (0472d68); utilization check failing on both (54.035%) | not run |
 | 1.2, revision B | cf9a8ed (ECO flow 09edb5d) | release 1.1 with 10 spare gates rewired: `ID` 0xDA1D, `SMP_THRESH` reset 3; Metal1 to Metal5 and Via1 to Via4 change | SIGNOFF PASS, 30 passed, every own check passing | SIGNOFF PASS, 31 passed (at 93a8031, documents only after cf9a8ed) |
 | 1.1, revision A | 6961c50 (layout 5fe4871) | Metal5 straps across the logic; sign-off on the kit's Liberty 0.1.4 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
 | 1.0 | d32acc0 (layout b53a159) | Metal5 straps over the SRAMs only, not across the logic; sign-off on the reference flow's Liberty 0.1.3 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
@@ -102,8 +105,17 @@ Sign-off of revision A (runs/release1_3.rst, Sign-off of revision A):
 
 Revision B on release 1.3 (runs/revb.rst, On release 1.3): the ECO's five
 routing rounds read 29, 4, 2, 0 and 0 violations and routed clean (2,723 s
-at 8 threads); its final stage reads setup +0.168 ns slow and hold
-+0.054 ns fast, as revision A. Its sign-off run is not made.
+at 8 threads). `make signoff-revb NUM_CORES=10 SIGNOFF_FLAGS=--record` at
+commit 0472d68, alone on the machine but for a trial ECO at 4 threads
+(90 min):
+
+    SIGNOFF PASS dalhart_acq-revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+frozen 11 of 11 against revision A's final database (0 cells added,
+removed, resized or moved, 36 nets rerouted, TopVia1 to TopMetal2
+unchanged), setup +0.168 ns, hold +0.054 ns, recovery +1.806 ns, DRC 3
+of 3 items, LVS 23 of 23, 84.25 mW. Every own check passed but
+utilization (54.035%, as revision A).
 
 ## Release 1.2 (revision B)
 
@@ -203,48 +215,50 @@ Against full pass 5 (commit 5e9c955) release 1.1 changes the following:
 
 ## Targets
 
-The chip is **signed off** by the sign-off command at the targets below,
-on the layouts of release 1.1 (revision A) and release 1.2 (revision B).
-The measured column is revision A's; the last column gives revision B's
-figure from its own whole run (commit 09edb5d, runs/revb.rst), where
-"same" means the same figure to the digit given. The sign-off checklist (doc/signoff.rst)
-lists every target, check and own script of release 1.1 with its figure,
-the IR drop per rail, the grid current, the power by group, the decap
-estimate and what was not run.
+The sign-off command passes both revisions of release 1.3 at the targets
+below: revision A in its whole run at commit 632f94d and revision B in
+its own (`make signoff-revb`, runs/revb.rst). One own check misses: core
+utilization, 54.035% against 53 +- 1, so `make signoff` fails on both
+revisions and the chip is not signed off at every target (Open). The
+measured column is revision A's. The last column gives revision B's
+figure, where "same" means the same figure to the digit given. The
+sign-off checklist (doc/signoff.rst) lists every target, check and own
+script of release 1.3 with its figure, the IR drop per rail, the grid
+current, the power by group, the decap estimate and what was not run.
 
 | target | limit | measured | run | revision B |
 |---|---|---|---|---|
-| sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, release 1.1 (revision A), commit 5fe4871 | same |
-| report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, release 1.1 (revision A), commit 5fe4871 | same |
-| bench on the RTL | every run passes | 17 of 17 items | release 1.1 (revision A), commit 5fe4871 | same |
-| bench on the synthesized and final netlists (gatesim, BIST on all 14 SRAMs included) | every run passes | 24 of 24 items | release 1.1 (revision A), commit 5fe4871 | same |
-| line and branch coverage | 90% | 99.2% and 98.5% by the design's own bench (99.7% and 99.0% with the SRAM fault bench) | release 1.1 (revision A), commit 5fe4871 | same |
-| mutants caught | 85% general, 70% control | 86.7% and 80% by the design's own bench (93.3% and 80% with the SRAM fault bench) | release 1.1 (revision A), commit 5fe4871 | same |
-| equivalence, RTL match, structure, crossings | pass | 6, 6, 6 and 16 items | release 1.1 (revision A), commit 5fe4871 | 6, 6, 6 and 16 items, against revision B's netlist and RTL |
-| constraints: constrained, exceptions, port budgets | pass | 26, 3 and 31 items | release 1.1 (revision A), commit 5fe4871 | same |
-| extracted setup, slow corner, func and bist | WNS 0 | met, +0.112 ns (combiner, `pilot_pin[6]` to `square_in[23]`), kit Liberty 0.1.4 | release 1.1 (revision A), commit 5fe4871 | +0.112 ns, the same path |
-| extracted recovery, slow corner | 0 | met, +0.475 ns | release 1.1 (revision A), commit 5fe4871 | met, +0.480 ns |
-| extracted hold, every mode and corner, shift included | 0 | met, +0.054 ns (fast, every mode) | release 1.1 (revision A), commit 5fe4871 | same |
-| slew, capacitance, fanout | Liberty's limits | pass at every corner and mode (28 items) | release 1.1 (revision A), commit 5fe4871 | same |
-| clock slew | 150 ps at typical | 47.2 ps, 0 of 7,143 register pins over, no pin moved after routing | release 1.1 (revision A), commit 5fe4871 | same |
-| parasitics on every loaded net | all | all 65,094, at each corner (3 of 3 items) | release 1.1 (revision A), commit 5fe4871 | all 65,104, at each corner |
-| routing: opens, shorts, rules | none | 5 of 5 items; 4.45 m of wire | release 1.1 (revision A), commit 5fe4871 | 5 of 5 items; 4.45 m, 0 of 65,154 nets open |
-| signal layers | Metal1 to Metal5 | every wire of 65,094 nets | `make check-layers-final`, release 1.1 (revision A), commit 5fe4871 | every wire of 65,104 nets |
-| antennas | none | 0 nets | release 1.1 (revision A), commit 5fe4871 | same |
-| power at the workload | figure | 80.88 mW, 10.36 mW of it in the pads | release 1.1 (revision A), commit 5fe4871 | 80.89 mW |
-| static IR drop | 2% at 1.25 times the workload's power | VDD 0.497% (5.96 mV), VSS 0.420% (5.04 mV) at the power; 0.621% and 0.524% at 1.25 times (scaled) | release 1.1 (revision A), commit 5fe4871 | same |
-| grid current | the kit's DC limits | worst 37.7% (a VSS Metal1 rail), Metal5 straps 17.1%, vias 19.6% at most | `make check-grid-current`, release 1.1 (revision A), commit 5fe4871 | same |
-| DRC, the kit's deck with density | no marker | pass, 3 of 3 items; 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | release 1.1 (revision A), commit 5fe4871 | same |
-| LVS | no open, short or port error | 23 of 23 items (SRAMs and pads as the kit's black boxes) | release 1.1 (revision A), commit 5fe4871 | same |
-| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, release 1.1 (revision A), commit 5fe4871 | same |
-| four-state reset check | no control output unknown after reset | pass on the RTL and the synthesized netlist | release 1.1 (revision A), commit 5fe4871 | same |
-| core utilization | 53% | 53.9% (planned 53.3%) | `make check-floorplan-final`, release 1.1 (revision A), commit 5fe4871 | same |
-| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.53% of 65,179, all tied, 170.47 um | `make check-final`, release 1.1 (revision A), commit 5fe4871 | 990 free gates (10 in use), 1.52%, all free inputs tied, 170.47 um |
-| decap in every row gap of 4 sites or more | all | 167,366 cells, no gap left; 6.30 nF (estimate) | `make check-final`, `make decap-estimate`, release 1.1 (revision A), commit 5fe4871 | same |
-| die | 3,160.08 um square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um, pads west 12, south 12, east 24, north 24 | goals 12 of 12 and `make check-floorplan-final`, release 1.1 (revision A), commit 5fe4871 | same |
-| placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.416 ns (TNS -7.83 ns) | place stage, release 1.1 (first part, 69d11e5) | not run (revision B starts from the final database) |
-| global route overflow | 0 | 0, after 5 extra iterations in each full route | grt stage, release 1.1 (first part, 69d11e5) | not run (the changed nets alone: 0) |
-| cells at first synthesis | about 32,000 | 50,984 at 88 taps | runs/cells_by_unit.rst | 54,035 synthesized cells of revision B's RTL |
+| sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, release 1.3 A, 632f94d | same |
+| report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, release 1.3 A, 632f94d | same |
+| bench on the RTL | every run passes | 17 of 17 items | release 1.3 A, 632f94d | same |
+| bench on the synthesized and final netlists (gatesim, BIST on all 14 SRAMs included) | every run passes | 24 of 24 items | release 1.3 A, 632f94d | same |
+| line and branch coverage | 90% | 99.3% and 98.5% by the design's own bench (99.8% and 99.0% with the SRAM fault bench) | release 1.3 A, 632f94d | same |
+| mutants caught | 85% general, 70% control | 83.3% and 80% by the design's own bench, under the release bar (90% and 80% with the SRAM fault bench) | release 1.3 A, 632f94d | same |
+| equivalence, RTL match, structure, crossings | pass | 6, 6, 6 and 15 items | release 1.3 A, 632f94d | 6, 6, 6 and 15 items, against revision B's netlist and RTL |
+| constraints: constrained, exceptions, port budgets | pass | 26, 3 and 31 items | release 1.3 A, 632f94d | same |
+| extracted setup, slow corner, func and bist | WNS 0 | met, +0.168 ns (code generator, `fetch_ch[1]` to `shadow_p[63]`), kit Liberty 0.1.4 | release 1.3 A, 632f94d | +0.168 ns, the same path |
+| extracted recovery, slow corner | 0 | met, +1.821 ns | release 1.3 A, 632f94d | met, +1.806 ns |
+| extracted hold, every mode and corner, shift included | 0 | met, +0.054 ns (fast, every mode) | release 1.3 A, 632f94d | same |
+| slew, capacitance, fanout | Liberty's limits | pass at every corner and mode (28 items) | release 1.3 A, 632f94d | same |
+| clock slew | 150 ps at typical | 56.6 ps, 0 of 7,143 register pins over, no pin moved after routing | release 1.3 A, 632f94d | same |
+| parasitics on every loaded net | all | all 65,635, at each corner (3 of 3 items) | release 1.3 A, 632f94d | all 65,645, at each corner |
+| routing: opens, shorts, rules | none | 5 of 5 items; 4.70 m of wire | release 1.3 A, 632f94d | 5 of 5 items; 4.71 m, 0 of 65,693 nets open |
+| signal layers | Metal1 to Metal5 | every wire of 65,635 nets | `make check-layers-final`, release 1.3 A, 632f94d | every wire of 65,645 nets |
+| antennas | none | 0 nets | release 1.3 A, 632f94d | same |
+| power at the workload | figure | 84.24 mW, 12.98 mW of it in the pads | release 1.3 A, 632f94d | 84.25 mW |
+| static IR drop | 2% at 1.25 times the workload's power | VDD 0.507% (6.09 mV), VSS 0.424% (5.09 mV) at the power; 0.634% and 0.531% at 1.25 times (scaled) | release 1.3 A, 632f94d | VDD same, VSS 0.425% |
+| grid current | the kit's DC limits | worst 44.5% (a VSS Metal1 rail), Metal5 straps 16.9%, vias 19.0% at most | `make check-grid-current`, release 1.3 A, 632f94d | same |
+| DRC, the kit's deck with density | no marker | pass, 3 of 3 items; 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | release 1.3 A, 632f94d | same |
+| LVS | no open, short or port error | 23 of 23 items (SRAMs and pads as the kit's black boxes) | release 1.3 A, 632f94d | same |
+| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, release 1.3 A, 632f94d | same |
+| four-state reset check | no control output unknown after reset | pass on the RTL and the synthesized netlist | release 1.3 A, 632f94d | same, on revision B's RTL and netlist |
+| core utilization | 53%, within one point | **missed**, 54.035% (planned 53.3%) | `make check-floorplan-final`, release 1.3 A, 632f94d | same, **missed** |
+| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.52% of 65,718, all tied, 170.51 um | `make check-final`, release 1.3 A, 632f94d | 990 free gates (10 in use), 1.51%, all free inputs tied, 170.51 um |
+| decap in every row gap of 4 sites or more | all | 166,893 cells, no gap left; 6.29 nF (estimate) | `make check-final`, `make decap-estimate`, release 1.3 A, 632f94d | same |
+| die | 3,160.08 um square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um, pads west 12, south 12, east 24, north 24 | goals 12 of 12 and `make check-floorplan-final`, release 1.3 A, 632f94d | same |
+| placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.382 ns (TNS -5.61 ns) | place stage, release 1.3 A, 7e15ace | not run (revision B starts from the final database) |
+| global route overflow | 0 | 0, after 5 extra iterations in each full route | grt stage, release 1.3 A, 7e15ace | not run (the changed nets alone: 0) |
+| cells at first synthesis | about 32,000 | 54,435 synthesized, 51,031 without buffers and ties | size check, release 1.3 A, 632f94d | 54,817 synthesized cells of revision B's RTL |
 
 The run table is in runs/runs.rst, with a record of each run that decided
 something. Timing before the clock tree is with ideal clocks.
@@ -259,7 +273,8 @@ core 2,419.2 um square, die 3,160.08 um square, 72 pads (west 12, south
 Full pass 3 after the ECO and trim, and release 1.0, count 54.0% (53%
 would give 2,440.9 um), full pass 5 53.8% (2,436.8 um) and release 1.1
 53.9% (2,440.1 um), inside the check's one point, so the outline stays.
-The locked limits hold the die area too.
+Release 1.3 counts 54.035% (2,442.7 um), outside it (Open). The locked
+limits hold the die area too.
 
 ## Repository
 
@@ -320,6 +335,10 @@ and is rebuilt from the committed files.
 
 ## Closed
 
+- Release 1.3: both revisions at SIGNOFF PASS in whole runs, revision A
+  as a new layout of the mended RTL (29 passed) and revision B as its
+  metal-only change (30 passed, frozen 11 of 11), with the mends in
+  both.
 - The three RTL faults of releases 1.1 and 1.2 are mended in the RTL,
   each with a bench case that fails without the mend; the bench's pin
   monitor checks in every run that the report pins change only at their
@@ -357,14 +376,11 @@ and is rebuilt from the committed files.
 
 ## Open
 
-- Release 1.3 revision B is not signed off: its run (`make
-  signoff-revb`) is not made, so release 1.3 is not released.
-- Our utilization check fails on release 1.3 revision A: 54.035% against
-  53 +- 1 (runs/release1_3.rst, Utilization). The ECO's buffering of 997
-  slow drivers and its 637 diodes took the cells 35% over synthesis,
-  where the plan allowed 30%; the mend is smaller repair from the ECO on.
-- The Targets table below is release 1.1's and 1.2's; release 1.3's
-  figures are in its own section and runs/release1_3.rst.
+- Our utilization check fails on release 1.3, both revisions: 54.035%
+  against 53 +- 1 (runs/release1_3.rst, Utilization; signoff/pending).
+  The ECO's buffering of 997 slow drivers and its 637 diodes took the
+  cells 35% over synthesis, where the plan allowed 30%; the mend is
+  smaller repair from the ECO on.
 
 - Revision B's routes change Metal1 to Metal5 and Via1 to Via4. Release
   1.2's ECO rerouted every changed net whole, so four nets that ran on
@@ -392,9 +408,6 @@ and is rebuilt from the committed files.
 - Release 1.3's timing comes from the ECO stage: routed setup read
   -2.095 ns before it (997 slow drivers), against -0.882 ns at global
   route on release 1.1. The ECO took 53 min.
-- The sign-off checklist (doc/signoff.rst) and the integration notes
-  still give release 1.1's figures; release 1.3's are in this README and
-  runs/release1_3.rst.
 - Release runs (`--release`) of release 1.3 were not run. Their mutant bar
   would fail: the design's own bench catches 25 of 30 general mutants on
   the mended RTL, one under 85% (below).
@@ -424,6 +437,11 @@ and is rebuilt from the committed files.
   `compare_data` and the first flop of the sample toggle synchronizer
   without reset, change nothing at the pins in func and bist (design
   review, weaknesses 1, 4 and 5), so no test can take the score to 26.
+- The timing models' `clk_rpt` arcs change between builds: the fall after
+  the rising edge reads 0.217 ns in revision A's slow model and 4.407 ns
+  in revision B's, where every other arc agrees within 5.9 ps (integration
+  notes, Revision B). The cause is not found; a parent must time the
+  report port from the port budgets.
 - The trim's open-net finder reads only the SPEF, so an input pin that the
   extraction drops is still not found; sign-off's parasitics check finds
   it.
