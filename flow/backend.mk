@@ -69,7 +69,9 @@ export ECO_REPAIR_PASSES ?= 3
 # tenth slower than the flow; 0.45 ns into an SRAM, whose inputs allow 0.38 ns at the fast corner
 export ECO_MAX_SLEW ?= 0.9
 export ECO_SRAM_SLEW ?= 0.45
-export ECO_BUFFER_CELL ?= sg13g2_buf_8
+# Buffer of a slow driver. On release 1.3's routes every one of the 743 ECO buffers met its bound as
+# buf_4 (worst 0.867 ns), setup moved by 6 ps, and buf_8 cost the core 0.12 point of utilization
+export ECO_BUFFER_CELL ?= sg13g2_buf_4
 # Register clock pins slower than this at the slow corner (ns) move to a nearer clock buffer: the
 # typical corner allows 150 ps, and on full pass 2 the slow corner read 1.4 times the typical
 export ECO_CLOCK_SLEW ?= 0.18

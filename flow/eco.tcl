@@ -66,9 +66,10 @@ global_route -start_incremental
 # SLOW EDGES
 # On full pass 2 the kit's smallest gates (sg13g2_o21ai_1 has no other size) drove up to 1 mm of
 # wire at 2.4 to 3.4 ns here and 3.8 ns at sign-off, and buf_2 cells of the reset release tree drove
-# 350 fF at 1.1 ns. A buffer or inverter with a slow edge goes up to size 8, or 16 from 8, and any
-# other driver gets a buffer beside it, placed by hand since repair's buffering stops on these routes.
-# Nets into an SRAM have a tighter bound: its inputs allow 0.476 ns typical and 0.38 ns fast.
+# 350 fF at 1.1 ns. A buffer or inverter with a slow edge goes up to the smallest size that meets
+# its bound on the routed wire, and any other driver gets a buffer beside it, placed by hand since
+# repair's buffering stops on these routes. Nets into an SRAM have a tighter bound: its inputs allow
+# 0.476 ns typical and 0.38 ns fast.
 array set kept {}
 foreach net $pad_nets {
   set kept([get_full_name $net]) 1
@@ -92,7 +93,7 @@ foreach driver [get_pins -hierarchical * -filter "direction == output"] {
     }
   }
   if {$slew > $limit} {
-    lappend slow_drivers [list $cell $driver]
+    lappend slow_drivers [list $cell $driver $limit]
   }
 }
 
@@ -115,11 +116,19 @@ set buffer_master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
 set resized 0
 set buffered 0
 foreach entry $slow_drivers {
-  lassign $entry cell driver
+  lassign $entry cell driver limit
   set master [get_property $cell ref_name]
   if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind size]} {
-    if {$size < 16} {
-      replace_cell $cell ${kind}_[expr {$size < 8 ? 8 : 16}]
+    set output [get_full_name $driver]
+    foreach larger {4 8 16} {
+      if {$larger > $size} {
+        replace_cell $cell ${kind}_$larger
+        if {[get_property [get_pins $output] slew_max] <= $limit} {
+          break
+        }
+      }
+    }
+    if {[get_property $cell ref_name] ne $master} {
       incr resized
     }
     continue
