@@ -268,8 +268,8 @@ runs first and extracts the routed wires once with the kit's extraction
 rules. The rules are nominal, so the typical SPEF is that extraction, and
 the slow and fast SPEF carry it with the capacitance scaled by 1.12 and
 0.88 (``RC_SLOW_CAP_FACTOR`` and ``RC_FAST_CAP_FACTOR``), which is how the
-final stage and sign-off time those corners. The views of release 1.3
-revision A took 164 s at 10 threads.
+final stage and sign-off time those corners. The views of release 1.4
+revision A took 152 s at 10 threads.
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +332,8 @@ same case values and budgets as func, so its SDC is the same file in
 content. The shift SDC has one clock, ``clk_core`` at 50 ns, with the
 tester budgets of 25 ns on every port.
 
-What we ran on the views of release 1.3 revision A (layout of commit
-7e15ace, views at 632f94d):
+What we ran on the views of release 1.4 revision A (flow of commit
+7828e64):
 
 .. list-table::
    :header-rows: 1
@@ -343,14 +343,14 @@ What we ran on the views of release 1.3 revision A (layout of commit
      - result
    * - timing models
      - the session's own timing at its corner, func, report port included
-     - slow setup +0.168 ns, hold +0.120 ns; typical +1.813 and
-       +0.094 ns; fast +2.644 and +0.054 ns
+     - slow setup +0.146 ns, hold +0.102 ns; typical +1.908 and
+       +0.087 ns; fast +2.694 and +0.056 ns
    * - SDC
      - timing of bist and shift at the slow and fast corners in their own
        sessions; on pass 3's views also each written file read back into a
        fresh session at the slow corner
-     - bist as func; shift setup +15.046 ns slow, +20.794 ns fast, hold
-       +0.120 and +0.054 ns; on pass 3 the files read back with no
+     - bist as func; shift setup +15.027 ns slow, +20.786 ns fast, hold
+       +0.103 and +0.056 ns; on pass 3 the files read back with no
        warning and the same worst slacks (not repeated since)
    * - SPEF
      - read back by the timing of each session, compared by checksum with
@@ -364,7 +364,7 @@ What we ran on the views of release 1.3 revision A (layout of commit
 
 The models are timed with the kit's cell Liberty (revision 0.1.4), as
 sign-off is since release 1.1, and the slow model's worst setup slack,
-+0.168 ns, is sign-off's to the digit. Release 1.0's sign-off timed with
++0.146 ns, is sign-off's to the digit. Release 1.0's sign-off timed with
 the reference flow's copy of the library (revision 0.1.3), whose cells are
 1 to 3% faster (run record, flow and sign-off timing).
 

@@ -4,30 +4,29 @@ Dalhart-ACQ sign-off
 Dalhart-ACQ is a Galileo E1 and GPS L1C acquisition chip in IHP SG13G2, one
 flat level ``dalhart_acq`` with the core ``acq_core``, 14 SRAMs and a
 72-pad ring, clocked at 117.5 MHz. These notes are the checklist of
-release 1.3: revision A, the layout of commit 7e15ace with the GDS fill of
-commit 28acc59, and revision B, its metal-only change. Every figure of
-revision A comes from its sign-off run at commit 632f94d (run record,
-Release 1.3 build, Sign-off of revision A) unless its row says otherwise,
-and the run column names it "1.3 A". Sign-off times with the kit's own
+release 1.4: revision A, release 1.3's layout up to detailed routing with
+the ECO stage of commit 7828e64 and every stage after it, and revision B,
+its metal-only change. Every figure of revision A comes from its sign-off
+run (run record, Release 1.4 build) unless its row says otherwise, and
+the run column names it "1.4 A". Sign-off times with the kit's own
 cell Liberty, revision 0.1.4, the one the flow repairs to. A figure we
 could not get is written as not measured, with the reason.
 
 Release runs
 ------------
 
-Revision A was built from an empty ``build/`` by ``make final`` at commit
-7e15ace. Its GDS was written again with the Metal2 fill of commit 28acc59,
-which changes only the fill, and ``make signoff-reva NUM_CORES=10
-SIGNOFF_FLAGS=--record`` ran on that build at commit 632f94d, with nothing
-else running. The target brings the GDS and the views up to date, runs
-``signoff run signoff/dalhart_acq.toml`` and then our own checks on the
-final database, the netlists and the IR run. Every check runs, and the
-target fails if any did. Sign-off ended in ``SIGNOFF PASS dalhart_acq: 29
-passed``, and every own check passed but utilization, so the target
-failed. Three earlier runs on the same layout failed DRC on the Metal2
-fill alone (run record, Sign-off of revision A). ``make decap-estimate``
-was run on the same results. The release runs of release 1.3 (``signoff
-run`` with ``--release``) were not run.
+Release 1.3's revision A was built from an empty ``build/`` by ``make
+final`` at commit 7e15ace. For release 1.4 the ECO, trim, final, GDS and
+views ran again on its routed database with the flow of commit 7828e64
+(the stamps of synthesis through detailed routing held), and ``make
+signoff-reva NUM_CORES=10 SIGNOFF_FLAGS=--record`` ran on that build. The
+target brings the GDS and the views up to date, runs ``signoff run
+signoff/dalhart_acq.toml`` and then our own checks on the final database,
+the netlists and the IR run. Every check runs, and the target fails if
+any did. Sign-off ended in ``SIGNOFF PASS dalhart_acq: 29 passed`` and
+every own check passed. ``make decap-estimate`` was run on the same
+results. The release runs of release 1.4 (``signoff run`` with
+``--release``) were not run.
 
 Specification targets
 ---------------------
@@ -46,108 +45,108 @@ the bars of the locked limits and of the sign-off configuration.
    * - sweep of 2,048 hypotheses
      - at most 2,048 core cycles
      - 2,048
-     - release 1.3 A
+     - release 1.4 A
    * - report latency, last sample to last word
      - at most 2,200 core cycles
      - 2,093
-     - release 1.3 A
+     - release 1.4 A
    * - setup, slow corner, func and bist, ``clk_core`` 8.51 ns
      - worst slack 0 or more
-     - +0.168 ns (``shadow_p[63]`` of the code generator from
+     - +0.146 ns (``shadow_p[63]`` of the code generator from
        ``fetch_ch[1]``)
-     - release 1.3 A
+     - release 1.4 A
    * - setup, slow corner, shift
      - worst slack 0 or more
-     - +15.046 ns
-     - release 1.3 A
+     - +15.027 ns
+     - release 1.4 A
    * - recovery, slow corner
      - worst slack 0 or more
-     - +1.821 ns (``doppler[7]`` of channel 0 from the core
+     - +1.852 ns (``doppler[7]`` of channel 0 from the core
        reset synchronizer)
-     - release 1.3 A
+     - release 1.4 A
    * - hold, every mode and corner, shift included
      - worst slack 0 or more
-     - +0.054 ns (fast, every mode, ``B_BIST_DIN[3]`` of the
-       pilot SRAM of channel 0)
-     - release 1.3 A
+     - +0.056 ns (fast, every mode; the worst in shift, the
+       ``pin[54]`` scan input of code memory 2 from its collar)
+     - release 1.4 A
    * - port budgets of the interface note
      - every budget constrained
      - 31 of 31 items
-     - release 1.3 A
+     - release 1.4 A
    * - clock slew, typical corner
      - 150 ps
-     - 56.6 ps, 0 of 7,143 register pins over, no clock pin
+     - 52.6 ps, 0 of 7,143 register pins over, no clock pin
        moved after routing
-     - release 1.3 A
+     - release 1.4 A
    * - slew, capacitance, fanout
      - Liberty's limits at every corner
      - pass, 28 of 28 items
-     - release 1.3 A
+     - release 1.4 A
    * - static IR drop per rail
      - 2% at 1.25 times the workload's power
      - VDD 0.63%, VSS 0.53% at 1.25 times (table below)
-     - release 1.3 A
+     - release 1.4 A
    * - power at the workload
      - figure only
-     - 84.24 mW, 71.26 mW of it without the pads
-     - release 1.3 A
+     - 83.89 mW, 70.91 mW of it without the pads
+     - release 1.4 A
    * - die and core
      - 3,160.08 um and 2,419.2 um square
      - 3,160.08 um, 2,419.2 um; 9,986,105.6 um2
-     - release 1.3 A
+     - release 1.4 A
    * - core utilization
      - 53%, within one point
-     - 54.035%, missed (own check, below)
-     - release 1.3 A
+     - 53.872%
+     - release 1.4 A
    * - standard cells, buffers and ties aside
      - about 32,000 planned, 64,000 in the limits, 96,000 at most
      - 51,031
-     - release 1.3 A
+     - release 1.4 A
    * - line and branch coverage
      - 90%
      - 99.8% and 99.0% with the SRAM fault bench; 99.3% and
        98.5% by the design's own bench, which binds at a release
-     - release 1.3 A
+     - release 1.4 A
    * - mutants caught
      - 85% general, 70% control
      - 90% (27 of 30) and 80% with the SRAM fault bench;
        83.3% (25 of 30) and 80% by the design's own bench,
        which binds at a release and is under its bar
-     - release 1.3 A
+     - release 1.4 A
    * - scan chains
      - 8, each shifting
      - 8 chains of 892 to 893 flops, all shift on the final
        netlist
-     - release 1.3 A
+     - release 1.4 A
    * - memory BIST, March C- on the 14 SRAMs
      - passes on the final netlist
      - test=bist passes on the synthesized and final netlists
        from four start states
-     - release 1.3 A
+     - release 1.4 A
    * - spare cells
      - about 1.5%, inputs tied, 200 um reach
-     - 1,000 gates, 1.52% of 65,718, all tied, 170.51 um
-     - release 1.3 A
+     - 1,000 gates, 1.52% of 65,714, all tied, 170.51 um
+     - release 1.4 A
    * - decap
      - every row gap of 4 sites or more
-     - 166,893 cells, no gap left
-     - release 1.3 A
+     - 167,592 cells, no gap left
+     - release 1.4 A
    * - signal routing
      - Metal1 to Metal5
-     - every wire of 65,635 nets
-     - release 1.3 A
+     - every wire of 65,631 nets
+     - release 1.4 A
    * - antennas
      - none
      - 0 nets
-     - release 1.3 A
+     - release 1.4 A
    * - DRC, the kit's deck with density
      - no marker
      - pass, 3 of 3 items, 863 rules
-     - release 1.3 A
+     - release 1.4 A
    * - LVS
      - no open, short or port error
      - pass, 23 of 23 items
-     - release 1.3 A
+     - release 1.4 A
 
 Checks of ``signoff``
 ---------------------
@@ -163,90 +162,90 @@ Checks of ``signoff``
    * - lock
      - pass
      - limits and configuration as locked
-     - release 1.3 A
+     - release 1.4 A
    * - design
      - pass
      - 14 items
-     - release 1.3 A
+     - release 1.4 A
    * - size
      - pass
      - 51,031 cells, every cell type mapped
-     - release 1.3 A
+     - release 1.4 A
    * - bench
      - pass
      - 12 runs and 5 items on the RTL
-     - release 1.3 A
+     - release 1.4 A
    * - coverage
      - pass
      - 3 items, 99.8% lines, 99.0% branches (99.3% and 98.5% by
        the design's own bench)
-     - release 1.3 A
+     - release 1.4 A
    * - mutants
      - pass
      - 27 of 30 caught, 16 of 20 control (25 of 30 by the
        design's own bench)
-     - release 1.3 A
+     - release 1.4 A
    * - gatesim
      - pass
      - 24 items, 12 runs each on the synthesized and final
        netlists
-     - release 1.3 A
+     - release 1.4 A
    * - equiv
      - pass
      - 6 items, final netlist against the synthesized one
-     - release 1.3 A
+     - release 1.4 A
    * - rtl, structure
      - pass
      - 6 and 6 items
-     - release 1.3 A
+     - release 1.4 A
    * - crossings
      - pass
      - 15 items
-     - release 1.3 A
+     - release 1.4 A
    * - placement, macros, grid
      - pass
      - 3, 11 and 11 items
-     - release 1.3 A
+     - release 1.4 A
    * - routing
      - pass
-     - 5 items; 0 opens of 65,683 signal nets, 0 shorts, 0
+     - 5 items; 0 opens of 65,679 signal nets, 0 shorts, 0
        violations, 4.70 m of wire
-     - release 1.3 A
+     - release 1.4 A
    * - antenna, parasitics
      - pass
-     - 0 nets over the ratio; 65,635 loaded nets whole at each
+     - 0 nets over the ratio; 65,631 loaded nets whole at each
        corner
-     - release 1.3 A
+     - release 1.4 A
    * - slack, corners, clocks, electrical
      - pass
      - 57, 15, 21 and 28 items on the kit's Liberty; figures in
        the table above
-     - release 1.3 A
+     - release 1.4 A
    * - sdc, constrained, exceptions
      - pass
      - 31, 26 and 3 items
-     - release 1.3 A
+     - release 1.4 A
    * - power, ir
      - pass
      - 5 and 2 items
-     - release 1.3 A
+     - release 1.4 A
    * - drc, lvs
      - pass
      - 3 and 23 items
-     - release 1.3 A
+     - release 1.4 A
    * - goals
      - pass
      - 12 items (sweep, latency, die area, die and core sides)
-     - release 1.3 A
+     - release 1.4 A
    * - record
      - not applicable
      - the whole run wrote 16 figures to runs/signoff.csv with
        ``--record``; a release run compares them
-     - release 1.3 A
+     - release 1.4 A
    * - frozen, rebuilt, levels, faults
      - n/a
      - nothing listed for them
-     - release 1.3 A
+     - release 1.4 A
 
 The locked limits name no top routing layer, since every signal port of
 the chip is a TopMetal2 bond pad. The specification's signal layers,
@@ -266,47 +265,44 @@ Own checks and scripts
    * - ``check-final``
      - spare groups, their ties and reach; decap in every gap
      - pass
-     - release 1.3 A
+     - release 1.4 A
    * - ``check-layers-final``
      - every signal wire on Metal1 to Metal5
      - pass
-     - release 1.3 A
+     - release 1.4 A
    * - ``check-floorplan-final``
      - die, utilization, pads, macros
-     - fail, utilization 54.035% against 53 +- 1; every other
-       item passes
-     - release 1.3 A
+     - pass, utilization 53.872%
+     - release 1.4 A
    * - ``check-scan-final``
      - every chain shifts on the final netlist
      - pass
-     - release 1.3 A
+     - release 1.4 A
    * - ``check-xcheck``, ``check-xcheck-synth``
      - no control output unknown after reset, RTL and
        synthesized netlist
      - pass
-     - release 1.3 A
+     - release 1.4 A
    * - ``check-grid-current``
      - strap and via currents of the IR run against the kit's
        DC limits
-     - pass, worst 44.5%
-     - release 1.3 A
+     - pass, worst 44.4%
+     - release 1.4 A
    * - ``decap-estimate``
      - decap capacitance, current step, first droop
      - estimates below
-     - release 1.3 A
+     - release 1.4 A
    * - ``views``
      - LEF, netlist, Liberty and SPEF per corner, SDC per mode
-     - built in 164 s at 10 threads
-     - release 1.3 A
+     - built in 152 s at 10 threads
+     - release 1.4 A
 
 Utilization is counted as macros and standard cells other than fill and
-decap over the core. Placement left 52.2%, and the repair after routing
-took it over the limit. The ECO's repair of 997 slow drivers (684
-buffered, 313 sized up), 59 SRAM nets and hold added 22,961 um2 of
-buffers, inverters and delay cells, and its 637 diodes 3,468 um2, which
-gave 54.031%. Only smaller repair from the ECO on can
-mend it, with both revisions signed off again. Release 1.3 keeps the miss
-(run record, Release 1.3 build, Utilization).
+decap over the core. Release 1.3's ECO gave 54.031%, over the limit, with
+a ``sg13g2_buf_8`` beside every slow driver and slow buffers taken to size
+8. Release 1.4's ECO buffers with ``sg13g2_buf_4`` and sizes to the first
+size that meets the bound, which gives 53.872% after the trim (run record,
+Release 1.4 build).
 
 IR drop per rail
 ----------------
@@ -325,17 +321,17 @@ workload's power is 1.25 times the measured one. The specification allows
      - limit
      - run
    * - ``VDD``
-     - 0.507%, 6.09 mV
+     - 0.506%, 6.08 mV
      - ``clkbuf_leaf_233_core_clk_core_regs``, (1473.08, 1584.27)
-     - 0.634%, 7.61 mV
+     - 0.633%, 7.60 mV
      - 2%
-     - release 1.3 A
+     - release 1.4 A
    * - ``VSS``
-     - 0.424%, 5.09 mV
+     - 0.424%, 5.08 mV
      - ``clkbuf_8_199__f_core_clk_core_regs``, (1273.88, 1716.42)
-     - 0.531%, 6.36 mV
+     - 0.530%, 6.35 mV
      - 2%
-     - release 1.3 A
+     - release 1.4 A
 
 Grid current
 ------------
@@ -356,15 +352,15 @@ Metal1 inside standard cells is the library's part and is not judged.
      - largest share at 1.25 times
      - run
    * - ``VDD``
-     - Metal1 rail, 0.119 of 0.44 mA (27.0%)
+     - Metal1 rail, 0.114 of 0.44 mA (25.8%)
      - Via4, one cut, 0.076 of 0.4 mA (19.0%)
-     - 33.7%
-     - release 1.3 A
+     - 32.3%
+     - release 1.4 A
    * - ``VSS``
-     - Metal1 rail, 0.196 of 0.44 mA (44.5%)
-     - TopVia1, one cut, 0.160 of 1.4 mA (11.4%)
-     - 55.7%
-     - release 1.3 A
+     - Metal1 rail, 0.196 of 0.44 mA (44.4%)
+     - TopVia1, one cut, 0.159 of 1.4 mA (11.4%)
+     - 55.5%
+     - release 1.4 A
 
 The worst VDD strap is a Metal1 rail at the west edge of the core and the
 worst VSS strap one at the east edge, where the rails meet the core ring.
@@ -382,25 +378,25 @@ Every figure here rests on typical-corner models and is an estimate.
      - value
      - run
    * - placed decap
-     - 154,736 ``sg13g2_decap_8`` at 39.13 fF, 12,157
-       ``sg13g2_decap_4`` at 19.57 fF, 6.29 nF
-     - release 1.3 A
+     - 155,471 ``sg13g2_decap_8`` at 39.13 fF, 12,121
+       ``sg13g2_decap_4`` at 19.57 fF, 6.32 nF
+     - release 1.4 A
    * - idle core, clocks running
-     - 54.60 mW
-     - release 1.3 A
+     - 54.58 mW
+     - release 1.4 A
    * - core during a sweep
-     - 76.44 mW
-     - release 1.3 A
+     - 75.98 mW
+     - release 1.4 A
    * - current step, idle to sweep
-     - 18.20 mA
-     - release 1.3 A
+     - 17.83 mA
+     - release 1.4 A
    * - first droop, I t / C over one core period
-     - 24.6 mV, 2.05%
-     - release 1.3 A
+     - 24.0 mV, 2.00%
+     - release 1.4 A
    * - first droop, I sqrt(L / C)
      - not measured: the documents give no package inductance;
-       7.26 mV times the square root of L in nH
-     - release 1.3 A
+       7.09 mV times the square root of L in nH
+     - release 1.4 A
 
 Each cell's capacitance is its gate area in the kit's SPICE netlist times
 the thin-oxide capacitance, 3.9 e0 over the oxide thickness of the process
@@ -422,22 +418,22 @@ registers' data power (1.83 mW) all go into the sweep windows, which fill
      - run
    * - SRAMs
      - 1.71 mW
-     - release 1.3 A
+     - release 1.4 A
    * - clock
      - 23.61 mW
-     - release 1.3 A
+     - release 1.4 A
    * - registers
-     - 32.82 mW
-     - release 1.3 A
+     - 32.79 mW
+     - release 1.4 A
    * - logic
-     - 13.13 mW
-     - release 1.3 A
+     - 12.79 mW
+     - release 1.4 A
    * - pads
      - 12.98 mW
-     - release 1.3 A
+     - release 1.4 A
    * - total, leakage 0.147 mW of it
-     - 84.24 mW
-     - release 1.3 A
+     - 83.89 mW
+     - release 1.4 A
 
 Revision B
 ----------
@@ -513,6 +509,6 @@ Not measured
 * Stuck-at coverage of the scan patterns: the flow has no pattern
   generator, so only shifting through the chains is checked.
 * The hand-off views in a parent design: no parent has read them yet.
-* Release runs of release 1.3 (``--release``): not run. Their mutant bar
+* Release runs of release 1.4 (``--release``): not run. Their mutant bar
   would fail, since the design's own bench catches 25 of 30 general
   mutants.

@@ -568,3 +568,21 @@ Area is the core.
      - 0
      - 0; SIGNOFF PASS, 30 passed; frozen 11 of 11
      - 5.85
+   * - release 1.4, revision A, ECO with buf_4 and stepwise sizing on release 1.3's routes, make final (Release 1.4 build)
+     - 7828e64
+     - final
+     - +0.146
+     - 0
+     - +0.056 (fast)
+     - 0
+     - ECO route clean; utilization 53.872%
+     - 5.85
+   * - release 1.4, revision A, make signoff-reva (Release 1.4 build)
+     - 7828e64
+     - signoff
+     - +0.146
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0; SIGNOFF PASS, 29 passed; every own check passed
+     - 5.85

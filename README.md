@@ -20,34 +20,32 @@ the logic rows and the TopMetal1 and TopMetal2 grid, with fill and decap
 hidden. The routed picture of the same layout is runs/final.png
 (`make image-final`).
 
-Status: **release 1.3 revisions A and B are at SIGNOFF PASS (29 and 30
-passed); our utilization check misses on both (54.035% against 53 +- 1);
-releases 1.1 and 1.2 carry three RTL faults.** Release 1.3 mends them (code parts 0 to 2 not refused, a
-short `smp_rst_n` pulse without a front-end stop, `SOFT_RESET` changing
-the report pins off their launch edge; runs/release1_3.rst). Revision A
-is a new layout of the mended RTL, built from an empty `build/` in one
-`make final` (commit 7e15ace), with the GDS's Metal2 fill of commit
-28acc59. Its whole run (`make signoff-reva NUM_CORES=10
-SIGNOFF_FLAGS=--record`, commit 632f94d) ended SIGNOFF PASS, 29 passed:
-setup +0.168 ns (slow), hold +0.054 ns (fast), DRC 0 markers, LVS 23 of
-23, IR 0.507%, 84.24 mW at the workload; runs/signoff.csv is its record.
-Three runs before it failed DRC alone, on the Metal2 fill (runs/release1_3.rst,
-Sign-off of revision A). Revision B, the same metal-only change as
-release 1.2, is built on revision A by the ECO of `flow/revb.mk` (five
-routing rounds, routed clean) and its whole run (`make signoff-revb
-NUM_CORES=10 SIGNOFF_FLAGS=--record`, commit 0472d68) ended SIGNOFF PASS,
-30 passed, with frozen 11 of 11 and no cell added, removed, resized or
-moved (runs/revb.rst, On release 1.3). Our own utilization check fails on
-both (54.035% against 53 +- 1) and is not mended in release 1.3; every
-other own check passed.
-Releases 1.1 and 1.2 keep their layouts and verdicts below, with the
-faults.
+Status: **release 1.4 revision A is at SIGNOFF PASS (29 passed) with every
+own check passing; its revision B's sign-off is running; releases 1.1 and
+1.2 carry three RTL faults.** Release 1.3 mends them (code parts 0 to 2
+not refused, a short `smp_rst_n` pulse without a front-end stop,
+`SOFT_RESET` changing the report pins off their launch edge;
+runs/release1_3.rst) in a new layout of the mended RTL, built from an
+empty `build/` in one `make final` (commit 7e15ace). Both of its
+revisions passed sign-off, but our utilization check counted 54.035%
+against 53 +- 1. Release 1.4 keeps that layout up to detailed routing and
+repairs less in the ECO (commit 7828e64: a `sg13g2_buf_4` beside each
+slow driver where it had a `sg13g2_buf_8`, and slow buffers sized only as
+far as their bound needs; runs/release1_4.rst). Its revision A's whole
+run (`make signoff-reva NUM_CORES=10 SIGNOFF_FLAGS=--record`) ended
+SIGNOFF PASS, 29 passed: setup +0.146 ns (slow), hold +0.056 ns (fast),
+DRC 0 markers, LVS 23 of 23, IR 0.506%, 83.89 mW at the workload,
+utilization 53.872%; the revision A rows of runs/signoff.csv are its record. Revision B, the
+same metal-only change as release 1.2, is built on it by the ECO of
+`flow/revb.mk` (four routing rounds, routed clean). Releases 1.1 to 1.3
+keep their layouts and verdicts below.
 
 ## Releases
 
 | release | commit | layout | whole run | release run |
 |---|---|---|---|---|
-| 1.3, revisions A and B | (this section) | new layout of the mended RTL; revision B as release 1.2's ECO on it | revision A: SIGNOFF PASS, 29 passed (632f94d, fill of 28acc59); three earlier runs failed DRC on the fill; revision B: SIGNOFF PASS, 30 passed (0472d68); utilization check failing on both (54.035%) | not run |
+| 1.4, revisions A and B | (this section) | release 1.3's layout with the ECO and later stages of 7828e64: smaller ECO buffers | revision A: SIGNOFF PASS, 29 passed, every own check passing (utilization 53.872%); revision B: sign-off running | not run |
+| 1.3, revisions A and B | c053873 | new layout of the mended RTL; revision B as release 1.2's ECO on it | revision A: SIGNOFF PASS, 29 passed (632f94d, fill of 28acc59); three earlier runs failed DRC on the fill; revision B: SIGNOFF PASS, 30 passed (0472d68); utilization check failing on both (54.035%) | not run |
 | 1.2, revision B | cf9a8ed (ECO flow 09edb5d) | release 1.1 with 10 spare gates rewired: `ID` 0xDA1D, `SMP_THRESH` reset 3; Metal1 to Metal5 and Via1 to Via4 change | SIGNOFF PASS, 30 passed, every own check passing | SIGNOFF PASS, 31 passed (at 93a8031, documents only after cf9a8ed) |
 | 1.1, revision A | 6961c50 (layout 5fe4871) | Metal5 straps across the logic; sign-off on the kit's Liberty 0.1.4 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
 | 1.0 | d32acc0 (layout b53a159) | Metal5 straps over the SRAMs only, not across the logic; sign-off on the reference flow's Liberty 0.1.3 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
@@ -55,6 +53,40 @@ faults.
 Release 1.0 lacks the specification's Metal5 straps across the logic and
 stays as that layout (runs/release1.rst). Full passes 4 and 5
 (runs/pass4.rst, runs/pass5.rst) led from it to release 1.1.
+
+## Release 1.4
+
+Release 1.3's RTL, bench and layout up to detailed routing; the ECO and
+every stage after it ran again with the flow of commit 7828e64
+(runs/release1_4.rst). The ECO gave release 1.3's 743 buffers of slow
+drivers and SRAM inputs a `sg13g2_buf_8` each and took 313 slow buffers
+and inverters to size 8; on release 1.3's own routes every one of those
+buffers met its bound as a `sg13g2_buf_4` (worst edge 0.867 ns against
+0.9 ns, setup -6 ps). The ECO now buffers with `sg13g2_buf_4` and sizes a
+slow buffer or inverter through 4, 8 and 16 up to the first size that
+meets its bound; 310 of the 313 stopped at size 4.
+
+| figure | release 1.3 | release 1.4 |
+|---|---|---|
+| buffers, inverters and delay cells after the ECO | 200,261 um2 | 190,879 um2 |
+| utilization after the ECO, after the trim | 54.031%, 54.035% | 53.869%, 53.872% |
+| setup, slow (sign-off) | +0.168 ns | +0.146 ns |
+| hold, fast (sign-off) | +0.054 ns | +0.056 ns |
+| clock slew, typical | 56.6 ps | 52.6 ps |
+| power at the workload | 84.24 mW | 83.89 mW |
+| ECO, trim | 3,210 s at 12 threads, 1,987 s at 12 | 9,824 s at 4 threads beside a sign-off run, 2,496 s at 12 |
+
+Revision A (`make signoff-reva NUM_CORES=10 SIGNOFF_FLAGS=--record`, the
+flow of 7828e64 on release 1.3's routed database):
+
+    SIGNOFF PASS dalhart_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and every own check passed: utilization 53.872% (53% would give a core of
+2,439.0 um), 1,000 spares, 1.52%, decap in every gap, scan shift on all
+8 chains, four-state reset on the RTL and netlist, grid current 44.4% at
+most. Revision B's ECO on it routed clean in four rounds (30, 5, 2 and 0
+violations; 37 changed nets joined, 7 with part of their old wire), and
+its sign-off is running.
 
 ## Release 1.3
 
@@ -215,50 +247,46 @@ Against full pass 5 (commit 5e9c955) release 1.1 changes the following:
 
 ## Targets
 
-The sign-off command passes both revisions of release 1.3 at the targets
-below: revision A in its whole run at commit 632f94d and revision B in
-its own (`make signoff-revb`, runs/revb.rst). One own check misses: core
-utilization, 54.035% against 53 +- 1, so `make signoff` fails on both
-revisions and the chip is not signed off at every target (Open). The
-measured column is revision A's. The last column gives revision B's
-figure, where "same" means the same figure to the digit given. The
-sign-off checklist (doc/signoff.rst) lists every target, check and own
-script of release 1.3 with its figure, the IR drop per rail, the grid
-current, the power by group, the decap estimate and what was not run.
+Release 1.4's revision A passes sign-off and every own check at the
+targets below (whole run on the flow of commit 7828e64). The last column
+gives revision B's figure once its sign-off run ends. The sign-off
+checklist (doc/signoff.rst) lists every target, check and own script of
+release 1.4 with its figure, the IR drop per rail, the grid current, the
+power by group, the decap estimate and what was not run.
 
 | target | limit | measured | run | revision B |
 |---|---|---|---|---|
-| sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, release 1.3 A, 632f94d | same |
-| report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, release 1.3 A, 632f94d | same |
-| bench on the RTL | every run passes | 17 of 17 items | release 1.3 A, 632f94d | same |
-| bench on the synthesized and final netlists (gatesim, BIST on all 14 SRAMs included) | every run passes | 24 of 24 items | release 1.3 A, 632f94d | same |
-| line and branch coverage | 90% | 99.3% and 98.5% by the design's own bench (99.8% and 99.0% with the SRAM fault bench) | release 1.3 A, 632f94d | same |
-| mutants caught | 85% general, 70% control | 83.3% and 80% by the design's own bench, under the release bar (90% and 80% with the SRAM fault bench) | release 1.3 A, 632f94d | same |
-| equivalence, RTL match, structure, crossings | pass | 6, 6, 6 and 15 items | release 1.3 A, 632f94d | 6, 6, 6 and 15 items, against revision B's netlist and RTL |
-| constraints: constrained, exceptions, port budgets | pass | 26, 3 and 31 items | release 1.3 A, 632f94d | same |
-| extracted setup, slow corner, func and bist | WNS 0 | met, +0.168 ns (code generator, `fetch_ch[1]` to `shadow_p[63]`), kit Liberty 0.1.4 | release 1.3 A, 632f94d | +0.168 ns, the same path |
-| extracted recovery, slow corner | 0 | met, +1.821 ns | release 1.3 A, 632f94d | met, +1.806 ns |
-| extracted hold, every mode and corner, shift included | 0 | met, +0.054 ns (fast, every mode) | release 1.3 A, 632f94d | same |
-| slew, capacitance, fanout | Liberty's limits | pass at every corner and mode (28 items) | release 1.3 A, 632f94d | same |
-| clock slew | 150 ps at typical | 56.6 ps, 0 of 7,143 register pins over, no pin moved after routing | release 1.3 A, 632f94d | same |
-| parasitics on every loaded net | all | all 65,635, at each corner (3 of 3 items) | release 1.3 A, 632f94d | all 65,645, at each corner |
-| routing: opens, shorts, rules | none | 5 of 5 items; 4.70 m of wire | release 1.3 A, 632f94d | 5 of 5 items; 4.71 m, 0 of 65,693 nets open |
-| signal layers | Metal1 to Metal5 | every wire of 65,635 nets | `make check-layers-final`, release 1.3 A, 632f94d | every wire of 65,645 nets |
-| antennas | none | 0 nets | release 1.3 A, 632f94d | same |
-| power at the workload | figure | 84.24 mW, 12.98 mW of it in the pads | release 1.3 A, 632f94d | 84.25 mW |
-| static IR drop | 2% at 1.25 times the workload's power | VDD 0.507% (6.09 mV), VSS 0.424% (5.09 mV) at the power; 0.634% and 0.531% at 1.25 times (scaled) | release 1.3 A, 632f94d | VDD same, VSS 0.425% |
-| grid current | the kit's DC limits | worst 44.5% (a VSS Metal1 rail), Metal5 straps 16.9%, vias 19.0% at most | `make check-grid-current`, release 1.3 A, 632f94d | same |
-| DRC, the kit's deck with density | no marker | pass, 3 of 3 items; 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | release 1.3 A, 632f94d | same |
-| LVS | no open, short or port error | 23 of 23 items (SRAMs and pads as the kit's black boxes) | release 1.3 A, 632f94d | same |
-| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, release 1.3 A, 632f94d | same |
-| four-state reset check | no control output unknown after reset | pass on the RTL and the synthesized netlist | release 1.3 A, 632f94d | same, on revision B's RTL and netlist |
-| core utilization | 53%, within one point | **missed**, 54.035% (planned 53.3%) | `make check-floorplan-final`, release 1.3 A, 632f94d | same, **missed** |
-| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.52% of 65,718, all tied, 170.51 um | `make check-final`, release 1.3 A, 632f94d | 990 free gates (10 in use), 1.51%, all free inputs tied, 170.51 um |
-| decap in every row gap of 4 sites or more | all | 166,893 cells, no gap left; 6.29 nF (estimate) | `make check-final`, `make decap-estimate`, release 1.3 A, 632f94d | same |
-| die | 3,160.08 um square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um, pads west 12, south 12, east 24, north 24 | goals 12 of 12 and `make check-floorplan-final`, release 1.3 A, 632f94d | same |
-| placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.382 ns (TNS -5.61 ns) | place stage, release 1.3 A, 7e15ace | not run (revision B starts from the final database) |
-| global route overflow | 0 | 0, after 5 extra iterations in each full route | grt stage, release 1.3 A, 7e15ace | not run (the changed nets alone: 0) |
-| cells at first synthesis | about 32,000 | 54,435 synthesized, 51,031 without buffers and ties | size check, release 1.3 A, 632f94d | 54,817 synthesized cells of revision B's RTL |
+| sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, release 1.4 A, 7828e64 | sign-off running |
+| report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, release 1.4 A, 7828e64 | sign-off running |
+| bench on the RTL | every run passes | 17 of 17 items | release 1.4 A, 7828e64 | sign-off running |
+| bench on the synthesized and final netlists (gatesim, BIST on all 14 SRAMs included) | every run passes | 24 of 24 items | release 1.4 A, 7828e64 | sign-off running |
+| line and branch coverage | 90% | 99.3% and 98.5% by the design's own bench (99.8% and 99.0% with the SRAM fault bench) | release 1.4 A, 7828e64 | sign-off running |
+| mutants caught | 85% general, 70% control | 83.3% and 80% by the design's own bench, under the release bar (90% and 80% with the SRAM fault bench) | release 1.4 A, 7828e64 | sign-off running |
+| equivalence, RTL match, structure, crossings | pass | 6, 6, 6 and 15 items | release 1.4 A, 7828e64 | sign-off running |
+| constraints: constrained, exceptions, port budgets | pass | 26, 3 and 31 items | release 1.4 A, 7828e64 | sign-off running |
+| extracted setup, slow corner, func and bist | WNS 0 | met, +0.146 ns (code generator, `fetch_ch[1]` to `shadow_p[63]`), kit Liberty 0.1.4 | release 1.4 A, 7828e64 | sign-off running |
+| extracted recovery, slow corner | 0 | met, +1.852 ns | release 1.4 A, 7828e64 | sign-off running |
+| extracted hold, every mode and corner, shift included | 0 | met, +0.056 ns (fast, every mode) | release 1.4 A, 7828e64 | sign-off running |
+| slew, capacitance, fanout | Liberty's limits | pass at every corner and mode (28 items) | release 1.4 A, 7828e64 | sign-off running |
+| clock slew | 150 ps at typical | 52.6 ps, 0 of 7,143 register pins over, no pin moved after routing | release 1.4 A, 7828e64 | sign-off running |
+| parasitics on every loaded net | all | all 65,631, at each corner (3 of 3 items) | release 1.4 A, 7828e64 | sign-off running |
+| routing: opens, shorts, rules | none | 5 of 5 items; 4.70 m of wire | release 1.4 A, 7828e64 | sign-off running |
+| signal layers | Metal1 to Metal5 | every wire of 65,631 nets | `make check-layers-final`, release 1.4 A, 7828e64 | sign-off running |
+| antennas | none | 0 nets | release 1.4 A, 7828e64 | sign-off running |
+| power at the workload | figure | 83.89 mW, 12.98 mW of it in the pads | release 1.4 A, 7828e64 | sign-off running |
+| static IR drop | 2% at 1.25 times the workload's power | VDD 0.506% (6.08 mV), VSS 0.424% (5.08 mV) at the power; 0.633% and 0.530% at 1.25 times (scaled) | release 1.4 A, 7828e64 | sign-off running |
+| grid current | the kit's DC limits | worst 44.4% (a VSS Metal1 rail), Metal5 straps 16.9%, vias 19.0% at most | `make check-grid-current`, release 1.4 A, 7828e64 | sign-off running |
+| DRC, the kit's deck with density | no marker | pass, 3 of 3 items; 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | release 1.4 A, 7828e64 | sign-off running |
+| LVS | no open, short or port error | 23 of 23 items (SRAMs and pads as the kit's black boxes) | release 1.4 A, 7828e64 | sign-off running |
+| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, release 1.4 A, 7828e64 | sign-off running |
+| four-state reset check | no control output unknown after reset | pass on the RTL and the synthesized netlist | release 1.4 A, 7828e64 | sign-off running |
+| core utilization | 53%, within one point | 53.872% (planned 53.3%) | `make check-floorplan-final`, release 1.4 A, 7828e64 | sign-off running |
+| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.52% of 65,714, all tied, 170.51 um | `make check-final`, release 1.4 A, 7828e64 | sign-off running |
+| decap in every row gap of 4 sites or more | all | 167,592 cells, no gap left; 6.32 nF (estimate) | `make check-final`, `make decap-estimate`, release 1.4 A, 7828e64 | sign-off running |
+| die | 3,160.08 um square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um, pads west 12, south 12, east 24, north 24 | goals 12 of 12 and `make check-floorplan-final`, release 1.4 A, 7828e64 | sign-off running |
+| placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.382 ns (TNS -5.61 ns) | place stage, release 1.3 A, 7e15ace (kept in 1.4) | not run (revision B starts from the final database) |
+| global route overflow | 0 | 0, after 5 extra iterations in each full route | grt stage, release 1.3 A, 7e15ace (kept in 1.4) | not run (the changed nets alone: 0) |
+| cells at first synthesis | about 32,000 | 54,435 synthesized, 51,031 without buffers and ties | size check, release 1.4 A, 7828e64 | sign-off running |
 
 The run table is in runs/runs.rst, with a record of each run that decided
 something. Timing before the clock tree is with ideal clocks.
@@ -273,8 +301,8 @@ core 2,419.2 um square, die 3,160.08 um square, 72 pads (west 12, south
 Full pass 3 after the ECO and trim, and release 1.0, count 54.0% (53%
 would give 2,440.9 um), full pass 5 53.8% (2,436.8 um) and release 1.1
 53.9% (2,440.1 um), inside the check's one point, so the outline stays.
-Release 1.3 counts 54.035% (2,442.7 um), outside it (Open). The locked
-limits hold the die area too.
+Release 1.3 counted 54.035% (2,442.7 um), outside it, and release 1.4
+53.872% (2,439.0 um), inside it. The locked limits hold the die area too.
 
 ## Repository
 
@@ -335,6 +363,9 @@ and is rebuilt from the committed files.
 
 ## Closed
 
+- Utilization: release 1.4 counts 53.872% of the core (53 +- 1), where
+  release 1.3's ECO buffers took 54.035%; smaller ECO buffers and sizing
+  only as far as the slew bound needs (runs/release1_4.rst).
 - Release 1.3: both revisions at SIGNOFF PASS in whole runs, revision A
   as a new layout of the mended RTL (29 passed) and revision B as its
   metal-only change (30 passed, frozen 11 of 11), with the mends in
@@ -376,11 +407,8 @@ and is rebuilt from the committed files.
 
 ## Open
 
-- Our utilization check fails on release 1.3, both revisions: 54.035%
-  against 53 +- 1 (runs/release1_3.rst, Utilization; signoff/pending).
-  The ECO's buffering of 997 slow drivers and its 637 diodes took the
-  cells 35% over synthesis, where the plan allowed 30%; the mend is
-  smaller repair from the ECO on.
+- Release 1.4's revision B: its sign-off run on the new layout is not
+  finished, so release 1.4 is signed off on revision A only.
 
 - Revision B's routes change Metal1 to Metal5 and Via1 to Via4. Release
   1.2's ECO rerouted every changed net whole, so four nets that ran on
