@@ -373,7 +373,7 @@ What we did not run:
 * No parent design has read the abstract or the timing models, so pin
   access and the models' arcs in context are untried.
 * The models were not compared arc by arc with the flat timing. The arcs
-  of ``clk_rpt`` change from one build to the next (Revision B below).
+  of ``clk_rpt`` differ between revisions A and B (Revision B below).
 * Sign-off extracts its own parasitics and reads the mode SDC from
   ``constraints/``, so it has not judged the SPEF or SDC views.
 * A reader that accepts only 1, 10 or 100 as the ``*C_UNIT`` multiplier
@@ -397,30 +397,30 @@ revision A, and no cell moved.
 
 ``make revb-views`` writes revision B's views into
 ``build/dalhart_acq_revb/views`` in the same seven sessions as revision
-A's (187 s at 4 threads on release 1.3). Against revision A's:
+A's (162 s at 4 threads on release 1.4). Against revision A's:
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - revision B against revision A, release 1.3
+     - revision B against revision A, release 1.4
    * - abstract, SDC per mode
      - identical
    * - netlist
      - ten spare gates connected, 10 nets added
    * - parasitics
-     - 10 nets added; 1,427 of the 65,635 others carry other values
+     - 10 nets added; 1,504 of the 65,631 others carry other values
    * - timing models
-     - within 5.9 ps (slow), 3.1 ps (typical) and 1.7 ps (fast) on every
+     - within 6.1 ps (slow), 3.2 ps (typical) and 1.8 ps (fast) on every
        arc but one: the fall of ``clk_rpt`` after its rising edge reads
-       0.217 ns in revision A's slow model and 4.407 ns in revision B's
-       at 2 pF (0.142 and 2.694 ns typical, 0.102 and 1.765 ns fast)
+       0.217 ns in revision A's slow model and 4.428 ns in revision B's
+       at 2 pF (0.142 and 2.706 ns typical, 0.102 and 1.772 ns fast)
    * - the views' own timing
-     - the same worst slacks in every corner and mode: slow setup
-       +0.168 ns, fast hold +0.054 ns, shift setup +15.046 ns slow
+     - slow setup +0.144 ns (revision A +0.146 ns); fast hold +0.056 ns
+       and shift setup +15.027 ns slow, as revision A
 
-The ``clk_rpt`` arcs of the timing models are not stable from one build
-to the next, and we have not found why. Sign-off and the views' own
+The ``clk_rpt`` arc differs in the same way between the two revisions of
+release 1.3 (0.217 and 4.407 ns at slow), and we have not found why. Sign-off and the views' own
 timing read the netlist, not the models, so their figures stand. A
 parent that times the report port should use the budgets under Port
 budgets, not the models' ``clk_rpt`` arcs.

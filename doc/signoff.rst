@@ -440,12 +440,11 @@ Revision B
 
 Revision B is the metal-only change of release 1.2 made again on revision
 A's layout, ten spare gates rewired (run record, Revision B ECO, On
-release 1.3). ``make signoff-revb NUM_CORES=10 SIGNOFF_FLAGS=--record``
-ran at commit 0472d68 on the build whose revision A is signed off above,
-where the stamps of every revision A stage held, so make ran only
-``signoff run signoff/dalhart_acq_revb.toml`` and our own checks on
-revision B. It ended in ``SIGNOFF PASS dalhart_acq-revb: 30 passed``, and
-every own check passed but utilization, as on revision A.
+release 1.4). ``make revb-final revb-gds revb-views`` built it on
+revision A's final database, and ``make signoff-revb NUM_CORES=10
+SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/dalhart_acq_revb.toml``
+and our own checks on it. It ended in ``SIGNOFF PASS dalhart_acq-revb: 30
+passed`` with every own check passing.
 
 Every check of the list above ran on revision B as on revision A. Where
 the figures differ:
@@ -459,7 +458,7 @@ the figures differ:
    * - frozen, against revision A's final database
      - not applicable
      - 11 of 11 items; cells added, removed, resized and moved 0;
-       36 nets rerouted; TopVia1 to TopMetal2 unchanged
+       37 nets rerouted; TopVia1 to TopMetal2 unchanged
    * - equiv and rtl
      - 6 and 6 items
      - 6 and 6 items against revision B's resynthesized netlist and RTL
@@ -467,35 +466,31 @@ the figures differ:
      - 51,031 cells
      - 51,413 cells of revision B's resynthesized netlist
    * - setup, slow
-     - +0.167799 ns
-     - +0.167748 ns
+     - +0.145516 ns
+     - +0.144387 ns
    * - recovery, slow
-     - +1.821 ns
-     - +1.806 ns
+     - +1.852 ns
+     - +1.833 ns
    * - routing, parasitics
-     - 65,683 nets, 65,635 loaded
-     - 65,693 nets, 65,645 loaded, none open
+     - 65,679 nets, 65,631 loaded
+     - 65,689 nets, 65,641 loaded, none open
    * - wire length
-     - 4.7049 m
-     - 4.7091 m
-   * - IR drop, VSS
-     - 0.424%
-     - 0.425%
+     - 4.7028 m
+     - 4.7068 m
    * - power at the workload
-     - 84.244 mW
-     - 84.246 mW
+     - 83.889 mW
+     - 83.892 mW
    * - ``check-final``: spares
      - 1,000 gates, 1.52%
      - 990 free gates and 10 in use, 1.51%, every free input tied
    * - ``check-layers-final``
-     - 65,635 nets
-     - 65,645 nets, every wire on Metal1 to Metal5
+     - 65,631 nets
+     - 65,641 nets, every wire on Metal1 to Metal5
 
 Hold, slew, capacitance, fanout, clock slew, antennas, DRC (the same 960
-Pad.fR markers inside the pad cells), LVS, IR drop on ``VDD``, grid
-current, decap, utilization, scan shift on all 8 chains and the
-four-state reset check (on revision B's RTL and synthesized netlist) give
-revision A's figures.
+Pad.fR markers inside the pad cells), LVS, IR drop, grid current, decap,
+utilization, scan shift on all 8 chains and the four-state reset check
+(on revision B's RTL and synthesized netlist) give revision A's figures.
 
 Not measured
 ------------

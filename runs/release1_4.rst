@@ -161,3 +161,11 @@ it, so its lock check would have compared nothing.
    * - utilization (own check)
      - 54.035%, failed
      - 53.872%, passed
+
+REVISION B
+----------
+
+Revision B was made again on this final database; its ECO routed clean
+in four rounds and ``make signoff-revb`` ended SIGNOFF PASS, 30 passed,
+with every own check passing (runs/revb.rst, On release 1.4). Both
+revisions of release 1.4 are signed off.

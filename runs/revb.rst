@@ -473,3 +473,69 @@ own check passed but utilization, which counts 54.035% as on revision A
 (990 free spares and 10 in use, 1.51%; scan shift on all 8 chains;
 four-state reset on revision B's RTL and netlist; grid current 44.5% at
 most).
+
+ON RELEASE 1.4
+--------------
+
+Release 1.4 changes revision A's ECO stage and every stage after it
+(runs/release1_4.rst), so revision B was made again on its final
+database (``make revb-final revb-gds revb-views``, ECO at 10 threads
+beside revision A's sign-off, 2,538 s). The patch rewired these ten
+spare gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - use
+   * - spare_25_4
+     - sg13g2_inv_4
+     - ``SMP_THRESH[0]``, ahead of D
+   * - spare_25_0
+     - sg13g2_nand2_2, inputs joined
+     - ``SMP_THRESH[0]``, to its loads
+   * - spare_25_1
+     - sg13g2_nand2_2, inputs joined
+     - ``SMP_THRESH[1]``, ahead of D
+   * - spare_25_3
+     - sg13g2_nor2_2, inputs joined
+     - ``SMP_THRESH[1]``, to its loads
+   * - spare_25_2
+     - sg13g2_nor2_2, inputs joined
+     - ``SMP_THRESH[2]``, ahead of D
+   * - spare_15_0
+     - sg13g2_nand2_2, inputs joined
+     - ``SMP_THRESH[2]``, to its loads
+   * - spare_35_2
+     - sg13g2_nor2_2
+     - ``rd_addr[1:0] == 0``
+   * - spare_35_3
+     - sg13g2_nor2_2
+     - ``rd_addr[3:2] == 0``
+   * - spare_25_7
+     - sg13g2_a21oi_2
+     - ID bit 0, value OR offset 0, inverted
+   * - spare_35_4
+     - sg13g2_inv_4
+     - ID bit 0, into ``rd_data[0]``
+
+The routing rounds read 30, 5, 2 and 0 violations. After round 3 two
+nets (``_29068_``, ``_30653_``) were routed whole, and round 4 routed
+clean with the new routes of the 7 kept wires meeting them; 37 changed
+nets were joined into the database, 7 with part of their old wire.
+
+Sign-off on release 1.4 (``make signoff-revb NUM_CORES=10
+SIGNOFF_FLAGS=--record``, alone on the machine but for a CI run; 90 min):
+
+::
+
+   PASS  frozen       11 of 11 items passed, 439 s
+   PASS  lvs          23 of 23 items passed, 2193 s
+   PASS  drc          3 of 3 items passed, 5148 s
+   SIGNOFF PASS dalhart_acq-revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Cells added, removed, resized and moved 0, 37 nets rerouted, setup
++0.144387 ns (revision A +0.145516 ns), hold +0.056218 ns, recovery
++1.833 ns, 83.892 mW. Every own check passed, utilization 53.872% among
+them. The record rows of revision B in runs/signoff.csv are this run's.

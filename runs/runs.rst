@@ -586,3 +586,12 @@ Area is the core.
      - 0
      - 0; SIGNOFF PASS, 29 passed; every own check passed
      - 5.85
+   * - release 1.4, revision B, ECO in four rounds and make signoff-revb (Revision B ECO, On release 1.4)
+     - 7828e64
+     - signoff
+     - +0.144
+     - 0
+     - +0.056 (fast)
+     - 0 (changed nets alone)
+     - 0; SIGNOFF PASS, 30 passed; frozen 11 of 11; every own check passed
+     - 5.85

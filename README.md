@@ -20,9 +20,9 @@ the logic rows and the TopMetal1 and TopMetal2 grid, with fill and decap
 hidden. The routed picture of the same layout is runs/final.png
 (`make image-final`).
 
-Status: **release 1.4 revision A is at SIGNOFF PASS (29 passed) with every
-own check passing; its revision B's sign-off is running; releases 1.1 and
-1.2 carry three RTL faults.** Release 1.3 mends them (code parts 0 to 2
+Status: **release 1.4 is signed off: revisions A and B at SIGNOFF PASS (29
+and 30 passed) with every own check passing; releases 1.1 and 1.2 carry
+three RTL faults.** Release 1.3 mends them (code parts 0 to 2
 not refused, a short `smp_rst_n` pulse without a front-end stop,
 `SOFT_RESET` changing the report pins off their launch edge;
 runs/release1_3.rst) in a new layout of the mended RTL, built from an
@@ -35,16 +35,19 @@ far as their bound needs; runs/release1_4.rst). Its revision A's whole
 run (`make signoff-reva NUM_CORES=10 SIGNOFF_FLAGS=--record`) ended
 SIGNOFF PASS, 29 passed: setup +0.146 ns (slow), hold +0.056 ns (fast),
 DRC 0 markers, LVS 23 of 23, IR 0.506%, 83.89 mW at the workload,
-utilization 53.872%; the revision A rows of runs/signoff.csv are its record. Revision B, the
-same metal-only change as release 1.2, is built on it by the ECO of
-`flow/revb.mk` (four routing rounds, routed clean). Releases 1.1 to 1.3
+utilization 53.872%. Revision B, the same metal-only change as release
+1.2, is built on it by the ECO of `flow/revb.mk` (four routing rounds,
+routed clean), and its whole run (`make signoff-revb NUM_CORES=10
+SIGNOFF_FLAGS=--record`) ended SIGNOFF PASS, 30 passed, frozen 11 of 11
+with no cell added, removed, resized or moved, setup +0.144 ns, hold
++0.056 ns. runs/signoff.csv is the record of both runs. Releases 1.1 to 1.3
 keep their layouts and verdicts below.
 
 ## Releases
 
 | release | commit | layout | whole run | release run |
 |---|---|---|---|---|
-| 1.4, revisions A and B | (this section) | release 1.3's layout with the ECO and later stages of 7828e64: smaller ECO buffers | revision A: SIGNOFF PASS, 29 passed, every own check passing (utilization 53.872%); revision B: sign-off running | not run |
+| 1.4, revisions A and B | (this section) | release 1.3's layout with the ECO and later stages of 7828e64: smaller ECO buffers | revision A: SIGNOFF PASS, 29 passed; revision B: SIGNOFF PASS, 30 passed; every own check passing on both (utilization 53.872%) | not run |
 | 1.3, revisions A and B | c053873 | new layout of the mended RTL; revision B as release 1.2's ECO on it | revision A: SIGNOFF PASS, 29 passed (632f94d, fill of 28acc59); three earlier runs failed DRC on the fill; revision B: SIGNOFF PASS, 30 passed (0472d68); utilization check failing on both (54.035%) | not run |
 | 1.2, revision B | cf9a8ed (ECO flow 09edb5d) | release 1.1 with 10 spare gates rewired: `ID` 0xDA1D, `SMP_THRESH` reset 3; Metal1 to Metal5 and Via1 to Via4 change | SIGNOFF PASS, 30 passed, every own check passing | SIGNOFF PASS, 31 passed (at 93a8031, documents only after cf9a8ed) |
 | 1.1, revision A | 6961c50 (layout 5fe4871) | Metal5 straps across the logic; sign-off on the kit's Liberty 0.1.4 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
@@ -86,7 +89,14 @@ and every own check passed: utilization 53.872% (53% would give a core of
 8 chains, four-state reset on the RTL and netlist, grid current 44.4% at
 most. Revision B's ECO on it routed clean in four rounds (30, 5, 2 and 0
 violations; 37 changed nets joined, 7 with part of their old wire), and
-its sign-off is running.
+`make signoff-revb NUM_CORES=10 SIGNOFF_FLAGS=--record` (90 min):
+
+    SIGNOFF PASS dalhart_acq-revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with frozen 11 of 11 (0 cells added, removed, resized or moved, 37 nets
+rerouted, TopVia1 to TopMetal2 unchanged), setup +0.144 ns, hold
++0.056 ns, DRC 3 of 3 items, LVS 23 of 23, and every own check passing
+(990 free spares and 10 in use, utilization 53.872%).
 
 ## Release 1.3
 
@@ -247,46 +257,48 @@ Against full pass 5 (commit 5e9c955) release 1.1 changes the following:
 
 ## Targets
 
-Release 1.4's revision A passes sign-off and every own check at the
-targets below (whole run on the flow of commit 7828e64). The last column
-gives revision B's figure once its sign-off run ends. The sign-off
+The chip is **signed off** at the targets below: both revisions of
+release 1.4 pass sign-off and every own check (whole runs on the flow of
+commit 7828e64). The measured column is revision A's; the last column
+gives revision B's figure from its own run, where "same" means the same
+figure to the digit given. The sign-off
 checklist (doc/signoff.rst) lists every target, check and own script of
 release 1.4 with its figure, the IR drop per rail, the grid current, the
 power by group, the decap estimate and what was not run.
 
 | target | limit | measured | run | revision B |
 |---|---|---|---|---|
-| sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, release 1.4 A, 7828e64 | sign-off running |
-| report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, release 1.4 A, 7828e64 | sign-off running |
-| bench on the RTL | every run passes | 17 of 17 items | release 1.4 A, 7828e64 | sign-off running |
-| bench on the synthesized and final netlists (gatesim, BIST on all 14 SRAMs included) | every run passes | 24 of 24 items | release 1.4 A, 7828e64 | sign-off running |
-| line and branch coverage | 90% | 99.3% and 98.5% by the design's own bench (99.8% and 99.0% with the SRAM fault bench) | release 1.4 A, 7828e64 | sign-off running |
-| mutants caught | 85% general, 70% control | 83.3% and 80% by the design's own bench, under the release bar (90% and 80% with the SRAM fault bench) | release 1.4 A, 7828e64 | sign-off running |
-| equivalence, RTL match, structure, crossings | pass | 6, 6, 6 and 15 items | release 1.4 A, 7828e64 | sign-off running |
-| constraints: constrained, exceptions, port budgets | pass | 26, 3 and 31 items | release 1.4 A, 7828e64 | sign-off running |
-| extracted setup, slow corner, func and bist | WNS 0 | met, +0.146 ns (code generator, `fetch_ch[1]` to `shadow_p[63]`), kit Liberty 0.1.4 | release 1.4 A, 7828e64 | sign-off running |
-| extracted recovery, slow corner | 0 | met, +1.852 ns | release 1.4 A, 7828e64 | sign-off running |
-| extracted hold, every mode and corner, shift included | 0 | met, +0.056 ns (fast, every mode) | release 1.4 A, 7828e64 | sign-off running |
-| slew, capacitance, fanout | Liberty's limits | pass at every corner and mode (28 items) | release 1.4 A, 7828e64 | sign-off running |
-| clock slew | 150 ps at typical | 52.6 ps, 0 of 7,143 register pins over, no pin moved after routing | release 1.4 A, 7828e64 | sign-off running |
-| parasitics on every loaded net | all | all 65,631, at each corner (3 of 3 items) | release 1.4 A, 7828e64 | sign-off running |
-| routing: opens, shorts, rules | none | 5 of 5 items; 4.70 m of wire | release 1.4 A, 7828e64 | sign-off running |
-| signal layers | Metal1 to Metal5 | every wire of 65,631 nets | `make check-layers-final`, release 1.4 A, 7828e64 | sign-off running |
-| antennas | none | 0 nets | release 1.4 A, 7828e64 | sign-off running |
-| power at the workload | figure | 83.89 mW, 12.98 mW of it in the pads | release 1.4 A, 7828e64 | sign-off running |
-| static IR drop | 2% at 1.25 times the workload's power | VDD 0.506% (6.08 mV), VSS 0.424% (5.08 mV) at the power; 0.633% and 0.530% at 1.25 times (scaled) | release 1.4 A, 7828e64 | sign-off running |
-| grid current | the kit's DC limits | worst 44.4% (a VSS Metal1 rail), Metal5 straps 16.9%, vias 19.0% at most | `make check-grid-current`, release 1.4 A, 7828e64 | sign-off running |
-| DRC, the kit's deck with density | no marker | pass, 3 of 3 items; 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | release 1.4 A, 7828e64 | sign-off running |
-| LVS | no open, short or port error | 23 of 23 items (SRAMs and pads as the kit's black boxes) | release 1.4 A, 7828e64 | sign-off running |
-| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, release 1.4 A, 7828e64 | sign-off running |
-| four-state reset check | no control output unknown after reset | pass on the RTL and the synthesized netlist | release 1.4 A, 7828e64 | sign-off running |
-| core utilization | 53%, within one point | 53.872% (planned 53.3%) | `make check-floorplan-final`, release 1.4 A, 7828e64 | sign-off running |
-| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.52% of 65,714, all tied, 170.51 um | `make check-final`, release 1.4 A, 7828e64 | sign-off running |
-| decap in every row gap of 4 sites or more | all | 167,592 cells, no gap left; 6.32 nF (estimate) | `make check-final`, `make decap-estimate`, release 1.4 A, 7828e64 | sign-off running |
-| die | 3,160.08 um square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um, pads west 12, south 12, east 24, north 24 | goals 12 of 12 and `make check-floorplan-final`, release 1.4 A, 7828e64 | sign-off running |
+| sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, release 1.4 A, 7828e64 | same |
+| report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, release 1.4 A, 7828e64 | same |
+| bench on the RTL | every run passes | 17 of 17 items | release 1.4 A, 7828e64 | same |
+| bench on the synthesized and final netlists (gatesim, BIST on all 14 SRAMs included) | every run passes | 24 of 24 items | release 1.4 A, 7828e64 | same |
+| line and branch coverage | 90% | 99.3% and 98.5% by the design's own bench (99.8% and 99.0% with the SRAM fault bench) | release 1.4 A, 7828e64 | same |
+| mutants caught | 85% general, 70% control | 83.3% and 80% by the design's own bench, under the release bar (90% and 80% with the SRAM fault bench) | release 1.4 A, 7828e64 | same |
+| equivalence, RTL match, structure, crossings | pass | 6, 6, 6 and 15 items | release 1.4 A, 7828e64 | 6, 6, 6 and 15 items, against revision B's netlist and RTL |
+| constraints: constrained, exceptions, port budgets | pass | 26, 3 and 31 items | release 1.4 A, 7828e64 | same |
+| extracted setup, slow corner, func and bist | WNS 0 | met, +0.146 ns (code generator, `fetch_ch[1]` to `shadow_p[63]`), kit Liberty 0.1.4 | release 1.4 A, 7828e64 | +0.144 ns, the same path |
+| extracted recovery, slow corner | 0 | met, +1.852 ns | release 1.4 A, 7828e64 | met, +1.833 ns |
+| extracted hold, every mode and corner, shift included | 0 | met, +0.056 ns (fast, every mode) | release 1.4 A, 7828e64 | same |
+| slew, capacitance, fanout | Liberty's limits | pass at every corner and mode (28 items) | release 1.4 A, 7828e64 | same |
+| clock slew | 150 ps at typical | 52.6 ps, 0 of 7,143 register pins over, no pin moved after routing | release 1.4 A, 7828e64 | same |
+| parasitics on every loaded net | all | all 65,631, at each corner (3 of 3 items) | release 1.4 A, 7828e64 | all 65,641, at each corner |
+| routing: opens, shorts, rules | none | 5 of 5 items; 4.70 m of wire | release 1.4 A, 7828e64 | 5 of 5 items; 4.71 m, 0 of 65,689 nets open |
+| signal layers | Metal1 to Metal5 | every wire of 65,631 nets | `make check-layers-final`, release 1.4 A, 7828e64 | every wire of 65,641 nets |
+| antennas | none | 0 nets | release 1.4 A, 7828e64 | same |
+| power at the workload | figure | 83.89 mW, 12.98 mW of it in the pads | release 1.4 A, 7828e64 | 83.89 mW |
+| static IR drop | 2% at 1.25 times the workload's power | VDD 0.506% (6.08 mV), VSS 0.424% (5.08 mV) at the power; 0.633% and 0.530% at 1.25 times (scaled) | release 1.4 A, 7828e64 | same |
+| grid current | the kit's DC limits | worst 44.4% (a VSS Metal1 rail), Metal5 straps 16.9%, vias 19.0% at most | `make check-grid-current`, release 1.4 A, 7828e64 | same |
+| DRC, the kit's deck with density | no marker | pass, 3 of 3 items; 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | release 1.4 A, 7828e64 | same |
+| LVS | no open, short or port error | 23 of 23 items (SRAMs and pads as the kit's black boxes) | release 1.4 A, 7828e64 | same |
+| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, release 1.4 A, 7828e64 | same |
+| four-state reset check | no control output unknown after reset | pass on the RTL and the synthesized netlist | release 1.4 A, 7828e64 | same, on revision B's RTL and netlist |
+| core utilization | 53%, within one point | 53.872% (planned 53.3%) | `make check-floorplan-final`, release 1.4 A, 7828e64 | same |
+| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.52% of 65,714, all tied, 170.51 um | `make check-final`, release 1.4 A, 7828e64 | 990 free gates (10 in use), 1.51%, all free inputs tied, 170.51 um |
+| decap in every row gap of 4 sites or more | all | 167,592 cells, no gap left; 6.32 nF (estimate) | `make check-final`, `make decap-estimate`, release 1.4 A, 7828e64 | same |
+| die | 3,160.08 um square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um, pads west 12, south 12, east 24, north 24 | goals 12 of 12 and `make check-floorplan-final`, release 1.4 A, 7828e64 | same |
 | placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.382 ns (TNS -5.61 ns) | place stage, release 1.3 A, 7e15ace (kept in 1.4) | not run (revision B starts from the final database) |
 | global route overflow | 0 | 0, after 5 extra iterations in each full route | grt stage, release 1.3 A, 7e15ace (kept in 1.4) | not run (the changed nets alone: 0) |
-| cells at first synthesis | about 32,000 | 54,435 synthesized, 51,031 without buffers and ties | size check, release 1.4 A, 7828e64 | sign-off running |
+| cells at first synthesis | about 32,000 | 54,435 synthesized, 51,031 without buffers and ties | size check, release 1.4 A, 7828e64 | 54,817 synthesized cells of revision B's RTL |
 
 The run table is in runs/runs.rst, with a record of each run that decided
 something. Timing before the clock tree is with ideal clocks.
@@ -363,6 +375,8 @@ and is rebuilt from the committed files.
 
 ## Closed
 
+- Release 1.4: both revisions at SIGNOFF PASS in whole runs with every
+  own check passing, utilization 53.872%.
 - Utilization: release 1.4 counts 53.872% of the core (53 +- 1), where
   release 1.3's ECO buffers took 54.035%; smaller ECO buffers and sizing
   only as far as the slew bound needs (runs/release1_4.rst).
@@ -407,8 +421,6 @@ and is rebuilt from the committed files.
 
 ## Open
 
-- Release 1.4's revision B: its sign-off run on the new layout is not
-  finished, so release 1.4 is signed off on revision A only.
 
 - Revision B's routes change Metal1 to Metal5 and Via1 to Via4. Release
   1.2's ECO rerouted every changed net whole, so four nets that ran on
@@ -465,9 +477,10 @@ and is rebuilt from the committed files.
   `compare_data` and the first flop of the sample toggle synchronizer
   without reset, change nothing at the pins in func and bist (design
   review, weaknesses 1, 4 and 5), so no test can take the score to 26.
-- The timing models' `clk_rpt` arcs change between builds: the fall after
-  the rising edge reads 0.217 ns in revision A's slow model and 4.407 ns
-  in revision B's, where every other arc agrees within 5.9 ps (integration
+- The timing models' `clk_rpt` arcs differ between the revisions: the
+  fall after the rising edge reads 0.217 ns in revision A's slow model
+  and 4.428 ns in revision B's (release 1.4; 0.217 and 4.407 ns in
+  release 1.3), where every other arc agrees within 6.1 ps (integration
   notes, Revision B). The cause is not found; a parent must time the
   report port from the port budgets.
 - The trim's open-net finder reads only the SPEF, so an input pin that the
