@@ -445,10 +445,13 @@ and is rebuilt from the committed files.
   hold). Release 1.3's flow changes the chain order, the buffering and the
   launch clock behind those hops (above); one build of it has been made,
   so its repeatability is not shown.
-- Release 1.3's timing comes from the ECO stage: routed setup read
-  -2.095 ns before it (997 slow drivers), against -0.882 ns at global
-  route on release 1.1. The ECO took 53 min.
-- Release runs (`--release`) of release 1.3 were not run. Their mutant bar
+- Release 1.3's and 1.4's timing comes from the ECO stage: routed setup
+  read -2.095 ns before it (997 slow drivers), against -0.882 ns at
+  global route on release 1.1. The ECO took 53 min at 12 threads.
+- Release 1.4 was built from release 1.3's routed database with the ECO
+  and later stages run again, not from an empty `build/` in one `make
+  signoff` at 7828e64; the stages before the ECO are the same flow.
+- Release runs (`--release`) of release 1.4 were not run. Their mutant bar
   would fail: the design's own bench catches 25 of 30 general mutants on
   the mended RTL, one under 85% (below).
 - The trim still touches four classes in release 1.1: one open tie net
