@@ -424,8 +424,9 @@ completed. A ``START_SEG`` that has already passed is met again only after
 ``SEG_COUNT`` wraps.
 
 ``STOP`` ends a running dwell at once, and clears ``ARM``; no report is sent
-for it. A ``STOP`` that takes effect after the channel's window in the sweep
-of the dwell's last segment still lets that report out. ``STOP`` while the
+for it. A ``STOP`` that takes effect 19 or more core cycles after the last
+hypothesis of the channel's window, in the sweep of the dwell's last segment,
+still lets that report out. ``STOP`` while the
 channel shows running, also after its report is out, clears running without
 setting ``DONE``.
 
@@ -626,8 +627,9 @@ Requests that meet
      - accepted; the next dwell starts at ``START_SEG`` once the running
        dwell has ended
    * - ``STOP`` while armed or running
-     - the channel goes idle at once, without a report unless its window
-       in the sweep of the dwell's last segment has ended
+     - the channel goes idle at once, without a report unless it takes
+       effect 19 or more core cycles after the last hypothesis of its window
+       in the sweep of the dwell's last segment
    * - ``BIST_START`` during a search or during BIST
      - refused, ``BIST_REFUSED`` set
    * - ``ARM`` during BIST
