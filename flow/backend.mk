@@ -47,6 +47,9 @@ export SHIFT_HOLD_MARGIN ?= 0.1
 
 # ROUTE
 export DIODE_CELL ?= sg13g2_antennanp
+# A macro or pad pin counts as protected by a diffusion on its net within this distance (um): a
+# diode just outside the 20 um halo, or a buffer or tie cell placed there
+export DIODE_REACH ?= 30
 # Percent below the antenna ratio that repair aims for on global routes. At 30 the first full
 # pass left 141 nets over the ratio after detailed routing, and each round after it costs a reroute
 export ANTENNA_MARGIN ?= 50
@@ -103,20 +106,20 @@ export GDS_FILES ?= $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_i
 CTS_VARS := DONT_USE_CELLS DIODE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE \
   CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_OBSTRUCTION_AWARE CTS_MACRO_CLUSTER_SIZE CTS_MACRO_CLUSTER_DIAMETER \
   CTS_REFINE_LEAVES CTS_LEAF_SPAN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MACRO_HALO
-GRT_VARS := SHIFT_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN \
+GRT_VARS := SHIFT_SDC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL DIODE_REACH MACRO_HALO ANTENNA_MARGIN \
   DECAP_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_REPAIR_PASSES HOLD_CELL SHIFT_HOLD_ROUNDS SHIFT_HOLD_MARGIN
 ROUTE_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIODE_CELL DECAP_CELLS ROUTE_ANTENNA_ROUNDS
-ECO_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL DECAP_CELLS FILL_CELLS RCX_RULES \
+ECO_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL DIODE_REACH MACRO_HALO DECAP_CELLS FILL_CELLS RCX_RULES \
   RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR HOLD_SLACK_MARGIN ECO_REPAIR_PASSES ECO_MAX_SLEW ECO_SRAM_SLEW \
   ECO_BUFFER_CELL ECO_CLOCK_SLEW ECO_SETUP_MARGIN ECO_ANTENNA_ROUNDS ECO_ANTENNA_MARGIN
-TRIM_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL DECAP_CELLS RCX_RULES \
+TRIM_VARS := DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS DIODE_CELL DIODE_REACH MACRO_HALO DECAP_CELLS RCX_RULES \
   RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR HOLD_SLACK_MARGIN ECO_REPAIR_PASSES ECO_SETUP_MARGIN TRIM_ANTENNA_ROUNDS \
   ECO_SRAM_SLEW ECO_BUFFER_CELL
 FINAL_VARS := FILL_CELLS RCX_RULES RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR
 GDS_VARS := KLAYOUT_TECH_DIR LAYER_MAP GDS_FILES
 VIEWS_VARS := SDC_FILES SHIFT_SDC RCX_RULES RC_SLOW_CAP_FACTOR RC_FAST_CAP_FACTOR
 
-.PHONY: cts grt route eco trim final gds views clock-leaves signoff signoff-reva $(FINAL_CHECKS) check-final-bad \
+.PHONY: cts grt route eco trim final gds views clock-leaves signoff signoff-reva $(FINAL_CHECKS) check-final-bad check-antenna-bad \
   check-layers-bad check-spef-opens-bad check-grid-current-bad decap-estimate
 
 cts: $(BUILD_DIR)/cts/cts.odb
@@ -149,7 +152,7 @@ clock-leaves:
 
 # GLOBAL ROUTE after the tree, repair, antennas and decap
 $(BUILD_DIR)/grt/inputs.sha256: $(BUILD_DIR)/cts/cts.odb FORCE
-	$(call stamp,flow/grt.tcl flow/grt_shift.tcl flow/hold_cells.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(GRT_VARS))
+	$(call stamp,flow/grt.tcl flow/grt_shift.tcl flow/diodes.tcl flow/hold_cells.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(GRT_VARS))
 
 # Func repair first, then hold in shift in a second session, each with its own SDC
 $(BUILD_DIR)/grt/grt.odb: $(BUILD_DIR)/grt/inputs.sha256
@@ -165,7 +168,7 @@ $(BUILD_DIR)/route/route.odb: $(BUILD_DIR)/route/inputs.sha256
 # ECO on the routed database, extracted in a session of its own
 ECO_RUN = STAGE_DIR=$(BUILD_DIR)/eco ECO_INPUT=$(BUILD_DIR)/route/route.odb $(OPENROAD)
 $(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/route.odb FORCE
-	$(call stamp,flow/eco_extract.tcl flow/eco.tcl flow/rc_corners.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(ECO_VARS))
+	$(call stamp,flow/eco_extract.tcl flow/eco.tcl flow/diodes.tcl flow/rc_corners.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(ECO_VARS))
 
 $(BUILD_DIR)/eco/eco.odb: $(BUILD_DIR)/eco/inputs.sha256
 	$(call run,{ $(ECO_RUN) flow/eco_extract.tcl && $(ECO_RUN) flow/eco.tcl; })
@@ -177,7 +180,7 @@ $(BUILD_DIR)/eco/eco.odb: $(BUILD_DIR)/eco/inputs.sha256
 # hold repair, reroute and diode rounds
 TRIM_RUN = STAGE_DIR=$(BUILD_DIR)/trim ECO_INPUT=$(BUILD_DIR)/eco/eco.odb $(OPENROAD)
 $(BUILD_DIR)/trim/inputs.sha256: $(BUILD_DIR)/eco/eco.odb FORCE
-	$(call stamp,flow/eco_extract.tcl flow/spef_opens.py flow/trim.tcl flow/rc_corners.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(TRIM_VARS))
+	$(call stamp,flow/eco_extract.tcl flow/spef_opens.py flow/trim.tcl flow/diodes.tcl flow/rc_corners.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(TRIM_VARS))
 
 $(BUILD_DIR)/trim/trim.odb: $(BUILD_DIR)/trim/inputs.sha256
 	$(call run,{ $(TRIM_RUN) flow/eco_extract.tcl && python3 flow/spef_opens.py $(@D)/routed.spef $(@D)/open_nets.txt && $(TRIM_RUN) flow/trim.tcl; })
@@ -222,7 +225,7 @@ DECAP_SITES ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 FINAL_CHECKS := check-final check-layers-final check-floorplan-final check-scan-final check-xcheck check-xcheck-synth \
-  check-grid-current
+  check-grid-current check-antenna-final
 
 # Both revisions; revision B starts from revision A's final database (flow/revb.mk)
 signoff:
@@ -242,16 +245,32 @@ check-final: $(BUILD_DIR)/final/final.odb
 
 check-final-bad:
 	@mkdir -p build/checks
-	@if ODB=tests/cases/final_bad/bad.def LEF_FILES="$(TECH_LEF) $(SC_LEF)" DECAP_SITES=$(DECAP_SITES) \
+	@if ODB=tests/cases/final_bad/bad.def LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)" DECAP_SITES=$(DECAP_SITES) \
 	  $(OPENROAD) scripts/check_final.tcl > build/checks/final_bad.log 2>&1; then \
 	  cat build/checks/final_bad.log; echo "check-final-bad: the bad case passed"; exit 1; fi
 	@cat build/checks/final_bad.log
-	@for item in spares spare-ties spare-reach decap; do \
+	@for item in spares spare-ties spare-reach decap macro-diodes; do \
 	  grep -q "^FAIL $$item:" build/checks/final_bad.log || \
 	  { echo "check-final-bad: no miss reported for $$item"; exit 1; }; done
 	@! grep -q "^ERROR" build/checks/final_bad.log || \
 	  { echo "check-final-bad: the bad case was not read"; exit 1; }
 	@echo "check-final-bad: rejected as expected"
+
+# Antennas on the GDS by a stricter copy of the kit's deck (scripts/antenna_gds.py), which counts
+# the SRAMs' and pads' own metal and gates. Up to 1.1 times the ratio may stand; half an hour or more
+check-antenna-final: $(BUILD_DIR)/final/final.gds
+	python3 scripts/antenna_gds.py $< --top $(DESIGN) --out build/checks/antenna_$(DESIGN) --threads $(NUM_CORES)
+
+check-antenna-bad:
+	@mkdir -p build/checks/antenna_bad
+	@$(PYTHON) tests/cases/antenna_bad/make_gds.py build/checks/antenna_bad/bad.gds
+	@if python3 scripts/antenna_gds.py build/checks/antenna_bad/bad.gds --top antenna_bad \
+	  --out build/checks/antenna_bad > build/checks/antenna_bad.log 2>&1; then \
+	  cat build/checks/antenna_bad.log; echo "check-antenna-bad: the bad case passed"; exit 1; fi
+	@cat build/checks/antenna_bad.log
+	@grep -q "^FAIL Ant.b_Metal2: gate at" build/checks/antenna_bad.log || \
+	  { echo "check-antenna-bad: no miss reported on Metal2"; exit 1; }
+	@echo "check-antenna-bad: rejected as expected"
 
 # Signal wires on Metal1 to Metal5; the ports are the bond pads' TopMetal2 openings
 check-layers-final: $(BUILD_DIR)/final/final.odb

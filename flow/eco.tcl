@@ -234,6 +234,11 @@ routed_nets "after repair"
 unset_dont_touch $pad_nets
 unset_dont_touch $pad_cells
 
+# MACRO DIODES for pins that the buffers above moved
+source flow/diodes.tcl
+set macro_diodes [macro_diodes eco_macro_diode]
+puts "eco: $macro_diodes diodes at macro and pad pins"
+
 # Only new and changed cells move in legalization
 set changed {}
 set locked {}
@@ -317,6 +322,7 @@ set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $rout
 set report [open $stage_dir/eco.rpt a]
 puts $report "slow drivers [llength $slow_drivers], $resized resized, $buffered buffered"
 puts $report "SRAM nets buffered at the macro $macro_buffered"
+puts $report "macro diodes added $macro_diodes"
 puts $report "hold repair $hold_repair"
 puts $report "cells new or changed [llength $changed]"
 puts $report "nets routed again [dict size $nets]"

@@ -18,6 +18,12 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# MACRO DIODES
+source flow/diodes.tcl
+set diodes [macro_diodes macro_diode]
+puts "diodes: $diodes at macro and pad pins"
+detailed_placement
+
 # GLOBAL ROUTE
 foreach adjustment $::env(GRT_ADJUSTMENTS) {
   lassign [split $adjustment :] layer value
@@ -53,6 +59,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes $::env(GR
 # changed, around the others as they lie: a clean rebuild of full pass 5's design ended it congested
 # after 166 hold buffers, while a full route of full pass 5's repaired design needs five extra
 # iterations and still ends without overflow with every layer derated 0.15 more.
+set repair_diodes [macro_diodes macro_diode]
+puts "diodes: $repair_diodes at macro and pad pins after repair"
 detailed_placement
 route_globally repaired
 
@@ -61,5 +69,8 @@ report_corners $stage_dir/grt.rpt "repaired "
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+set report [open $stage_dir/grt.rpt a]
+puts $report "macro diodes $diodes, after repair $repair_diodes"
+close $report
 
 write_db $stage_dir/grt_func.odb

@@ -30,6 +30,12 @@ set hold_cells [insert_hold_cells $::env(HOLD_CELL) $::env(SHIFT_HOLD_MARGIN) $:
 report_corners $stage_dir/grt.rpt "shift delay cells "
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 
+# MACRO DIODES for pins that hold repair moved
+source flow/diodes.tcl
+set shift_diodes [macro_diodes macro_diode]
+puts "diodes: $shift_diodes at macro and pad pins after shift repair"
+detailed_placement
+
 # ANTENNAS
 # A margin on the ratio, so that detailed routes, longer than the guides, stay under the limit
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
@@ -50,6 +56,7 @@ check_antennas -report_file $stage_dir/antenna.rpt
 write_db $stage_dir/grt.odb
 set report [open $stage_dir/grt.rpt a]
 puts $report "shift delay cells $hold_cells"
+puts $report "macro diodes after shift repair $shift_diodes"
 puts $report "decap cells $decap_count"
 close $report
 puts [read [open $stage_dir/grt.rpt]]

@@ -113,6 +113,9 @@ signoff-revb: $(REVB_BUILD)/final/final.gds $(REVB_BUILD)/views/$(DESIGN).lef $(
 check-final-revb: $(REVB_BUILD)/final/final.odb
 	ODB=$< DECAP_SITES=$(DECAP_SITES) $(OPENROAD) scripts/check_final.tcl
 
+check-antenna-final-revb: $(REVB_BUILD)/final/final.gds
+	python3 scripts/antenna_gds.py $< --top $(DESIGN) --out build/checks/antenna_$(DESIGN)_revb --threads $(NUM_CORES)
+
 check-layers-final-revb: $(REVB_BUILD)/final/final.odb
 	python3 scripts/check_layers.py $(REVB_BUILD)/final/final.def
 

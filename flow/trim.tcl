@@ -247,6 +247,11 @@ puts "trim: hold repair $hold_repair"
 unset_dont_touch $pad_nets
 unset_dont_touch $pad_cells
 
+# MACRO DIODES for pins that the buffers above moved
+source flow/diodes.tcl
+set macro_diodes [macro_diodes trim_macro_diode]
+puts "trim: $macro_diodes diodes at macro and pad pins"
+
 # Only new and changed cells move in legalization
 set changed {}
 set locked {}
@@ -459,6 +464,7 @@ puts $report "clock leaves left without sinks removed $leaves_removed"
 puts $report "tie cells moved to their loads $ties_moved"
 puts $report "clock drivers split $clock_split, clock buffers added $clock_added"
 puts $report "SRAM nets buffered at the macro $sram_buffered"
+puts $report "macro diodes added $macro_diodes"
 puts $report "hold repair $hold_repair"
 puts $report "cells new or changed [llength $changed]"
 puts $report "nets routed again [dict size $nets]"

@@ -14,12 +14,12 @@ proc give_up {text} {
   exit 1
 }
 
-foreach name {ODB SPARE_PERCENT SPARE_MAX_DISTANCE DECAP_SITES} {
+foreach name {ODB SPARE_PERCENT SPARE_MAX_DISTANCE DECAP_SITES DIODE_CELL DIODE_REACH} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     give_up "$name is not set"
   }
 }
-foreach name {SPARE_PERCENT SPARE_MAX_DISTANCE DECAP_SITES} {
+foreach name {SPARE_PERCENT SPARE_MAX_DISTANCE DECAP_SITES DIODE_REACH} {
   if {![string is double -strict $::env($name)]} {
     give_up "$name is not a number: $::env($name)"
   }
@@ -226,6 +226,25 @@ if {$gaps > 0} {
   report FAIL decap "$gaps row gaps of $::env(DECAP_SITES) sites or more without decap, first: [join $first_gaps {; }]"
 } else {
   report PASS decap "$decap_count decap cells, $fill_count fill cells, no gap of $::env(DECAP_SITES) sites or more outside the spare groups"
+}
+
+# MACRO DIODES
+# Every signal input of an SRAM or pad, and every gate that one drives, with a diode or driver on
+# its net within DIODE_REACH um, by the flow's own rule
+source flow/diodes.tcl
+set pins [macro_pins]
+set bare {}
+foreach iterm $pins {
+  if {![protected $iterm]} {
+    lappend bare "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+if {[llength $pins] == 0} {
+  report FAIL macro-diodes "no signal pin of an SRAM or pad found"
+} elseif {[llength $bare] > 0} {
+  report FAIL macro-diodes "[llength $bare] of [llength $pins] pins without a diffusion within $::env(DIODE_REACH) um, first: [join [lrange $bare 0 4] {, }]"
+} else {
+  report PASS macro-diodes "[llength $pins] pins, each with a diode or driver within $::env(DIODE_REACH) um"
 }
 
 if {$failures > 0} {

@@ -59,6 +59,7 @@ step final-checks-bad make --no-print-directory check-final-bad
 step layers-bad make --no-print-directory check-layers-bad
 step spef-opens-bad make --no-print-directory check-spef-opens-bad
 step grid-current-bad make --no-print-directory check-grid-current-bad
+step antenna-bad make --no-print-directory check-antenna-bad
 step place make --no-print-directory place
 step place-checks make --no-print-directory ci-place
 step early signoff_step --early build/dalhart_acq/place/place.odb --out build/ci/early
