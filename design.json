@@ -74,7 +74,7 @@
       "+test=abort,smp_pulse,abort_order",
       "+test=short",
       "+test=align",
-      "+test=rounding",
+      "+test=rounding,phase_edge",
       "+test=stop"
     ]
   },

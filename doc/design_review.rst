@@ -323,6 +323,24 @@ weaknesses of the plan rather than failing cases, and stay listed.
        6 ns ``rst_n`` pulses over a hand-off toggle at 1 and passes with
        the synchronizer's mutant.
      - test=rst_pulse; surviving mutants
+   * - 6
+     - Only the top six bits of a bin's phase reach the cosine and sine
+       table, so a phase one LSB (2^-16 cycle) too high shows at the pins
+       only in a segment where the correct phase has its low ten bits all
+       ones. No earlier case planned such a phase, and one LSB added in
+       the rotator's first stage to the phase of bins 0 and 1, or to that
+       of bins 2 and 3, passed every other bench run.
+     - minor
+     - test=phase_edge runs two dwells of six segments on each channel,
+       the first with its peak in bin 0 or 1 and the second in bin 2 or
+       3. The satellites' Doppler values of 1365, -1229, -1025 and -683
+       put the peak bin's phase at 0x0FFF, 0xE7FF, 0xFBFF and 0xF7FF in
+       segment t = 3, 5, 1 and 3 of the dwell. The model requires each
+       report to change when the peak bin's phase is one LSB higher. With
+       either fault in the RTL the run fails, and the four reports of the
+       affected bins carry the energies that the model gives for the
+       higher phase.
+     - test=phase_edge, in the run of test=rounding
 
 SRAM fault bench
 ----------------

@@ -224,6 +224,7 @@ class Dwell:
         self.folded = False
         self.saturated = False
         self.energies = None
+        self.phase_offsets = [0] * BINS
 
     def chip(self, memory, base, index):
         word = memory[base + index // 64]
@@ -274,7 +275,7 @@ class Dwell:
         shift = self.shift
         energies = []
         for b in range(BINS):
-            phase = (t * (self.doppler + b * self.bin_step)) % 65536
+            phase = (t * (self.doppler + b * self.bin_step) + self.phase_offsets[b]) % 65536
             cos_value, sin_value = TRIG[phase >> 10]
             for p in range(PHASES):
                 index = b * PHASES + p
@@ -690,6 +691,8 @@ class Chip:
             self.dwells[c] = Dwell(c, self.regs[c], self.regs[c][CONFIG], self.memory[c])
             self.dwells[c].expected = expected
             self.dwells[c].shadows = []
+            if expected is not None and expected.get("phase_lsb"):
+                self.dwells[c].shadows.append(self.phase_variant(c, expected["bin"]))
             if self.run.floor_shadow:
                 self.dwells[c].shadows.append(("floor rounding", Dwell(
                     c, self.regs[c], self.regs[c][CONFIG], self.memory[c], scale_floor)))
@@ -738,6 +741,18 @@ class Chip:
         for value in sorted(phases - {phase}):
             variants.append(("SEC_PHASE %d" % value, {**work, SEC_PHASE: value}))
         return [(label, Dwell(c, registers, work[CONFIG], memory)) for label, registers in variants]
+
+    # The planned bin with its phase one LSB (2^-16 cycle) high must give another report
+    def phase_variant(self, c, b):
+        dwell = Dwell(c, self.regs[c], self.regs[c][CONFIG], self.memory[c])
+        step = dwell.doppler + b * dwell.bin_step
+        edges = [t for t in range(dwell.length) if t * step % 1024 == 1023]
+        if not edges:
+            raise ModelError("channel %d bin %d phase never ends in ten ones in its dwell" % (c, b))
+        self.run.notes.append("ch%d seg %d: bin %d phase ends in ten ones at t = %s" % (
+            c, dwell.start_seg, b, ", ".join(map(str, edges))))
+        dwell.phase_offsets[b] = 1
+        return "bin %d phase one LSB high" % b, dwell
 
     def check_expected(self, dwell, best, words):
         expected = dwell.expected
@@ -1225,7 +1240,8 @@ class Run:
                               SEC_PHASE: sec_phase, SEC_LEN: len(satellite.secondary)}
 
     def dwell(self, c, satellite, seg, periods, phase=None, bin_index=1, bin_step=16384, shift=0,
-              detected=None, saturated=None, aligned=True, check=True, wide=False, secondary=False):
+              detected=None, saturated=None, aligned=True, check=True, wide=False, secondary=False,
+              phase_lsb=False):
         first, phase, values = self.dwell_values(satellite, seg, periods, phase, bin_index, bin_step, wide)
         self.configure(c, values)
         expected = dict(first=first) if aligned else {}
@@ -1238,6 +1254,8 @@ class Run:
             expected["saturated"] = saturated
         if secondary:
             expected["secondary"] = True
+        if phase_lsb:
+            expected["phase_lsb"] = True
         self.chip.expect[c] = expected
         self.arm(c, shift)
         return expected
@@ -1548,6 +1566,31 @@ def run_rounding():
     run.dwell(0, sats[0], s0, 5, bin_index=1, bin_step=8192, shift=2, detected=True)
     run.dwell(1, sats[1], s0, 5, bin_index=3, bin_step=8192, shift=2, detected=True)
     finish_after(run, s0 + 9)
+    return run
+
+
+def run_phase_edge():
+    run = Run("phase_edge", 28)
+
+    # Each satellite's Doppler puts its bin's phase at a value with the low ten bits all ones in one
+    # segment of a six-segment dwell. Only the top six bits reach the table, so one LSB more of
+    # phase moves the table a step in that segment and changes nothing in the others. Each channel
+    # has its peak in bin 0 or 1 first, then in bin 2 or 3. The second dwells are armed one channel
+    # a segment, and none in segment s0 + 6, where the first dwells' running bits clear.
+    dopplers = [1365, -1229, -1025, -683]    # 0x0FFF at segment 3, 0xE7FF at 5, 0xFBFF at 1, 0xF7FF at 3
+    sats = [new_satellite(run, 2, sec_len=sec_len, amplitude=0.5, doppler=doppler, offset=4 * offset)
+            for doppler, sec_len, offset in zip(dopplers, (3, 2, 4, 1), (41, 133, 262, 371))]
+    run.bring_up()
+    run.set_det(0x0000C000)
+    load_all(run, sats)
+    s0 = run.chip.seg_count + 3
+    bins = [(0, 2), (1, 3), (0, 3), (1, 2)]
+    second = [6, 7, 9, 10]
+    plans = {c: [dict(satellite=sats[c], seg=s0 + second[c] * n, periods=3, bin_index=bins[c][n],
+                      bin_step=8000 + 2000 * c + 1000 * n, detected=True, phase_lsb=True) for n in range(2)]
+             for c in range(CHANNELS)}
+    plan_dwells(run, plans)
+    finish_after(run, s0 + 15)
     return run
 
 
@@ -2208,7 +2251,7 @@ def run_bist_port_b():
 
 RUNS = [run_workload, run_resets, run_spi, run_bist, run_pairs, run_saturation, run_codeload, run_abort,
         run_short, run_align, run_rounding, run_stop, run_code_parts, run_smp_pulse, run_soft_report,
-        run_rst_pulse, run_abort_order]
+        run_rst_pulse, run_abort_order, run_phase_edge]
 FAULT_RUNS = [run_bist_stuck, run_bist_coupling, run_bist_decoder, run_bist_port_b]
 
 

@@ -27,7 +27,7 @@
          if not 2 <= self.period <= 511 or not 1 <= self.periods <= 255 or not 1 <= self.sec_len <= 2047:
              raise ModelError("channel %d armed with registers out of range" % channel)
          self.samples = self.period * TAPS
-@@ -363,7 +367,7 @@
+@@ -364,7 +368,7 @@
          self.snapshot = self.visible()
  
      def clear_state(self):
@@ -36,7 +36,7 @@
          self.regs = [dict(FIELD_RESET) for _ in range(CHANNELS)]
          for registers in self.regs:
              registers[CONFIG] = 0
-@@ -388,7 +392,7 @@
+@@ -389,7 +393,7 @@
          status = self.sticky | (BIST_BUSY if self.bist_busy else 0) | (SMP_ACTIVE if self.active else 0)
          for c in range(CHANNELS):
              status |= (int(self.running[c]) << (8 + c)) | (int(self.armed[c]) << (12 + c))
@@ -45,7 +45,7 @@
                  SMP_THRESH: self.glob[SMP_THRESH], DET_LO: self.glob[DET_LO], DET_HI: self.glob[DET_HI]}
          for c in range(CHANNELS):
              base = ch_addr(c, 0)
-@@ -589,10 +593,11 @@
+@@ -590,10 +594,11 @@
          i = decimate([c >> 2 for c in self.group], threshold)
          q = decimate([c & 3 for c in self.group], threshold)
          first = self.group_first
@@ -59,7 +59,7 @@
          if self.last_decimated is not None and not self.stopped:
              gap = t - self.last_decimated
              if STOP_TIMEOUT - 200000 < gap < STOP_TIMEOUT + STOP_SLACK:
-@@ -604,7 +609,7 @@
+@@ -605,7 +610,7 @@
          self.last_decimated = t
          if not self.assembly:
              self.assembly_first = first
@@ -68,7 +68,7 @@
          if len(self.assembly) == TAPS:
              self.complete(t, last)
              self.assembly = []
-@@ -693,6 +698,9 @@
+@@ -696,6 +701,9 @@
              if self.run.floor_shadow:
                  self.dwells[c].shadows.append(("floor rounding", Dwell(
                      c, self.regs[c], self.regs[c][CONFIG], self.memory[c], scale_floor)))
@@ -78,7 +78,7 @@
              if expected is not None and expected.get("secondary"):
                  self.dwells[c].shadows += self.secondary_variants(c)
          self.commit(t, t + SEG_LAT)
-@@ -702,7 +710,10 @@
+@@ -705,7 +713,10 @@
              if not self.running[c] or dwell is None:
                  continue
              for _, shadow in dwell.shadows:
@@ -90,7 +90,7 @@
              if dwell.segment(xi, xq):
                  words, best = dwell.decide(self.det())
                  for label, shadow in dwell.shadows:
-@@ -722,6 +733,11 @@
+@@ -725,6 +736,11 @@
          self.seg_times[seg] = t
          self.completions.append((t, seg, reported))
  
@@ -102,7 +102,7 @@
      # Every other channel's SEC_LEN and SEC_PHASE, and their neighbours, must give another report.
      # Code words that were never written are taken as 0 here.
      def secondary_variants(self, c):
-@@ -873,6 +889,7 @@
+@@ -888,6 +904,7 @@
          self.write_windows = []
          self.figures = False
          self.floor_shadow = False
@@ -110,7 +110,7 @@
          self.t_end = 0
          self.emit(OP_SETUP)
  
-@@ -1697,6 +1714,10 @@
+@@ -1740,6 +1757,10 @@
  
  def run_resets():
      run = Run("resets", 19)
@@ -121,7 +121,7 @@
      sat = new_satellite(run, 2, sec_len=3, amplitude=0.5, doppler=800, offset=4 * 33)
      run.bring_up()
      run.set_det(0x0000C000)
-@@ -1707,6 +1728,7 @@
+@@ -1750,6 +1771,7 @@
      run.dwell(0, sat, s0, 2, detected=True)
      run.at(s0 + 2, LATE)
      run.reset(SMP_RST_N, low_ns=500, base=fresh_base(run, 500), delay_ns=40)
@@ -129,7 +129,7 @@
      run.write(DET_LO, 0x0200)
      run.read(DET_LO)
      seg = run.chip.seg_count
-@@ -1720,6 +1742,7 @@
+@@ -1763,6 +1785,7 @@
      run.read(ch_addr(1, START_SEG))
      run.read(ch_addr(1, CODE_PHASE))
      run.read(ch_addr(1, PERIOD_SEGS))
@@ -137,7 +137,7 @@
  
      # SOFT_RESET in the middle of a dwell
      run.at(seg + 2, 100)
-@@ -1728,6 +1751,7 @@
+@@ -1771,6 +1794,7 @@
      run.control(SOFT_RESET)
      run.write(DET_LO, 0x0300)
      run.read(DET_LO)
@@ -145,7 +145,7 @@
      run.read(SEG_COUNT, expect=0)
      run.read(ch_addr(0, CH_STATUS), expect=0, mask=0x3)
      run.read(STATUS, expect=0, mask=0xFF00 | BIST_BUSY)
-@@ -1750,6 +1774,7 @@
+@@ -1793,6 +1817,7 @@
          run.read(ch_addr(2, offset), expect=FIELD_RESET[offset])
      run.read(ch_addr(0, START_SEG), expect=0)
      run.read(DET_HI, expect=0x0010)
@@ -153,7 +153,7 @@
      run.read(code_addr(0, 1, 2))
      run.set_det(0x0000C000)
      run.dwell(0, sat, 2, 1, detected=True)
-@@ -1766,6 +1791,7 @@
+@@ -1809,6 +1834,7 @@
      run.wait_ns(500)
      run.read(DET_LO, expect=0)
      run.read(DET_HI, expect=0x0010)
@@ -161,7 +161,7 @@
      run.read(SEG_COUNT, expect=0)
      run.write(DET_LO, 0x1234)
      run.read(DET_LO, expect=0x1234)
-@@ -1776,7 +1802,7 @@
+@@ -1819,7 +1845,7 @@
  def run_spi():
      run = Run("spi", 20)
      run.bring_up(smp=False)
@@ -170,7 +170,7 @@
      for addr in range(0x10):
          run.read(addr, expect=globals_reset.get(addr, 0))
      for c in range(CHANNELS):
-@@ -1876,6 +1902,13 @@
+@@ -1919,6 +1945,13 @@
      run.control(CLEAR_STICKY)
      run.read(STATUS, expect=0)
  
@@ -184,7 +184,7 @@
      # Samples on
      run.reset_high(SMP_RST_N)
      run.wait_ns(3000)
-@@ -2219,6 +2252,7 @@
+@@ -2262,6 +2295,7 @@
      assert scale_round(-96, 0) == -2 and scale_round(-95, 0) == -1 and scale_round(128, 1) == 1
      assert decimate([1, 1, 2, 2], 4) == 3 and decimate([0, 0, 2, 0], 4) == 1 and decimate([3, 3, 0, 0], 4) == -3
      assert decimate([0, 2, 0, 2], 0) == 3 and decimate([0, 2, 0, 2], 1) == 1 and decimate([2, 2, 2, 0], 4) == -1 and decimate([2, 2, 0, 0], 4) == 1

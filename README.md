@@ -321,7 +321,7 @@ Release 1.3 counted 54.035% (2,442.7 um), outside it, and release 1.4
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; SRAMs, clock gates, clock muxes and synchronizers behind wrappers |
-| `tb/` | self-checking top-level bench, twelve runs of fifteen cases (a run may name several, played one after another), and the SRAM fault bench around it, four runs |
+| `tb/` | self-checking top-level bench, twelve runs of eighteen cases (a run may name several, played one after another), and the SRAM fault bench around it, four runs |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | generated bench cases, bad inputs of the own checks |
 | `constraints/` | SDC for the modes `func`, `bist` and `shift` |
