@@ -14,12 +14,12 @@ proc give_up {text} {
   exit 1
 }
 
-foreach name {ODB SPARE_PERCENT SPARE_MAX_DISTANCE DECAP_SITES DIODE_CELL DIODE_REACH} {
+foreach name {ODB SPARE_PERCENT SPARE_MAX_DISTANCE DECAP_SITES DIODE_CELL DIODE_REACH DRIVER_REACH} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     give_up "$name is not set"
   }
 }
-foreach name {SPARE_PERCENT SPARE_MAX_DISTANCE DECAP_SITES DIODE_REACH} {
+foreach name {SPARE_PERCENT SPARE_MAX_DISTANCE DECAP_SITES DIODE_REACH DRIVER_REACH} {
   if {![string is double -strict $::env($name)]} {
     give_up "$name is not a number: $::env($name)"
   }
@@ -242,9 +242,9 @@ foreach iterm $pins {
 if {[llength $pins] == 0} {
   report FAIL macro-diodes "no signal pin of an SRAM or pad found"
 } elseif {[llength $bare] > 0} {
-  report FAIL macro-diodes "[llength $bare] of [llength $pins] pins without a diffusion within $::env(DIODE_REACH) um, first: [join [lrange $bare 0 4] {, }]"
+  report FAIL macro-diodes "[llength $bare] of [llength $pins] pins without a diode within $::env(DIODE_REACH) um or a driver within $::env(DRIVER_REACH) um, first: [join [lrange $bare 0 4] {, }]"
 } else {
-  report PASS macro-diodes "[llength $pins] pins, each with a diode or driver within $::env(DIODE_REACH) um"
+  report PASS macro-diodes "[llength $pins] pins, each with a diode within $::env(DIODE_REACH) um or a driver within $::env(DRIVER_REACH) um"
 }
 
 if {$failures > 0} {
