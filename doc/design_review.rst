@@ -341,6 +341,23 @@ weaknesses of the plan rather than failing cases, and stay listed.
        affected bins carry the energies that the model gives for the
        higher phase.
      - test=phase_edge, in the run of test=rounding
+   * - 7
+     - Nets across an SRAM's or a pad's edge can break the antenna rule
+       in the GDS while the flow's check and sign-off pass them. The
+       SRAM's abstract gives its input's own wire only as partial metal
+       (a ratio of up to 82 against 200), which ``check_antennas`` leaves
+       out, the pads' abstracts carry no antenna values, and the kit's
+       deck counts a driver as protection even where only a higher metal
+       joins it. Release 1.4's GDS, measured by a stricter copy of that
+       deck, has 14 SRAM address nets over the ratio, up to 242.
+     - serious
+     - The flow puts a diode beside every input of an SRAM or pad and
+       every gate that one drives (flow/diodes.tcl), ``check-final``
+       holds the final database to that rule, and
+       ``check-antenna-final`` runs the stricter deck on the GDS. Both
+       fail on a bad case.
+     - ``make check-final``, ``make check-antenna-final``; bad cases in
+       ``make test``
 
 SRAM fault bench
 ----------------

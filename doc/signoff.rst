@@ -12,6 +12,14 @@ the run column names it "1.4 A". Sign-off times with the kit's own
 cell Liberty, revision 0.1.4, the one the flow repairs to. A figure we
 could not get is written as not measured, with the reason.
 
+Release 1.4's GDS breaks the antenna ratio on 14 SRAM address nets, up
+to 242 against 200, measured with a stricter copy of the kit's antenna
+deck that sign-off does not run (pending row ``antenna-gds``). Release
+1.5, a new layout with a diode beside every SRAM and pad input, passes
+that deck (``make check-antenna-final``) and sign-off on revision A, and
+misses two own checks; its figures are in the README and its run record
+(Release 1.5 build). The checklist below stays release 1.4's.
+
 Release runs
 ------------
 
@@ -266,6 +274,16 @@ Own checks and scripts
      - spare groups, their ties and reach; decap in every gap
      - pass
      - release 1.4 A
+   * - ``check-final``, ``macro-diodes``
+     - a diode within 70 um or a driver within 20 um on the net of every
+       SRAM and pad input and every gate they drive
+     - not in release 1.4; release 1.5 A fails, 8 of 5,785 pins
+     - release 1.5 A
+   * - ``check-antenna-final``
+     - antenna ratios on the GDS by the stricter deck, SRAM and pad
+       internals included; up to 1.1 times the ratio may stand
+     - not run on release 1.4; release 1.5 A passes, 2 gates at 200.1
+     - release 1.5 A
    * - ``check-layers-final``
      - every signal wire on Metal1 to Metal5
      - pass

@@ -20,34 +20,39 @@ the logic rows and the TopMetal1 and TopMetal2 grid, with fill and decap
 hidden. The routed picture of the same layout is runs/final.png
 (`make image-final`).
 
-Status: **release 1.4 is signed off: revisions A and B at SIGNOFF PASS (29
-and 30 passed) with every own check passing; releases 1.1 and 1.2 carry
-three RTL faults.** Release 1.3 mends them (code parts 0 to 2
-not refused, a short `smp_rst_n` pulse without a front-end stop,
-`SOFT_RESET` changing the report pins off their launch edge;
-runs/release1_3.rst) in a new layout of the mended RTL, built from an
-empty `build/` in one `make final` (commit 7e15ace). Both of its
-revisions passed sign-off, but our utilization check counted 54.035%
-against 53 +- 1. Release 1.4 keeps that layout up to detailed routing and
-repairs less in the ECO (commit 7828e64: a `sg13g2_buf_4` beside each
-slow driver where it had a `sg13g2_buf_8`, and slow buffers sized only as
-far as their bound needs; runs/release1_4.rst). Its revision A's whole
-run (`make signoff-reva NUM_CORES=10 SIGNOFF_FLAGS=--record`) ended
-SIGNOFF PASS, 29 passed: setup +0.146 ns (slow), hold +0.056 ns (fast),
-DRC 0 markers, LVS 23 of 23, IR 0.506%, 83.89 mW at the workload,
-utilization 53.872%. Revision B, the same metal-only change as release
-1.2, is built on it by the ECO of `flow/revb.mk` (four routing rounds,
-routed clean), and its whole run (`make signoff-revb NUM_CORES=10
-SIGNOFF_FLAGS=--record`) ended SIGNOFF PASS, 30 passed, frozen 11 of 11
-with no cell added, removed, resized or moved, setup +0.144 ns, hold
-+0.056 ns. runs/signoff.csv is the record of both runs. Releases 1.1 to 1.3
-keep their layouts and verdicts below.
+Status: **release 1.5 is being signed off.** Release 1.4's GDS (both
+revisions) breaks the antenna ratio on 14 SRAM address nets, up to 242
+against 200, measured with a stricter copy of the kit's antenna deck; the
+flow's `check_antennas` and sign-off pass them, since they leave out the
+SRAM's own input wire and count a driver that only a higher metal joins
+(runs/release1_5.rst). Release 1.5 is a new layout of the same RTL from an
+empty `build/` (`make gds views NUM_CORES=13` at commit f7446a0) with a
+diode beside every input of an SRAM or pad and every gate that one
+drives, and two own checks hold the layout to it: `check-final`'s
+`macro-diodes` item and `check-antenna-final`, the stricter deck on the
+GDS. On release 1.5 revision A's GDS that deck finds 2 gates at 200.1 and
+none over 220, which may stand; our utilization check counts 54.030%,
+over 53 +- 1 by 0.030 points, since the diodes take 0.282 points.
+Revision A's whole run (`make signoff-reva NUM_CORES=10
+SIGNOFF_FLAGS=--record`, commit f7446a0's build) ended SIGNOFF PASS, 29
+passed: setup +0.156 ns (slow), hold +0.049 ns (fast), DRC 3 of 3, LVS
+23 of 23, IR 0.505%, 83.74 mW. Two own checks fail there: utilization
+(above) and `macro-diodes`, where 8 SRAM BIST data pins end with no diode
+on their net and their driver 58 to 77 um away. Revision B's sign-off run
+was started on its ECO of this layout and had not ended when these
+figures were written.
+The bench has one more case, `test=phase_edge`, which fails with one LSB
+added to the phase of bins 0 and 1 in the rotator and passes on the RTL
+(design review, Found during design, row 6). Releases 1.1 to 1.4 keep
+their layouts and verdicts below; release 1.4's antenna fault stands in
+its GDS.
 
 ## Releases
 
 | release | commit | layout | whole run | release run |
 |---|---|---|---|---|
-| 1.4, revisions A and B | (this section) | release 1.3's layout with the ECO and later stages of 7828e64: smaller ECO buffers | revision A: SIGNOFF PASS, 29 passed; revision B: SIGNOFF PASS, 30 passed; every own check passing on both (utilization 53.872%) | not run |
+| 1.5, revisions A and B | (this section) | new layout from an empty `build/` at f7446a0, a diode beside every SRAM and pad input and every gate they drive | revision A: SIGNOFF PASS, 29 passed; own checks: utilization 54.030% and `macro-diodes` (8 of 5,785 pins) fail, the stricter antenna deck passes; revision B: ECO routed clean, sign-off not ended | not run |
+| 1.4, revisions A and B | feb6c9d (flow 7828e64) | release 1.3's layout with the ECO and later stages of 7828e64: smaller ECO buffers | revision A: SIGNOFF PASS, 29 passed; revision B: SIGNOFF PASS, 30 passed; every own check passing on both (utilization 53.872%); the GDS breaks the antenna ratio on 14 SRAM address nets (up to 242), which sign-off passes | not run |
 | 1.3, revisions A and B | c053873 | new layout of the mended RTL; revision B as release 1.2's ECO on it | revision A: SIGNOFF PASS, 29 passed (632f94d, fill of 28acc59); three earlier runs failed DRC on the fill; revision B: SIGNOFF PASS, 30 passed (0472d68); utilization check failing on both (54.035%) | not run |
 | 1.2, revision B | cf9a8ed (ECO flow 09edb5d) | release 1.1 with 10 spare gates rewired: `ID` 0xDA1D, `SMP_THRESH` reset 3; Metal1 to Metal5 and Via1 to Via4 change | SIGNOFF PASS, 30 passed, every own check passing | SIGNOFF PASS, 31 passed (at 93a8031, documents only after cf9a8ed) |
 | 1.1, revision A | 6961c50 (layout 5fe4871) | Metal5 straps across the logic; sign-off on the kit's Liberty 0.1.4 | SIGNOFF PASS, 29 passed, every own check passing | SIGNOFF PASS, 30 passed |
@@ -56,6 +61,50 @@ keep their layouts and verdicts below.
 Release 1.0 lacks the specification's Metal5 straps across the logic and
 stays as that layout (runs/release1.rst). Full passes 4 and 5
 (runs/pass4.rst, runs/pass5.rst) led from it to release 1.1.
+
+## Release 1.5
+
+Release 1.4's RTL with the bench case `test=phase_edge`, in a new layout
+built from an empty `build/` by `make gds views NUM_CORES=13` at commit
+f7446a0 (runs/release1_5.rst). The flow puts a `sg13g2_antennanp` beside
+every signal input of an SRAM or pad and every gate that one drives
+(`flow/diodes.tcl`), unless a diode stands within 70 um or a driver
+within 20 um on its net, both counted past the nearest row for a macro
+or pad pin. The grt stage adds them before its first route and after
+each repair; the ECO and trim add them for pins that their buffers move.
+
+| figure | release 1.4 | release 1.5 |
+|---|---|---|
+| diodes beside macro and pad pins | none | 2,293 (grt 2,144, 62 and 68; ECO 14; trim 5) |
+| all diodes, area | not counted | 16,482 um2, 0.282 points of the core |
+| utilization (`check-floorplan-final` rule) | 53.872% | 54.030%, over 53 +- 1 |
+| stricter antenna deck on the GDS | 14 nets over the ratio, up to 242 (measured) | 2 gates at 200.1, none over 220 (`check-antenna-final`, 6,178 s at 4 threads) |
+| placed setup, slow | -0.382 ns, TNS -5.61 ns | -0.382 ns, TNS -5.59 ns |
+| global route after repair | -1.296 ns, 5 extra iterations | -1.504 ns, 5 extra iterations, overflow 0 |
+| routed, before the ECO | -2.095 ns, 997 slow drivers | -1.869 ns, 959 slow drivers |
+| antenna nets after the ECO's reroute, after its rounds | not kept | 179, 1 (the trim mends it) |
+| flow's extracted setup slow, hold fast | +0.168 ns, +0.054 ns (release 1.3's routes) | +0.156 ns, +0.049 ns |
+| stage times at 13 threads | | place 506 s (7), grt 2,555, route 1,357, ECO 3,722, trim 1,914, GDS 289 |
+
+Revision A (`make signoff-reva NUM_CORES=10 SIGNOFF_FLAGS=--record`):
+
+    SIGNOFF PASS dalhart_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.156 ns at the slow corner, hold +0.049 ns at the fast
+corner, clock slew 48.8 ps at typical, IR 0.505%, 83.74 mW at the
+workload, DRC 3 of 3 items (6,900 s beside the antenna check), LVS 23 of
+23 and the bench with `test=phase_edge` 17 of 17 items. Own checks:
+
+| check | result |
+|---|---|
+| `check-final` | spares, ties, reach and decap pass; `macro-diodes` fails, 8 of 5,785 pins (`A_BIST_DIN` and `B_BIST_DIN` bits 0 to 3 of the pilot SRAMs of channels 1 and 2) with no diode on their net and the driver 58 to 77 um away; the cause is not found |
+| `check-floorplan-final` | utilization fails, 54.030% against 53 +- 1 (53% would give a core of 2,442.6 um); die, pads, macros, keep-outs, layers, scan and spares pass |
+| `check-antenna-final` | the same command on the same GDS, run beside sign-off: passed, 2 gates of one scan flop (`u_code_gen.g_mem[2].u_collar.data_q_reg`) at 200.1 against 200, none over 220 |
+| `check-layers-final`, `check-scan-final`, `check-xcheck`, `check-xcheck-synth`, `check-grid-current` | pass (8 chains of 892 to 893 flops shift) |
+
+Revision B's ECO on this layout (`make revb-views revb-gds
+NUM_CORES=4`, 4,605 s) routed its 28 changed nets clean in its second
+round; its sign-off run had not ended when these figures were written.
 
 ## Release 1.4
 
@@ -257,9 +306,11 @@ Against full pass 5 (commit 5e9c955) release 1.1 changes the following:
 
 ## Targets
 
-The chip is **signed off** at the targets below: both revisions of
-release 1.4 pass sign-off and every own check (whole runs on the flow of
-commit 7828e64). The measured column is revision A's; the last column
+The table below is release 1.4's: both of its revisions passed sign-off
+and every own check of that release (whole runs on the flow of commit
+7828e64), but its GDS breaks the antenna ratio on 14 SRAM address nets
+by the stricter deck, which sign-off does not run. Release 1.5's
+figures are in its section above. The measured column is revision A's; the last column
 gives revision B's figure from its own run, where "same" means the same
 figure to the digit given. The sign-off
 checklist (doc/signoff.rst) lists every target, check and own script of
@@ -284,7 +335,7 @@ power by group, the decap estimate and what was not run.
 | parasitics on every loaded net | all | all 65,631, at each corner (3 of 3 items) | release 1.4 A, 7828e64 | all 65,641, at each corner |
 | routing: opens, shorts, rules | none | 5 of 5 items; 4.70 m of wire | release 1.4 A, 7828e64 | 5 of 5 items; 4.71 m, 0 of 65,689 nets open |
 | signal layers | Metal1 to Metal5 | every wire of 65,631 nets | `make check-layers-final`, release 1.4 A, 7828e64 | every wire of 65,641 nets |
-| antennas | none | 0 nets | release 1.4 A, 7828e64 | same |
+| antennas | none | 0 nets by sign-off's check; 14 SRAM address nets over, up to 242, by the stricter deck (measured on the GDS; release 1.5: none over 220) | release 1.4 A, 7828e64 | same |
 | power at the workload | figure | 83.89 mW, 12.98 mW of it in the pads | release 1.4 A, 7828e64 | 83.89 mW |
 | static IR drop | 2% at 1.25 times the workload's power | VDD 0.506% (6.08 mV), VSS 0.424% (5.08 mV) at the power; 0.633% and 0.530% at 1.25 times (scaled) | release 1.4 A, 7828e64 | same |
 | grid current | the kit's DC limits | worst 44.4% (a VSS Metal1 rail), Metal5 straps 16.9%, vias 19.0% at most | `make check-grid-current`, release 1.4 A, 7828e64 | same |
@@ -326,7 +377,7 @@ Release 1.3 counted 54.035% (2,442.7 um), outside it, and release 1.4
 | `tests/` | generated bench cases, bad inputs of the own checks |
 | `constraints/` | SDC for the modes `func`, `bist` and `shift` |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage; settings in `config.mk` and `backend.mk` |
-| `scripts/` | own checks (floorplan, four-state reset, scan shift, grid current), the decap and droop estimate, and the test driver |
+| `scripts/` | own checks (floorplan, four-state reset, scan shift, grid current, antennas on the GDS), the decap and droop estimate, and the test driver |
 | `eco/` | revision B's patches to the RTL, model and bench, applied by make to a copy |
 | `signoff/` | sign-off configurations of revisions A and B, the part they share, and the locked limits |
 | `doc/` | plan, interface, integration notes with the hand-off views, design review, sign-off checklist |
@@ -365,8 +416,9 @@ database and GDS, then `check-final` (spares, ties, reach, decap),
 pads, chains), `check-scan-final` (shift through every chain of the final
 netlist), the four-state reset check on the RTL and the synthesized
 netlist, and `check-grid-current` (every strap and via of sign-off's IR
-run against the kit's DC current limits); the target fails if any of them
-does. `make signoff-revb` runs the same on revision B, with its own
+run against the kit's DC current limits), and `check-antenna-final` (the
+stricter antenna deck on the GDS, an hour or more); the target fails if
+any of them does. `make signoff-revb` runs the same on revision B, with its own
 configuration (`signoff/dalhart_acq_revb.toml`: revision B's sources and
 resynthesized netlist, and a frozen table against revision A's final
 database), and `make signoff` runs both. IR drop per rail is `signoff`'s own figure. The sign-off checklist
@@ -375,6 +427,13 @@ and is rebuilt from the committed files.
 
 ## Closed
 
+- Antennas across macro edges: the flow puts a diode beside every input
+  of an SRAM or pad and every gate that one drives, and
+  `check-antenna-final` runs the stricter deck on the GDS; on release 1.5
+  revision A it passes (2 gates at 200.1, none over 220). Both own checks
+  fail on their bad cases, the antenna one in `make test`.
+- A one-LSB error in the phase of bins 0 and 1 (or 2 and 3) fails
+  `test=phase_edge`; before it no bench run showed one.
 - Release 1.4: both revisions at SIGNOFF PASS in whole runs with every
   own check passing, utilization 53.872%.
 - Utilization: release 1.4 counts 53.872% of the core (53 +- 1), where
@@ -421,6 +480,19 @@ and is rebuilt from the committed files.
 
 ## Open
 
+- Release 1.5 is not signed off as a whole: revision A is at SIGNOFF
+  PASS but fails two own checks, and revision B's sign-off run had not
+  ended. Its utilization is 54.030% against 53 +- 1, since the diodes
+  take 0.282 points of the core; the outline is fixed, so this stays a
+  miss. Eight SRAM BIST data pins end without a diode on their net
+  (`macro-diodes`), although the stricter deck passes them.
+- Sign-off's antenna check does not see these faults (pending row
+  `antenna-gds`, a 'tool:' row): it leaves out the SRAMs' own input wire
+  and counts a driver that only a higher metal joins, and it reads no
+  antenna value for the pads. `make check-antenna-final` stands in. That
+  check was written after release 1.4's build was gone and has not run on
+  release 1.4's GDS; the 14 nets are the measurement given above.
+- Release 1.4's GDS keeps its antenna fault; release 1.4 is not rebuilt.
 
 - Revision B's routes change Metal1 to Metal5 and Via1 to Via4. Release
   1.2's ECO rerouted every changed net whole, so four nets that ran on
