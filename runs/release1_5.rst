@@ -144,6 +144,8 @@ The stricter deck ran on the same GDS beside sign-off, by the command of
     antenna check: passed, 2 gates over the ratio and within 1.10 times it
 
 Both gates are inside one scan flop, ``u_code_gen.g_mem[2].u_collar.data_q_reg``.
+The make target's own run of the deck was stopped after 37 minutes to
+free the cores for revision B's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +173,12 @@ OPEN
   points, and the outline is fixed.
 * The 8 pins of ``macro-diodes`` (``A_BIST_DIN`` and ``B_BIST_DIN`` bits 0
   to 3 of the pilot SRAMs of channels 1 and 2) have no diode on their net
-  at the end, and their driver stands 58 to 77 um away. We have not found
-  whether the rule's last call passed them or a later step changed their
-  nets.
+  at the end, and their driver stands 58 to 76 um away. The trim moved
+  them to two new buffers placed at the pins (``trim_macro_buffer_0`` and
+  ``_1``), its call of the rule counted those buffers as drivers beside
+  the pins, and legalization then moved the buffers away. The ECO has the
+  same order. The rule must run again after the legalization of both
+  stages; that change reruns the ECO and later stages and is not made.
 * Revision B's ECO routed clean in its second round (4,605 s at 4
   threads). Its sign-off run had not ended when this record was written.
 * The stricter deck has not run on release 1.4's GDS.

@@ -97,9 +97,9 @@ workload, DRC 3 of 3 items (6,900 s beside the antenna check), LVS 23 of
 
 | check | result |
 |---|---|
-| `check-final` | spares, ties, reach and decap pass; `macro-diodes` fails, 8 of 5,785 pins (`A_BIST_DIN` and `B_BIST_DIN` bits 0 to 3 of the pilot SRAMs of channels 1 and 2) with no diode on their net and the driver 58 to 77 um away; the cause is not found |
+| `check-final` | spares, ties, reach and decap pass; `macro-diodes` fails, 8 of 5,785 pins (`A_BIST_DIN` and `B_BIST_DIN` bits 0 to 3 of the pilot SRAMs of channels 1 and 2): the trim moved them to two new buffers at the pins, the rule's call found them covered by those buffers, and legalization then placed the buffers 58 to 76 um away |
 | `check-floorplan-final` | utilization fails, 54.030% against 53 +- 1 (53% would give a core of 2,442.6 um); die, pads, macros, keep-outs, layers, scan and spares pass |
-| `check-antenna-final` | the same command on the same GDS, run beside sign-off: passed, 2 gates of one scan flop (`u_code_gen.g_mem[2].u_collar.data_q_reg`) at 200.1 against 200, none over 220 |
+| `check-antenna-final` | the same command on the same GDS, run beside sign-off: passed, 2 gates of one scan flop (`u_code_gen.g_mem[2].u_collar.data_q_reg`) at 200.1 against 200, none over 220; the target's own run of it was stopped after 37 minutes to free the cores for revision B's sign-off |
 | `check-layers-final`, `check-scan-final`, `check-xcheck`, `check-xcheck-synth`, `check-grid-current` | pass (8 chains of 892 to 893 flops shift) |
 
 Revision B's ECO on this layout (`make revb-views revb-gds
@@ -485,7 +485,11 @@ and is rebuilt from the committed files.
   ended. Its utilization is 54.030% against 53 +- 1, since the diodes
   take 0.282 points of the core; the outline is fixed, so this stays a
   miss. Eight SRAM BIST data pins end without a diode on their net
-  (`macro-diodes`), although the stricter deck passes them.
+  (`macro-diodes`), although the stricter deck passes them: the trim and
+  the ECO check the rule before they legalize their new buffers, so a
+  buffer that counts as the pin's driver can land out of reach. The rule
+  must run again after that legalization; the change is not made, since
+  it reruns the ECO and later stages.
 - Sign-off's antenna check does not see these faults (pending row
   `antenna-gds`, a 'tool:' row): it leaves out the SRAMs' own input wire
   and counts a driver that only a higher metal joins, and it reads no
