@@ -180,8 +180,9 @@ OPEN
   same order. The rule must run again after the legalization of both
   stages; that change reruns the ECO and later stages and is not made.
 * Revision B's ECO routed clean in its second round (4,605 s at 4
-  threads). Its sign-off run passed its first 28 checks (frozen 11 of 11,
-  LVS 23 of 23) and its DRC had not ended when this record was written.
+  threads). Its sign-off run ended ``SIGNOFF PASS dalhart_acq-revb: 30
+  passed`` (frozen 11 of 11, LVS 23 of 23, DRC 3 of 3, setup +0.154 ns,
+  hold +0.049 ns).
   Its own checks give the same two misses as revision A, and the stricter
   deck passes its GDS with the same 2 gates at 200.1.
 * The stricter deck has not run on release 1.4's GDS.

@@ -604,3 +604,12 @@ Area is the core.
      - 0
      - 0; SIGNOFF PASS, 29 passed; own checks: utilization 54.030% and macro-diodes (8 pins) fail; stricter antenna deck passes
      - 5.85
+   * - release 1.5, revision B, ECO in two rounds and signoff run --record (Release 1.5 build)
+     - f7446a0
+     - signoff
+     - +0.154
+     - 0
+     - +0.049 (fast)
+     - 0 (changed nets alone)
+     - 0; SIGNOFF PASS, 30 passed; frozen 11 of 11; own checks: utilization and macro-diodes fail
+     - 5.85

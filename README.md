@@ -40,10 +40,10 @@ passed: setup +0.156 ns (slow), hold +0.049 ns (fast), DRC 3 of 3, LVS
 (above) and `macro-diodes`, where 8 SRAM BIST data pins end with no diode
 on their net and their driver 58 to 76 um away. Revision B, the same
 metal-only ECO on this layout, routed clean; its sign-off run (`signoff
-run signoff/dalhart_acq_revb.toml --record`) passed its first 28 checks,
-frozen 11 of 11 and LVS 23 of 23 among them, and its DRC had not ended
-when these figures were written. Its own checks give the same two misses,
-and the stricter deck passes its GDS with the same 2 gates at 200.1.
+run signoff/dalhart_acq_revb.toml --record`) ended SIGNOFF PASS, 30
+passed, with frozen 11 of 11, setup +0.154 ns and hold +0.049 ns. Its own
+checks give the same two misses, and the stricter deck passes its GDS
+with the same 2 gates at 200.1.
 The bench has one more case, `test=phase_edge`, which fails with one LSB
 added to the phase of bins 0 and 1 in the rotator and passes on the RTL
 (design review, Found during design, row 6). Releases 1.1 to 1.4 keep
@@ -54,7 +54,7 @@ its GDS.
 
 | release | commit | layout | whole run | release run |
 |---|---|---|---|---|
-| 1.5, revisions A and B | (this section) | new layout from an empty `build/` at f7446a0, a diode beside every SRAM and pad input and every gate they drive | revision A: SIGNOFF PASS, 29 passed; own checks: utilization 54.030% and `macro-diodes` (8 of 5,785 pins) fail, the stricter antenna deck passes; revision B: ECO routed clean, 28 checks passed (frozen 11 of 11), DRC not ended; same two own checks fail, the stricter antenna deck passes | not run |
+| 1.5, revisions A and B | (this section) | new layout from an empty `build/` at f7446a0, a diode beside every SRAM and pad input and every gate they drive | revision A: SIGNOFF PASS, 29 passed; own checks: utilization 54.030% and `macro-diodes` (8 of 5,785 pins) fail, the stricter antenna deck passes; revision B: SIGNOFF PASS, 30 passed (frozen 11 of 11); same two own checks fail, the stricter antenna deck passes | not run |
 | 1.4, revisions A and B | feb6c9d (flow 7828e64) | release 1.3's layout with the ECO and later stages of 7828e64: smaller ECO buffers | revision A: SIGNOFF PASS, 29 passed; revision B: SIGNOFF PASS, 30 passed; every own check passing on both (utilization 53.872%); the GDS breaks the antenna ratio on 14 SRAM address nets (up to 242), which sign-off passes | not run |
 | 1.3, revisions A and B | c053873 | new layout of the mended RTL; revision B as release 1.2's ECO on it | revision A: SIGNOFF PASS, 29 passed (632f94d, fill of 28acc59); three earlier runs failed DRC on the fill; revision B: SIGNOFF PASS, 30 passed (0472d68); utilization check failing on both (54.035%) | not run |
 | 1.2, revision B | cf9a8ed (ECO flow 09edb5d) | release 1.1 with 10 spare gates rewired: `ID` 0xDA1D, `SMP_THRESH` reset 3; Metal1 to Metal5 and Via1 to Via4 change | SIGNOFF PASS, 30 passed, every own check passing | SIGNOFF PASS, 31 passed (at 93a8031, documents only after cf9a8ed) |
@@ -112,8 +112,10 @@ sign-off run (`signoff run signoff/dalhart_acq_revb.toml --record`,
 started beside revision A's own checks) passed lock, design, size, bench,
 structure, antenna, placement, equiv, crossings, parasitics, electrical,
 grid, slack, coverage, corners, macros, gatesim, clocks, constrained,
-exceptions, sdc, frozen (11 of 11), power, mutants, ir, rtl, routing and
-LVS (23 of 23); its DRC had not ended when these figures were written.
+exceptions, sdc, frozen (11 of 11), power, mutants, ir, rtl, routing,
+LVS (23 of 23) and DRC (3 of 3, 7,372 s) and ended in
+`SIGNOFF PASS dalhart_acq-revb: 30 passed`, setup +0.154 ns, hold
++0.049 ns, IR 0.505%, 83.74 mW.
 Its own checks, run by make target one at a time, give the same results
 as revision A's: `macro-diodes` (the same 8 pins) and utilization
 (54.030%) fail, the rest pass, and the stricter deck on its GDS passes
@@ -494,8 +496,8 @@ and is rebuilt from the committed files.
 ## Open
 
 - Release 1.5 is not signed off as a whole: revision A is at SIGNOFF
-  PASS but fails two own checks, and revision B's sign-off run had not
-  ended (28 checks passed, DRC running). Its utilization is 54.030% against 53 +- 1, since the diodes
+  PASS but fails two own checks, as does revision B (SIGNOFF PASS, 30
+  passed). Its utilization is 54.030% against 53 +- 1, since the diodes
   take 0.282 points of the core; the outline is fixed, so this stays a
   miss. Eight SRAM BIST data pins end without a diode on their net
   (`macro-diodes`), although the stricter deck passes them: the trim and
