@@ -20,7 +20,7 @@ the logic rows and the TopMetal1 and TopMetal2 grid, with fill and decap
 hidden. The routed picture of the same layout is runs/final.png
 (`make image-final`).
 
-Status: **release 1.5 is being signed off.** Release 1.4's GDS (both
+Status: **release 1.5: both revisions at SIGNOFF PASS (29 and 30 passed), with two own checks missing (utilization 54.030%, `macro-diodes` 8 pins).** Release 1.4's GDS (both
 revisions) breaks the antenna ratio on 14 SRAM address nets, up to 242
 against 200, measured with a stricter copy of the kit's antenna deck; the
 flow's `check_antennas` and sign-off pass them, since they leave out the
