@@ -170,7 +170,7 @@ $(BUILD_DIR)/route/route.odb: $(BUILD_DIR)/route/inputs.sha256
 # ECO on the routed database, extracted in a session of its own
 ECO_RUN = STAGE_DIR=$(BUILD_DIR)/eco ECO_INPUT=$(BUILD_DIR)/route/route.odb $(OPENROAD)
 $(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/route.odb FORCE
-	$(call stamp,flow/eco_extract.tcl flow/eco.tcl flow/diodes.tcl flow/rc_corners.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(ECO_VARS))
+	$(call stamp,flow/eco_extract.tcl flow/eco.tcl flow/eco_diodes.tcl flow/diodes.tcl flow/rc_corners.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(ECO_VARS))
 
 $(BUILD_DIR)/eco/eco.odb: $(BUILD_DIR)/eco/inputs.sha256
 	$(call run,{ $(ECO_RUN) flow/eco_extract.tcl && $(ECO_RUN) flow/eco.tcl; })
@@ -182,7 +182,7 @@ $(BUILD_DIR)/eco/eco.odb: $(BUILD_DIR)/eco/inputs.sha256
 # hold repair, reroute and diode rounds
 TRIM_RUN = STAGE_DIR=$(BUILD_DIR)/trim ECO_INPUT=$(BUILD_DIR)/eco/eco.odb $(OPENROAD)
 $(BUILD_DIR)/trim/inputs.sha256: $(BUILD_DIR)/eco/eco.odb FORCE
-	$(call stamp,flow/eco_extract.tcl flow/spef_opens.py flow/trim.tcl flow/diodes.tcl flow/rc_corners.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(TRIM_VARS))
+	$(call stamp,flow/eco_extract.tcl flow/spef_opens.py flow/trim.tcl flow/eco_diodes.tcl flow/diodes.tcl flow/rc_corners.tcl flow/decap.tcl flow/backend.tcl flow/supplies.tcl $(PLATFORM_RC) $< $(SDC_INPUTS) $(LIB_FILES) $(FAST_LIB_FILES),$(TRIM_VARS))
 
 $(BUILD_DIR)/trim/trim.odb: $(BUILD_DIR)/trim/inputs.sha256
 	$(call run,{ $(TRIM_RUN) flow/eco_extract.tcl && python3 flow/spef_opens.py $(@D)/routed.spef $(@D)/open_nets.txt && $(TRIM_RUN) flow/trim.tcl; })

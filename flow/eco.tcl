@@ -66,10 +66,12 @@ global_route -start_incremental
 # SLOW EDGES
 # On full pass 2 the kit's smallest gates (sg13g2_o21ai_1 has no other size) drove up to 1 mm of
 # wire at 2.4 to 3.4 ns here and 3.8 ns at sign-off, and buf_2 cells of the reset release tree drove
-# 350 fF at 1.1 ns. A buffer or inverter with a slow edge goes up to the smallest size that meets
-# its bound on the routed wire, and any other driver gets a buffer beside it, placed by hand since
-# repair's buffering stops on these routes. Nets into an SRAM have a tighter bound: its inputs allow
-# 0.476 ns typical and 0.38 ns fast.
+# 350 fF at 1.1 ns. A driver with a slow edge goes up to the smallest size of its kind that meets its
+# bound on the routed wire. A buffer or inverter that no size brings under it stays at the largest;
+# any other driver keeps its size and gets a buffer beside it, placed by hand since repair's
+# buffering stops on these routes. On release 1.5's routes sizing met 613 of the 959 slow drivers,
+# and the 305 buffers it saved were 0.08 point of utilization. Nets into an SRAM have a tighter
+# bound: its inputs allow 0.476 ns typical and 0.38 ns fast.
 array set kept {}
 foreach net $pad_nets {
   set kept([get_full_name $net]) 1
@@ -113,25 +115,41 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ 
 
 # The buffer is made in the database: insert_buffer stops in naming it (signal 11)
 set buffer_master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 set resized 0
 set buffered 0
 foreach entry $slow_drivers {
   lassign $entry cell driver limit
   set master [get_property $cell ref_name]
-  if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind size]} {
-    set output [get_full_name $driver]
-    foreach larger {4 8 16} {
-      if {$larger > $size} {
-        replace_cell $cell ${kind}_$larger
-        if {[get_property [get_pins $output] slew_max] <= $limit} {
-          break
-        }
+  set output [get_full_name $driver]
+  set met 0
+  if {[regexp {^(.*_)(\d+)$} $master -> kind size]} {
+    foreach larger {2 4 8 16} {
+      if {$larger <= $size || [[ord::get_db] findMaster $kind$larger] eq "NULL" || [dont_use $kind$larger]} {
+        continue
+      }
+      replace_cell $cell $kind$larger
+      if {[get_property [get_pins $output] slew_max] <= $limit} {
+        set met 1
+        break
       }
     }
+  }
+  if {$met || [regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
     if {[get_property $cell ref_name] ne $master} {
       incr resized
     }
     continue
+  }
+  if {[get_property $cell ref_name] ne $master} {
+    replace_cell $cell $master
   }
   set output [sta::sta_to_db_pin $driver]
   set net [$output getNet]
@@ -234,11 +252,6 @@ routed_nets "after repair"
 unset_dont_touch $pad_nets
 unset_dont_touch $pad_cells
 
-# MACRO DIODES for pins that the buffers above moved
-source flow/diodes.tcl
-set macro_diodes [macro_diodes eco_macro_diode]
-puts "eco: $macro_diodes diodes at macro and pad pins"
-
 # Only new and changed cells move in legalization
 set changed {}
 set locked {}
@@ -258,8 +271,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells new or changed"
 detailed_placement
+
+# MACRO DIODES for pins whose driver the steps above moved, counted where legalization put it: on
+# release 1.5 the trim counted two SRAM buffers as the pins' drivers before legalization took them
+# 58 to 76 um away. Each round's diodes are legalized with every other cell held.
+source flow/eco_diodes.tcl
+set macro_diodes [legal_macro_diodes eco_macro_diode]
+puts "eco: $macro_diodes diodes at macro and pad pins"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[string match eco_macro_diode_* [$inst getName]]} {
+    lappend changed $inst
+  }
 }
 
 # Wires of every net on a changed cell go, and are routed again

@@ -247,11 +247,6 @@ puts "trim: hold repair $hold_repair"
 unset_dont_touch $pad_nets
 unset_dont_touch $pad_cells
 
-# MACRO DIODES for pins that the buffers above moved
-source flow/diodes.tcl
-set macro_diodes [macro_diodes trim_macro_diode]
-puts "trim: $macro_diodes diodes at macro and pad pins"
-
 # Only new and changed cells move in legalization
 set changed {}
 set locked {}
@@ -270,8 +265,18 @@ foreach inst [$block getInsts] {
 }
 puts "trim: [llength $changed] cells new or changed"
 detailed_placement
+
+# MACRO DIODES for pins whose driver the steps above moved, counted where legalization put it
+source flow/eco_diodes.tcl
+set macro_diodes [legal_macro_diodes trim_macro_diode]
+puts "trim: $macro_diodes diodes at macro and pad pins"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[string match trim_macro_diode_* [$inst getName]]} {
+    lappend changed $inst
+  }
 }
 
 # REROUTE of the open nets and of every net on a changed cell
