@@ -268,8 +268,8 @@ runs first and extracts the routed wires once with the kit's extraction
 rules. The rules are nominal, so the typical SPEF is that extraction, and
 the slow and fast SPEF carry it with the capacitance scaled by 1.12 and
 0.88 (``RC_SLOW_CAP_FACTOR`` and ``RC_FAST_CAP_FACTOR``), which is how the
-final stage and sign-off time those corners. The views of release 1.4
-revision A took 152 s at 10 threads.
+final stage and sign-off time those corners. The views of release 1.6
+revision A took 216 s at 13 threads.
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +332,8 @@ same case values and budgets as func, so its SDC is the same file in
 content. The shift SDC has one clock, ``clk_core`` at 50 ns, with the
 tester budgets of 25 ns on every port.
 
-What we ran on the views of release 1.4 revision A (flow of commit
-7828e64):
+What we ran on the views of release 1.6 revision A (flow of commit
+e138e8e):
 
 .. list-table::
    :header-rows: 1
@@ -343,14 +343,14 @@ What we ran on the views of release 1.4 revision A (flow of commit
      - result
    * - timing models
      - the session's own timing at its corner, func, report port included
-     - slow setup +0.146 ns, hold +0.102 ns; typical +1.908 and
-       +0.087 ns; fast +2.694 and +0.056 ns
+     - slow setup +0.159 ns, hold +0.058 ns; typical +1.874 and
+       +0.071 ns; fast +2.675 and +0.050 ns
    * - SDC
      - timing of bist and shift at the slow and fast corners in their own
        sessions; on pass 3's views also each written file read back into a
        fresh session at the slow corner
-     - bist as func; shift setup +15.027 ns slow, +20.786 ns fast, hold
-       +0.103 and +0.056 ns; on pass 3 the files read back with no
+     - bist as func; shift setup +15.238 ns slow, +20.845 ns fast, hold
+       +0.058 and +0.050 ns; on pass 3 the files read back with no
        warning and the same worst slacks (not repeated since)
    * - SPEF
      - read back by the timing of each session, compared by checksum with
@@ -364,7 +364,7 @@ What we ran on the views of release 1.4 revision A (flow of commit
 
 The models are timed with the kit's cell Liberty (revision 0.1.4), as
 sign-off is since release 1.1, and the slow model's worst setup slack,
-+0.146 ns, is sign-off's to the digit. Release 1.0's sign-off timed with
++0.159 ns, is sign-off's to the digit. Release 1.0's sign-off timed with
 the reference flow's copy of the library (revision 0.1.3), whose cells are
 1 to 3% faster (run record, flow and sign-off timing).
 
@@ -397,30 +397,32 @@ revision A, and no cell moved.
 
 ``make revb-views`` writes revision B's views into
 ``build/dalhart_acq_revb/views`` in the same seven sessions as revision
-A's (162 s at 4 threads on release 1.4). Against revision A's:
+A's (239 s at 4 threads on release 1.6). Against revision A's:
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - revision B against revision A, release 1.4
+     - revision B against revision A, release 1.6
    * - abstract, SDC per mode
      - identical
    * - netlist
      - ten spare gates connected, 10 nets added
    * - parasitics
-     - 10 nets added; 1,504 of the 65,631 others carry other values
+     - 10 nets added; 1,041 of the 65,177 others have another total
+       capacitance
    * - timing models
-     - within 6.1 ps (slow), 3.2 ps (typical) and 1.8 ps (fast) on every
+     - within 1.4 ps (slow), 0.8 ps (typical) and 0.5 ps (fast) on every
        arc but one: the fall of ``clk_rpt`` after its rising edge reads
-       0.217 ns in revision A's slow model and 4.428 ns in revision B's
-       at 2 pF (0.142 and 2.706 ns typical, 0.102 and 1.772 ns fast)
+       0.217 ns in revision A's slow model and 4.594 ns in revision B's
+       at 2 pF (0.142 and 2.803 ns typical, 0.102 and 1.831 ns fast)
    * - the views' own timing
-     - slow setup +0.144 ns (revision A +0.146 ns); fast hold +0.056 ns
-       and shift setup +15.027 ns slow, as revision A
+     - slow setup +0.156 ns (revision A +0.159 ns); fast hold +0.050 ns
+       and shift setup +15.238 ns slow, as revision A
 
 The ``clk_rpt`` arc differs in the same way between the two revisions of
-release 1.3 (0.217 and 4.407 ns at slow), and we have not found why. Sign-off and the views' own
+releases 1.3 and 1.4 (0.217 against 4.407 and 4.428 ns at slow), and we
+have not found why. Sign-off and the views' own
 timing read the netlist, not the models, so their figures stand. A
 parent that times the report port should use the budgets under Port
 budgets, not the models' ``clk_rpt`` arcs.

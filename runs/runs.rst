@@ -613,3 +613,21 @@ Area is the core.
      - 0 (changed nets alone)
      - 0; SIGNOFF PASS, 30 passed; frozen 11 of 11; own checks: utilization and macro-diodes fail
      - 5.85
+   * - release 1.6, revision A, ECO and later stages of e138e8e on release 1.5's routes, make gds views (Release 1.6 build)
+     - e138e8e
+     - final
+     - +0.159
+     - 0
+     - +0.050 (fast)
+     - 0
+     - ECO route clean, 0 antenna nets after its rounds; utilization 53.932%
+     - 5.85
+   * - release 1.6, revision A, signoff run --record and own checks (Release 1.6 build)
+     - e138e8e
+     - signoff
+     - +0.159
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0; SIGNOFF PASS, 29 passed; every own check passed; stricter antenna deck 2 gates at 200.1
+     - 5.85

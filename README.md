@@ -10,51 +10,37 @@ search 128 quarter-chip phases by four bins each. The host configures it
 over SPI on the south pads. One flat level, `dalhart_acq`, holds the 72-pad
 ring and the core `acq_core`.
 
-![Release 1.3 revision A layout, standard cells coloured by unit](runs/layout_units.png)
+![Release 1.6 revision A layout, standard cells coloured by unit](runs/layout_units.png)
 
-The picture is release 1.3 revision A's final layout (`make image-units`,
-build of commit 7e15ace): the four SRAM rows with the island channels
-between them, the energy SRAMs at the east end of the spine, the
-standard cells coloured by unit, the Metal5 straps across the SRAMs and
-the logic rows and the TopMetal1 and TopMetal2 grid, with fill and decap
-hidden. The routed picture of the same layout is runs/final.png
+The picture is release 1.6 revision A's final layout (`make image-units`
+on the build of commit e138e8e): the four SRAM rows with the island
+channels between them, the energy SRAMs at the east end of the spine,
+the standard cells coloured by unit, the Metal5 straps across the SRAMs
+and the logic rows and the TopMetal1 and TopMetal2 grid, with fill and
+decap hidden. The routed picture of the same layout is runs/final.png
 (`make image-final`).
 
-Status: **release 1.5: both revisions at SIGNOFF PASS (29 and 30 passed), with two own checks missing (utilization 54.030%, `macro-diodes` 8 pins).** Release 1.4's GDS (both
-revisions) breaks the antenna ratio on 14 SRAM address nets, up to 242
-against 200, measured with a stricter copy of the kit's antenna deck; the
-flow's `check_antennas` and sign-off pass them, since they leave out the
-SRAM's own input wire and count a driver that only a higher metal joins
-(runs/release1_5.rst). Release 1.5 is a new layout of the same RTL from an
-empty `build/` (`make gds views NUM_CORES=13` at commit f7446a0) with a
-diode beside every input of an SRAM or pad and every gate that one
-drives, and two own checks hold the layout to it: `check-final`'s
-`macro-diodes` item and `check-antenna-final`, the stricter deck on the
-GDS. On release 1.5 revision A's GDS that deck finds 2 gates at 200.1 and
-none over 220, which may stand; our utilization check counts 54.030%,
-over 53 +- 1 by 0.030 points, since the diodes take 0.282 points.
-Revision A's whole run (`make signoff-reva NUM_CORES=10
-SIGNOFF_FLAGS=--record`, commit f7446a0's build) ended SIGNOFF PASS, 29
-passed: setup +0.156 ns (slow), hold +0.049 ns (fast), DRC 3 of 3, LVS
-23 of 23, IR 0.505%, 83.74 mW. Two own checks fail there: utilization
-(above) and `macro-diodes`, where 8 SRAM BIST data pins end with no diode
-on their net and their driver 58 to 76 um away. Revision B, the same
-metal-only ECO on this layout, routed clean; its sign-off run (`signoff
-run signoff/dalhart_acq_revb.toml --record`) ended SIGNOFF PASS, 30
-passed, with frozen 11 of 11, setup +0.154 ns and hold +0.049 ns. Its own
-checks give the same two misses, and the stricter deck passes its GDS
-with the same 2 gates at 200.1.
-The bench has one more case, `test=phase_edge`, which fails with one LSB
-added to the phase of bins 0 and 1 in the rotator and passes on the RTL
-(design review, Found during design, row 6). Releases 1.1 to 1.4 keep
-their layouts and verdicts below; release 1.4's antenna fault stands in
-its GDS.
+Status: **release 1.6: revision A at SIGNOFF PASS (29 passed) with
+every own check passing; revision B's sign-off is running.** Release
+1.6 is release 1.5's layout up to detailed routing, with the ECO and
+every later stage run again by the flow of commit e138e8e
+(runs/release1_6.rst). A diode stands beside every input of an SRAM or
+pad and every gate that one drives (`macro-diodes`, 5,785 of 5,785
+pins), the stricter antenna deck passes the GDS (2 gates at 200.1,
+none over 220), and utilization is 53.932% of the core. Revision A:
+setup +0.159 ns (slow), hold +0.050 ns (fast), DRC 3 of 3, LVS 23 of
+23, IR 0.503%, 83.67 mW. Revision B, the same metal-only ECO on this
+layout, routed clean and passes its own checks; its sign-off run has
+not ended. Releases 1.0 to 1.5 keep their layouts and verdicts below:
+release 1.4's GDS breaks the antenna ratio on 14 SRAM address nets, and
+release 1.5 misses two own checks.
 
 ## Releases
 
 | release | commit | layout | whole run | release run |
 |---|---|---|---|---|
-| 1.5, revisions A and B | (this section) | new layout from an empty `build/` at f7446a0, a diode beside every SRAM and pad input and every gate they drive | revision A: SIGNOFF PASS, 29 passed; own checks: utilization 54.030% and `macro-diodes` (8 of 5,785 pins) fail, the stricter antenna deck passes; revision B: SIGNOFF PASS, 30 passed (frozen 11 of 11); same two own checks fail, the stricter antenna deck passes | not run |
+| 1.6, revisions A and B | (this section) | release 1.5's layout with the ECO and later stages of e138e8e: diodes placed after legalization, slow drivers sized within their kind | revision A: SIGNOFF PASS, 29 passed, every own check passing (utilization 53.932%, `macro-diodes` 5,785 of 5,785, stricter antenna deck 2 gates at 200.1); revision B: own checks passing, sign-off running | not run |
+| 1.5, revisions A and B | 00b4267 (layout f7446a0) | new layout from an empty `build/`, a diode beside every SRAM and pad input and every gate they drive | revision A: SIGNOFF PASS, 29 passed; revision B: SIGNOFF PASS, 30 passed; both miss two own checks: utilization 54.030% and `macro-diodes` (8 of 5,785 pins) | not run |
 | 1.4, revisions A and B | feb6c9d (flow 7828e64) | release 1.3's layout with the ECO and later stages of 7828e64: smaller ECO buffers | revision A: SIGNOFF PASS, 29 passed; revision B: SIGNOFF PASS, 30 passed; every own check passing on both (utilization 53.872%); the GDS breaks the antenna ratio on 14 SRAM address nets (up to 242), which sign-off passes | not run |
 | 1.3, revisions A and B | c053873 | new layout of the mended RTL; revision B as release 1.2's ECO on it | revision A: SIGNOFF PASS, 29 passed (632f94d, fill of 28acc59); three earlier runs failed DRC on the fill; revision B: SIGNOFF PASS, 30 passed (0472d68); utilization check failing on both (54.035%) | not run |
 | 1.2, revision B | cf9a8ed (ECO flow 09edb5d) | release 1.1 with 10 spare gates rewired: `ID` 0xDA1D, `SMP_THRESH` reset 3; Metal1 to Metal5 and Via1 to Via4 change | SIGNOFF PASS, 30 passed, every own check passing | SIGNOFF PASS, 31 passed (at 93a8031, documents only after cf9a8ed) |
@@ -65,61 +51,65 @@ Release 1.0 lacks the specification's Metal5 straps across the logic and
 stays as that layout (runs/release1.rst). Full passes 4 and 5
 (runs/pass4.rst, runs/pass5.rst) led from it to release 1.1.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.4's RTL with the bench case `test=phase_edge`, in a new layout
-built from an empty `build/` by `make gds views NUM_CORES=13` at commit
-f7446a0 (runs/release1_5.rst). The flow puts a `sg13g2_antennanp` beside
-every signal input of an SRAM or pad and every gate that one drives
-(`flow/diodes.tcl`), unless a diode stands within 70 um or a driver
-within 20 um on its net, both counted past the nearest row for a macro
-or pad pin. The grt stage adds them before its first route and after
-each repair; the ECO and trim add them for pins that their buffers move.
+Release 1.5's RTL and layout up to detailed routing; the ECO and every
+stage after it ran again with the flow of commit e138e8e (`make gds
+views NUM_CORES=13` on release 1.5's build, whose stamps of synthesis
+through detailed routing held; runs/release1_6.rst). Two changes:
 
-| figure | release 1.4 | release 1.5 |
+- The ECO and the trim add the diodes of SRAM and pad pins after they
+  legalize their new cells (`flow/eco_diodes.tcl`), in up to three
+  rounds with every other cell held, so a new buffer counts as a pin's
+  driver only where it was placed.
+- A slow driver goes up to the smallest size of its kind that meets its
+  bound on the routed wire, and only a driver that no size serves gets a
+  buffer. Buffers and inverters also try size 2.
+
+| figure | release 1.5 | release 1.6 |
 |---|---|---|
-| diodes beside macro and pad pins | none | 2,293 (grt 2,144, 62 and 68; ECO 14; trim 5) |
-| all diodes, area | not counted | 16,482 um2, 0.282 points of the core |
-| utilization (`check-floorplan-final` rule) | 53.872% | 54.030%, over 53 +- 1 |
-| stricter antenna deck on the GDS | 14 nets over the ratio, up to 242 (measured) | 2 gates at 200.1, none over 220 (`check-antenna-final`, 6,178 s at 4 threads) |
-| placed setup, slow | -0.382 ns, TNS -5.61 ns | -0.382 ns, TNS -5.59 ns |
-| global route after repair | -1.296 ns, 5 extra iterations | -1.504 ns, 5 extra iterations, overflow 0 |
-| routed, before the ECO | -2.095 ns, 997 slow drivers | -1.869 ns, 959 slow drivers |
-| antenna nets after the ECO's reroute, after its rounds | not kept | 179, 1 (the trim mends it) |
-| flow's extracted setup slow, hold fast | +0.168 ns, +0.054 ns (release 1.3's routes) | +0.156 ns, +0.049 ns |
-| stage times at 13 threads | | place 506 s (7), grt 2,555, route 1,357, ECO 3,722, trim 1,914, GDS 289 |
+| slow drivers after routing | 959: 308 sized, 651 buffered | 959: 614 sized, 345 buffered |
+| ECO buffers (slow drivers and SRAM inputs) | 678, 9,841 um2 | 372, 5,400 um2 |
+| diodes beside macro and pad pins | 2,293 | 2,295 (grt 2,274, ECO 20, trim 1) |
+| `macro-diodes` | 8 of 5,785 pins fail | 5,785 of 5,785 pass |
+| utilization (`check-floorplan-final` rule) | 54.030% | 53.932% |
+| antenna nets after the ECO's reroute, after its rounds | 179, 1 | 134, 0 |
+| flow's extracted setup slow, hold fast | +0.156 ns, +0.049 ns | +0.159 ns, +0.050 ns |
+| ECO, trim at 13 threads | 3,722 s, 1,914 s | 5,119 s, 1,329 s |
 
-Revision A (`make signoff-reva NUM_CORES=10 SIGNOFF_FLAGS=--record`):
+Revision A, by the commands of `make signoff-reva` run by hand so that
+they could run side by side (`signoff run signoff/dalhart_acq.toml
+--record` with `NUM_CORES=10`, 7,873 s; our own checks by their make
+targets; the stricter deck by the command of `check-antenna-final`):
 
     SIGNOFF PASS dalhart_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-with setup +0.156 ns at the slow corner, hold +0.049 ns at the fast
-corner, clock slew 48.8 ps at typical, IR 0.505%, 83.74 mW at the
-workload, DRC 3 of 3 items (6,900 s beside the antenna check), LVS 23 of
-23 and the bench with `test=phase_edge` 17 of 17 items. Own checks:
-
-| check | result |
+| own check | result |
 |---|---|
-| `check-final` | spares, ties, reach and decap pass; `macro-diodes` fails, 8 of 5,785 pins (`A_BIST_DIN` and `B_BIST_DIN` bits 0 to 3 of the pilot SRAMs of channels 1 and 2): the trim moved them to two new buffers at the pins, the rule's call found them covered by those buffers, and legalization then placed the buffers 58 to 76 um away |
-| `check-floorplan-final` | utilization fails, 54.030% against 53 +- 1 (53% would give a core of 2,442.6 um); die, pads, macros, keep-outs, layers, scan and spares pass |
-| `check-antenna-final` | the same command on the same GDS, run beside sign-off: passed, 2 gates of one scan flop (`u_code_gen.g_mem[2].u_collar.data_q_reg`) at 200.1 against 200, none over 220; the target's own run of it was stopped after 37 minutes to free the cores for revision B's sign-off |
-| `check-layers-final`, `check-scan-final`, `check-xcheck`, `check-xcheck-synth`, `check-grid-current` | pass (8 chains of 892 to 893 flops shift) |
+| `check-final` | spares, ties, reach and decap pass; `macro-diodes` passes, 5,785 pins each with a diode within 70 um or a driver within 20 um |
+| `check-floorplan-final` | pass; utilization 53.932% against 53 +- 1 (53% would give a core of 2,440.4 um), die, pads, macros, keep-outs, layers, scan, spares |
+| `check-antenna-final` | pass; 2 gates of one scan flop (`u_code_gen.g_mem[2].u_collar.data_q_reg`) at 200.1 against 200, none over 220 (6,893 s at 4 threads) |
+| `check-layers-final`, `check-scan-final`, `check-xcheck`, `check-xcheck-synth` | pass; 8 chains of 892 to 893 flops shift |
+| `check-grid-current` | pass; worst 46.5% of the limit (a VSS Metal1 rail) |
 
-Revision B's ECO on this layout (`make revb-views revb-gds
-NUM_CORES=4`, 4,605 s, in a second checkout holding a copy of revision
-A's build) routed its 28 changed nets clean in its second round. Its
-sign-off run (`signoff run signoff/dalhart_acq_revb.toml --record`,
-started beside revision A's own checks) passed lock, design, size, bench,
-structure, antenna, placement, equiv, crossings, parasitics, electrical,
-grid, slack, coverage, corners, macros, gatesim, clocks, constrained,
-exceptions, sdc, frozen (11 of 11), power, mutants, ir, rtl, routing,
-LVS (23 of 23) and DRC (3 of 3, 7,372 s) and ended in
-`SIGNOFF PASS dalhart_acq-revb: 30 passed`, setup +0.154 ns, hold
-+0.049 ns, IR 0.505%, 83.74 mW.
-Its own checks, run by make target one at a time, give the same results
-as revision A's: `macro-diodes` (the same 8 pins) and utilization
-(54.030%) fail, the rest pass, and the stricter deck on its GDS passes
-with the same 2 gates at 200.1 (6,709 s at 4 threads).
+Revision B's ECO (`make revb-gds revb-views NUM_CORES=4`, in a second
+checkout holding a copy of revision A's build) routed its changed nets
+clean in its second round (3,015 s); the flow reads setup +0.156 ns and
+hold +0.050 ns. Its own checks pass as revision A's: 990 free spares and
+10 in use, `macro-diodes` 5,785 of 5,785, utilization 53.932%, layers,
+scan shift on all 8 chains, four-state reset on revision B's RTL and
+netlist. Its sign-off run and the stricter deck on its GDS have not
+ended.
+
+## Release 1.5
+
+A new layout of release 1.4's RTL from an empty `build/` at commit
+f7446a0, with a diode beside every input of an SRAM or pad and every
+gate that one drives (runs/release1_5.rst). Both revisions passed
+sign-off (29 and 30 passed) and the stricter antenna deck (2 gates at
+200.1, none over 220), and both missed two own checks: utilization
+54.030%, and `macro-diodes` with 8 SRAM BIST data pins whose buffer the
+trim had counted before legalization moved it 58 to 76 um away.
 
 ## Release 1.4
 
@@ -321,50 +311,47 @@ Against full pass 5 (commit 5e9c955) release 1.1 changes the following:
 
 ## Targets
 
-The table below is release 1.4's: both of its revisions passed sign-off
-and every own check of that release (whole runs on the flow of commit
-7828e64), but its GDS breaks the antenna ratio on 14 SRAM address nets
-by the stricter deck, which sign-off does not run. Release 1.5's
-figures are in its section above. The measured column is revision A's; the last column
-gives revision B's figure from its own run, where "same" means the same
-figure to the digit given. The sign-off
-checklist (doc/signoff.rst) lists every target, check and own script of
-release 1.4 with its figure, the IR drop per rail, the grid current, the
+The table below is release 1.6's (runs/release1_6.rst). The measured
+column is revision A's; the last column gives revision B's figure from
+its own runs, where "same" means the same figure to the digit given. The
+sign-off checklist (doc/signoff.rst) lists every target, check and own
+script with its figure, the IR drop per rail, the grid current, the
 power by group, the decap estimate and what was not run.
 
 | target | limit | measured | run | revision B |
 |---|---|---|---|---|
-| sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, release 1.4 A, 7828e64 | same |
-| report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, release 1.4 A, 7828e64 | same |
-| bench on the RTL | every run passes | 17 of 17 items | release 1.4 A, 7828e64 | same |
-| bench on the synthesized and final netlists (gatesim, BIST on all 14 SRAMs included) | every run passes | 24 of 24 items | release 1.4 A, 7828e64 | same |
-| line and branch coverage | 90% | 99.3% and 98.5% by the design's own bench (99.8% and 99.0% with the SRAM fault bench) | release 1.4 A, 7828e64 | same |
-| mutants caught | 85% general, 70% control | 83.3% and 80% by the design's own bench, under the release bar (90% and 80% with the SRAM fault bench) | release 1.4 A, 7828e64 | same |
-| equivalence, RTL match, structure, crossings | pass | 6, 6, 6 and 15 items | release 1.4 A, 7828e64 | 6, 6, 6 and 15 items, against revision B's netlist and RTL |
-| constraints: constrained, exceptions, port budgets | pass | 26, 3 and 31 items | release 1.4 A, 7828e64 | same |
-| extracted setup, slow corner, func and bist | WNS 0 | met, +0.146 ns (code generator, `fetch_ch[1]` to `shadow_p[63]`), kit Liberty 0.1.4 | release 1.4 A, 7828e64 | +0.144 ns, the same path |
-| extracted recovery, slow corner | 0 | met, +1.852 ns | release 1.4 A, 7828e64 | met, +1.833 ns |
-| extracted hold, every mode and corner, shift included | 0 | met, +0.056 ns (fast, every mode) | release 1.4 A, 7828e64 | same |
-| slew, capacitance, fanout | Liberty's limits | pass at every corner and mode (28 items) | release 1.4 A, 7828e64 | same |
-| clock slew | 150 ps at typical | 52.6 ps, 0 of 7,143 register pins over, no pin moved after routing | release 1.4 A, 7828e64 | same |
-| parasitics on every loaded net | all | all 65,631, at each corner (3 of 3 items) | release 1.4 A, 7828e64 | all 65,641, at each corner |
-| routing: opens, shorts, rules | none | 5 of 5 items; 4.70 m of wire | release 1.4 A, 7828e64 | 5 of 5 items; 4.71 m, 0 of 65,689 nets open |
-| signal layers | Metal1 to Metal5 | every wire of 65,631 nets | `make check-layers-final`, release 1.4 A, 7828e64 | every wire of 65,641 nets |
-| antennas | none | 0 nets by sign-off's check; 14 SRAM address nets over, up to 242, by the stricter deck (measured on the GDS; release 1.5: none over 220) | release 1.4 A, 7828e64 | same |
-| power at the workload | figure | 83.89 mW, 12.98 mW of it in the pads | release 1.4 A, 7828e64 | 83.89 mW |
-| static IR drop | 2% at 1.25 times the workload's power | VDD 0.506% (6.08 mV), VSS 0.424% (5.08 mV) at the power; 0.633% and 0.530% at 1.25 times (scaled) | release 1.4 A, 7828e64 | same |
-| grid current | the kit's DC limits | worst 44.4% (a VSS Metal1 rail), Metal5 straps 16.9%, vias 19.0% at most | `make check-grid-current`, release 1.4 A, 7828e64 | same |
-| DRC, the kit's deck with density | no marker | pass, 3 of 3 items; 0 markers outside the kit's pad cells (960 Pad.fR inside them, which the check does not count) | release 1.4 A, 7828e64 | same |
-| LVS | no open, short or port error | 23 of 23 items (SRAMs and pads as the kit's black boxes) | release 1.4 A, 7828e64 | same |
-| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, release 1.4 A, 7828e64 | same |
-| four-state reset check | no control output unknown after reset | pass on the RTL and the synthesized netlist | release 1.4 A, 7828e64 | same, on revision B's RTL and netlist |
-| core utilization | 53%, within one point | 53.872% (planned 53.3%) | `make check-floorplan-final`, release 1.4 A, 7828e64 | same |
-| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.52% of 65,714, all tied, 170.51 um | `make check-final`, release 1.4 A, 7828e64 | 990 free gates (10 in use), 1.51%, all free inputs tied, 170.51 um |
-| decap in every row gap of 4 sites or more | all | 167,592 cells, no gap left; 6.32 nF (estimate) | `make check-final`, `make decap-estimate`, release 1.4 A, 7828e64 | same |
-| die | 3,160.08 um square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um, pads west 12, south 12, east 24, north 24 | goals 12 of 12 and `make check-floorplan-final`, release 1.4 A, 7828e64 | same |
-| placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.382 ns (TNS -5.61 ns) | place stage, release 1.3 A, 7e15ace (kept in 1.4) | not run (revision B starts from the final database) |
-| global route overflow | 0 | 0, after 5 extra iterations in each full route | grt stage, release 1.3 A, 7e15ace (kept in 1.4) | not run (the changed nets alone: 0) |
-| cells at first synthesis | about 32,000 | 54,435 synthesized, 51,031 without buffers and ties | size check, release 1.4 A, 7828e64 | 54,817 synthesized cells of revision B's RTL |
+| sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, release 1.6 A, e138e8e | sign-off running |
+| report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, release 1.6 A, e138e8e | sign-off running |
+| bench on the RTL | every run passes | 17 of 17 items | release 1.6 A, e138e8e | sign-off running |
+| bench on the synthesized and final netlists (gatesim, BIST on all 14 SRAMs included) | every run passes | 24 of 24 items | release 1.6 A, e138e8e | sign-off running |
+| line and branch coverage | 90% | 99.3% and 98.5% by the design's own bench (99.8% and 99.0% with the SRAM fault bench) | release 1.6 A, e138e8e | sign-off running |
+| mutants caught | 85% general, 70% control | 83.3% and 80% by the design's own bench, under the release bar (90% and 80% with the SRAM fault bench) | release 1.6 A, e138e8e | sign-off running |
+| equivalence, RTL match, structure, crossings | pass | 6, 6, 6 and 15 items | release 1.6 A, e138e8e | sign-off running |
+| constraints: constrained, exceptions, port budgets | pass | 26, 3 and 31 items | release 1.6 A, e138e8e | sign-off running |
+| extracted setup, slow corner, func and bist | WNS 0 | met, +0.159 ns (code generator, `fetch_ch[1]` to `shadow_p[63]`), kit Liberty 0.1.4 | release 1.6 A, e138e8e | sign-off running |
+| extracted recovery, slow corner | 0 | met, +1.798 ns | release 1.6 A, e138e8e | sign-off running |
+| extracted hold, every mode and corner, shift included | 0 | met, +0.050 ns (fast, every mode) | release 1.6 A, e138e8e | sign-off running |
+| slew, capacitance, fanout | Liberty's limits | pass at every corner and mode (28 items) | release 1.6 A, e138e8e | sign-off running |
+| clock slew | 150 ps at typical | 52.5 ps, 0 of 7,143 register pins over, no pin moved after routing | release 1.6 A, e138e8e | sign-off running |
+| parasitics on every loaded net | all | all 65,177, at each corner (3 of 3 items) | release 1.6 A, e138e8e | sign-off running |
+| routing: opens, shorts, rules | none | 5 of 5 items; 4.69 m of wire, 0 of 65,225 nets open | release 1.6 A, e138e8e | sign-off running |
+| signal layers | Metal1 to Metal5 | every wire of 65,177 nets | `make check-layers-final`, release 1.6 A, e138e8e | every wire of 65,187 nets |
+| antennas | none | 0 nets by sign-off's check; by the stricter deck on the GDS, 2 gates at 200.1 against 200, none over 220 (`make check-antenna-final`) | release 1.6 A, e138e8e | sign-off running |
+| diode beside every SRAM and pad input and every gate they drive | all | 5,785 of 5,785 pins (`macro-diodes`) | `make check-final`, release 1.6 A, e138e8e | same |
+| power at the workload | figure | 83.67 mW, 12.98 mW of it in the pads | release 1.6 A, e138e8e | sign-off running |
+| static IR drop | 2% at 1.25 times the workload's power | VDD 0.503% (6.04 mV), VSS 0.425% (5.10 mV) at the power; 0.629% and 0.531% at 1.25 times (scaled) | release 1.6 A, e138e8e | sign-off running |
+| grid current | the kit's DC limits | worst 46.5% (a VSS Metal1 rail), Metal5 straps 16.7%, vias 18.7% at most | `make check-grid-current`, release 1.6 A, e138e8e | sign-off running |
+| DRC, the kit's deck with density | no marker | pass, 3 of 3 items, 863 rules | release 1.6 A, e138e8e | sign-off running |
+| LVS | no open, short or port error | 23 of 23 items (SRAMs and pads as the kit's black boxes) | release 1.6 A, e138e8e | sign-off running |
+| scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, release 1.6 A, e138e8e | same |
+| four-state reset check | no control output unknown after reset | pass on the RTL and the synthesized netlist | release 1.6 A, e138e8e | same, on revision B's RTL and netlist |
+| core utilization | 53%, within one point | 53.932% (planned 53.3%) | `make check-floorplan-final`, release 1.6 A, e138e8e | same |
+| spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.53% of 65,260, all tied, 170.51 um | `make check-final`, release 1.6 A, e138e8e | 990 free gates (10 in use), 1.52%, all free inputs tied, 170.51 um |
+| decap in every row gap of 4 sites or more | all | 167,473 cells, no gap left; 6.32 nF (estimate) | `make check-final`, `make decap-estimate`, release 1.6 A, e138e8e | same |
+| die | 3,160.08 um square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um, pads west 12, south 12, east 24, north 24 | goals 12 of 12 and `make check-floorplan-final`, release 1.6 A, e138e8e | 3,160.08 um, core 2,419.2 um (`make check-floorplan-final`); goals: sign-off running |
+| placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.382 ns (TNS -5.59 ns) | place stage, release 1.5 A, f7446a0 (kept in 1.6) | not run (revision B starts from the final database) |
+| global route overflow | 0 | 0, after 5 extra iterations in each full route | grt stage, release 1.5 A, f7446a0 (kept in 1.6) | not run (the changed nets alone: 0) |
+| cells at first synthesis | about 32,000 | 54,435 synthesized, 51,031 without buffers and ties | size check, release 1.6 A, e138e8e | 54,817 synthesized cells of revision B's RTL |
 
 The run table is in runs/runs.rst, with a record of each run that decided
 something. Timing before the clock tree is with ideal clocks.
@@ -379,8 +366,10 @@ core 2,419.2 um square, die 3,160.08 um square, 72 pads (west 12, south
 Full pass 3 after the ECO and trim, and release 1.0, count 54.0% (53%
 would give 2,440.9 um), full pass 5 53.8% (2,436.8 um) and release 1.1
 53.9% (2,440.1 um), inside the check's one point, so the outline stays.
-Release 1.3 counted 54.035% (2,442.7 um), outside it, and release 1.4
-53.872% (2,439.0 um), inside it. The locked limits hold the die area too.
+Release 1.3 counted 54.035% (2,442.7 um), outside it, release 1.4
+53.872% (2,439.0 um), inside it, release 1.5 54.030% (2,442.6 um),
+outside it, and release 1.6 53.932% (2,440.4 um), inside it. The locked
+limits hold the die area too.
 
 ## Repository
 
@@ -443,10 +432,14 @@ and is rebuilt from the committed files.
 ## Closed
 
 - Antennas across macro edges: the flow puts a diode beside every input
-  of an SRAM or pad and every gate that one drives, and
-  `check-antenna-final` runs the stricter deck on the GDS; on release 1.5
-  revision A it passes (2 gates at 200.1, none over 220). Both own checks
-  fail on their bad cases, the antenna one in `make test`.
+  of an SRAM or pad and every gate that one drives, the ECO and the trim
+  after they legalize their new cells, and `check-antenna-final` runs the
+  stricter deck on the GDS. On release 1.6 `macro-diodes` passes all
+  5,785 pins and the deck passes (2 gates at 200.1, none over 220). Both
+  own checks fail on their bad cases, the antenna one in `make test`.
+- Utilization with the diodes in place: 53.932% on release 1.6, where
+  release 1.5 counted 54.030%. The ECO sizes a slow driver within its kind
+  and buffers only where no size meets the bound.
 - A one-LSB error in the phase of bins 0 and 1 (or 2 and 3) fails
   `test=phase_edge`; before it no bench run showed one.
 - Release 1.4: both revisions at SIGNOFF PASS in whole runs with every
@@ -495,22 +488,22 @@ and is rebuilt from the committed files.
 
 ## Open
 
-- Release 1.5 is not signed off as a whole: revision A is at SIGNOFF
-  PASS but fails two own checks, as does revision B (SIGNOFF PASS, 30
-  passed). Its utilization is 54.030% against 53 +- 1, since the diodes
-  take 0.282 points of the core; the outline is fixed, so this stays a
-  miss. Eight SRAM BIST data pins end without a diode on their net
-  (`macro-diodes`), although the stricter deck passes them: the trim and
-  the ECO check the rule before they legalize their new buffers, so a
-  buffer that counts as the pin's driver can land out of reach. The rule
-  must run again after that legalization; the change is not made, since
-  it reruns the ECO and later stages.
-- Sign-off's antenna check does not see these faults (pending row
-  `antenna-gds`, a 'tool:' row): it leaves out the SRAMs' own input wire
-  and counts a driver that only a higher metal joins, and it reads no
-  antenna value for the pads. `make check-antenna-final` stands in. That
-  check was written after release 1.4's build was gone and has not run on
-  release 1.4's GDS; the 14 nets are the measurement given above.
+- Release 1.6 revision B's sign-off run and the stricter deck on its GDS
+  have not ended.
+- The grt stage still adds the diodes after repair before legalizing
+  repair's buffers, so a buffer counted as a pin's driver there could be
+  placed out of reach. No pin that the grt stage covered fails
+  `macro-diodes` on release 1.5 or 1.6; the change reruns every stage from
+  global routing and is not made.
+- Release 1.6 was built from release 1.5's routed database with the ECO
+  and later stages run again, not from an empty `build/` in one `make
+  signoff` at e138e8e; the stages before the ECO are the same flow.
+- Sign-off's antenna check does not see faults across macro edges
+  (pending row `antenna-gds`, a 'tool:' row): it leaves out the SRAMs'
+  own input wire and counts a driver that only a higher metal joins, and
+  it reads no antenna value for the pads. `make check-antenna-final`
+  stands in. That check has not run on release 1.4's GDS; its 14 nets
+  are the measurement of runs/release1_5.rst.
 - Release 1.4's GDS keeps its antenna fault; release 1.4 is not rebuilt.
 
 - Revision B's routes change Metal1 to Metal5 and Via1 to Via4. Release
@@ -536,13 +529,14 @@ and is rebuilt from the committed files.
   hold). Release 1.3's flow changes the chain order, the buffering and the
   launch clock behind those hops (above); one build of it has been made,
   so its repeatability is not shown.
-- Release 1.3's and 1.4's timing comes from the ECO stage: routed setup
-  read -2.095 ns before it (997 slow drivers), against -0.882 ns at
-  global route on release 1.1. The ECO took 53 min at 12 threads.
+- Timing since release 1.3 comes from the ECO stage: routed setup read
+  -1.869 ns before it on release 1.5's routes (959 slow drivers), against
+  -0.882 ns at global route on release 1.1. On release 1.6 the ECO took
+  85 min at 13 threads.
 - Release 1.4 was built from release 1.3's routed database with the ECO
   and later stages run again, not from an empty `build/` in one `make
   signoff` at 7828e64; the stages before the ECO are the same flow.
-- Release runs (`--release`) of release 1.4 were not run. Their mutant bar
+- Release runs (`--release`) of release 1.6 were not run. Their mutant bar
   would fail: the design's own bench catches 25 of 30 general mutants on
   the mended RTL, one under 85% (below).
 - The trim still touches four classes in release 1.1: one open tie net
@@ -573,10 +567,10 @@ and is rebuilt from the committed files.
   review, weaknesses 1, 4 and 5), so no test can take the score to 26.
 - The timing models' `clk_rpt` arcs differ between the revisions: the
   fall after the rising edge reads 0.217 ns in revision A's slow model
-  and 4.428 ns in revision B's (release 1.4; 0.217 and 4.407 ns in
-  release 1.3), where every other arc agrees within 6.1 ps (integration
-  notes, Revision B). The cause is not found; a parent must time the
-  report port from the port budgets.
+  and 4.594 ns in revision B's (release 1.6; 4.428 ns in release 1.4,
+  4.407 ns in release 1.3), where every other arc agrees within 1.4 ps
+  (integration notes, Revision B). The cause is not found; a parent must
+  time the report port from the port budgets.
 - The trim's open-net finder reads only the SPEF, so an input pin that the
   extraction drops is still not found; sign-off's parasitics check finds
   it.
