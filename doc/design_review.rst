@@ -352,8 +352,9 @@ weaknesses of the plan rather than failing cases, and stay listed.
        deck, has 14 SRAM address nets over the ratio, up to 242.
      - serious
      - The flow puts a diode beside every input of an SRAM or pad and
-       every gate that one drives (flow/diodes.tcl), ``check-final``
-       holds the final database to that rule, and
+       every gate that one drives (flow/diodes.tcl; in the ECO and the
+       trim after they legalize their new cells, flow/eco_diodes.tcl),
+       ``check-final`` holds the final database to that rule, and
        ``check-antenna-final`` runs the stricter deck on the GDS. Both
        fail on a bad case.
      - ``make check-final``, ``make check-antenna-final``; bad cases in
