@@ -457,12 +457,13 @@ Revision B
 ----------
 
 Revision B is the metal-only change of release 1.2 made again on revision
-A's layout, ten spare gates rewired (run record, Revision B ECO, On
-release 1.4). ``make revb-final revb-gds revb-views`` built it on
-revision A's final database, and ``make signoff-revb NUM_CORES=10
-SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/dalhart_acq_revb.toml``
-and our own checks on it. It ended in ``SIGNOFF PASS dalhart_acq-revb: 30
-passed`` with every own check passing.
+A's layout, ten spare gates rewired (run record, Release 1.6 build).
+``make revb-gds revb-views NUM_CORES=4`` built it on revision A's final
+database, and the commands of ``make signoff-revb`` ran on it by hand:
+``signoff run signoff/dalhart_acq_revb.toml --record`` with
+``NUM_CORES=10``, our own checks by their make targets and the command of
+``check-antenna-final-revb``. Sign-off ended in ``SIGNOFF PASS
+dalhart_acq-revb: 30 passed`` and every own check passed.
 
 Every check of the list above ran on revision B as on revision A. Where
 the figures differ:
@@ -476,7 +477,7 @@ the figures differ:
    * - frozen, against revision A's final database
      - not applicable
      - 11 of 11 items; cells added, removed, resized and moved 0;
-       37 nets rerouted; TopVia1 to TopMetal2 unchanged
+       28 changed nets routed; TopVia1 to TopMetal2 unchanged
    * - equiv and rtl
      - 6 and 6 items
      - 6 and 6 items against revision B's resynthesized netlist and RTL
@@ -484,29 +485,29 @@ the figures differ:
      - 51,031 cells
      - 51,413 cells of revision B's resynthesized netlist
    * - setup, slow
-     - +0.145516 ns
-     - +0.144387 ns
+     - +0.158514 ns
+     - +0.156021 ns
    * - recovery, slow
-     - +1.852 ns
-     - +1.833 ns
+     - +1.798 ns
+     - +1.792 ns
    * - routing, parasitics
-     - 65,679 nets, 65,631 loaded
-     - 65,689 nets, 65,641 loaded, none open
+     - 65,225 nets, 65,177 loaded
+     - 65,235 nets, 65,187 loaded, none open
    * - wire length
-     - 4.7028 m
-     - 4.7068 m
+     - 4.6942 m
+     - 4.6980 m
    * - power at the workload
-     - 83.889 mW
-     - 83.892 mW
+     - 83.668 mW
+     - 83.671 mW
    * - ``check-final``: spares
-     - 1,000 gates, 1.52%
-     - 990 free gates and 10 in use, 1.51%, every free input tied
+     - 1,000 gates, 1.53%
+     - 990 free gates and 10 in use, 1.52%, every free input tied
    * - ``check-layers-final``
-     - 65,631 nets
-     - 65,641 nets, every wire on Metal1 to Metal5
+     - 65,177 nets
+     - 65,187 nets, every wire on Metal1 to Metal5
 
-Hold, slew, capacitance, fanout, clock slew, antennas, DRC (the same 960
-Pad.fR markers inside the pad cells), LVS, IR drop, grid current, decap,
+Hold, slew, capacitance, fanout, clock slew, antennas (the stricter deck
+too), DRC, LVS, IR drop, grid current, decap, ``macro-diodes``,
 utilization, scan shift on all 8 chains and the four-state reset check
 (on revision B's RTL and synthesized netlist) give revision A's figures.
 

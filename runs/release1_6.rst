@@ -131,3 +131,18 @@ netlist, and grid current (worst 46.5%, a VSS Metal1 rail).
    * - utilization; ``macro-diodes``
      - 54.030%; 8 pins fail
      - 53.932%; pass
+
+Revision B, the metal-only ECO on this layout (``make revb-gds revb-views
+NUM_CORES=4`` in a second checkout holding a copy of revision A's build),
+routed its 28 changed nets clean in its second round (3,015 s). ``signoff
+run signoff/dalhart_acq_revb.toml --record`` with ``NUM_CORES=10``
+(8,168 s)::
+
+    PASS  frozen       11 of 11 items passed, 700 s
+    PASS  drc          3 of 3 items passed, 8157 s
+    SIGNOFF PASS dalhart_acq-revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.156 ns, hold +0.050 ns, 0 cells added, removed, resized or
+moved. Every own check passed as on revision A (990 free spares and 10 in
+use), and the stricter deck passed its GDS with the same 2 gates at 200.1
+(7,736 s at 4 threads).

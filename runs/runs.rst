@@ -631,3 +631,12 @@ Area is the core.
      - 0
      - 0; SIGNOFF PASS, 29 passed; every own check passed; stricter antenna deck 2 gates at 200.1
      - 5.85
+   * - release 1.6, revision B, ECO in two rounds and signoff run --record (Release 1.6 build)
+     - e138e8e
+     - signoff
+     - +0.156
+     - 0
+     - +0.050 (fast)
+     - 0 (changed nets alone)
+     - 0; SIGNOFF PASS, 30 passed; frozen 11 of 11; every own check passed
+     - 5.85

@@ -20,8 +20,8 @@ and the logic rows and the TopMetal1 and TopMetal2 grid, with fill and
 decap hidden. The routed picture of the same layout is runs/final.png
 (`make image-final`).
 
-Status: **release 1.6: revision A at SIGNOFF PASS (29 passed) with
-every own check passing; revision B's sign-off is running.** Release
+Status: **release 1.6: both revisions at SIGNOFF PASS (29 and 30
+passed) with every own check passing.** Release
 1.6 is release 1.5's layout up to detailed routing, with the ECO and
 every later stage run again by the flow of commit e138e8e
 (runs/release1_6.rst). A diode stands beside every input of an SRAM or
@@ -30,8 +30,8 @@ pins), the stricter antenna deck passes the GDS (2 gates at 200.1,
 none over 220), and utilization is 53.932% of the core. Revision A:
 setup +0.159 ns (slow), hold +0.050 ns (fast), DRC 3 of 3, LVS 23 of
 23, IR 0.503%, 83.67 mW. Revision B, the same metal-only ECO on this
-layout, routed clean and passes its own checks; its sign-off run has
-not ended. Releases 1.0 to 1.5 keep their layouts and verdicts below:
+layout: SIGNOFF PASS, 30 passed, frozen 11 of 11, setup +0.156 ns, hold
++0.050 ns. Releases 1.0 to 1.5 keep their layouts and verdicts below:
 release 1.4's GDS breaks the antenna ratio on 14 SRAM address nets, and
 release 1.5 misses two own checks.
 
@@ -39,7 +39,7 @@ release 1.5 misses two own checks.
 
 | release | commit | layout | whole run | release run |
 |---|---|---|---|---|
-| 1.6, revisions A and B | (this section) | release 1.5's layout with the ECO and later stages of e138e8e: diodes placed after legalization, slow drivers sized within their kind | revision A: SIGNOFF PASS, 29 passed, every own check passing (utilization 53.932%, `macro-diodes` 5,785 of 5,785, stricter antenna deck 2 gates at 200.1); revision B: own checks passing, sign-off running | not run |
+| 1.6, revisions A and B | (this section) | release 1.5's layout with the ECO and later stages of e138e8e: diodes placed after legalization, slow drivers sized within their kind | revision A: SIGNOFF PASS, 29 passed, every own check passing (utilization 53.932%, `macro-diodes` 5,785 of 5,785, stricter antenna deck 2 gates at 200.1); revision B: SIGNOFF PASS, 30 passed (frozen 11 of 11), every own check passing | not run |
 | 1.5, revisions A and B | 00b4267 (layout f7446a0) | new layout from an empty `build/`, a diode beside every SRAM and pad input and every gate they drive | revision A: SIGNOFF PASS, 29 passed; revision B: SIGNOFF PASS, 30 passed; both miss two own checks: utilization 54.030% and `macro-diodes` (8 of 5,785 pins) | not run |
 | 1.4, revisions A and B | feb6c9d (flow 7828e64) | release 1.3's layout with the ECO and later stages of 7828e64: smaller ECO buffers | revision A: SIGNOFF PASS, 29 passed; revision B: SIGNOFF PASS, 30 passed; every own check passing on both (utilization 53.872%); the GDS breaks the antenna ratio on 14 SRAM address nets (up to 242), which sign-off passes | not run |
 | 1.3, revisions A and B | c053873 | new layout of the mended RTL; revision B as release 1.2's ECO on it | revision A: SIGNOFF PASS, 29 passed (632f94d, fill of 28acc59); three earlier runs failed DRC on the fill; revision B: SIGNOFF PASS, 30 passed (0472d68); utilization check failing on both (54.035%) | not run |
@@ -98,8 +98,15 @@ clean in its second round (3,015 s); the flow reads setup +0.156 ns and
 hold +0.050 ns. Its own checks pass as revision A's: 990 free spares and
 10 in use, `macro-diodes` 5,785 of 5,785, utilization 53.932%, layers,
 scan shift on all 8 chains, four-state reset on revision B's RTL and
-netlist. Its sign-off run and the stricter deck on its GDS have not
-ended.
+netlist, grid current. The stricter deck passes its GDS with the same 2
+gates at 200.1 (7,736 s at 4 threads). Its sign-off run (`signoff run
+signoff/dalhart_acq_revb.toml --record`, `NUM_CORES=10`, 8,168 s):
+
+    SIGNOFF PASS dalhart_acq-revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with frozen 11 of 11 (0 cells added, removed, resized or moved;
+TopVia1 to TopMetal2 unchanged), setup +0.156 ns, hold +0.050 ns, DRC 3
+of 3, LVS 23 of 23, IR 0.503%, 83.67 mW.
 
 ## Release 1.5
 
@@ -320,35 +327,35 @@ power by group, the decap estimate and what was not run.
 
 | target | limit | measured | run | revision B |
 |---|---|---|---|---|
-| sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, release 1.6 A, e138e8e | sign-off running |
-| report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, release 1.6 A, e138e8e | sign-off running |
-| bench on the RTL | every run passes | 17 of 17 items | release 1.6 A, e138e8e | sign-off running |
-| bench on the synthesized and final netlists (gatesim, BIST on all 14 SRAMs included) | every run passes | 24 of 24 items | release 1.6 A, e138e8e | sign-off running |
-| line and branch coverage | 90% | 99.3% and 98.5% by the design's own bench (99.8% and 99.0% with the SRAM fault bench) | release 1.6 A, e138e8e | sign-off running |
-| mutants caught | 85% general, 70% control | 83.3% and 80% by the design's own bench, under the release bar (90% and 80% with the SRAM fault bench) | release 1.6 A, e138e8e | sign-off running |
-| equivalence, RTL match, structure, crossings | pass | 6, 6, 6 and 15 items | release 1.6 A, e138e8e | sign-off running |
-| constraints: constrained, exceptions, port budgets | pass | 26, 3 and 31 items | release 1.6 A, e138e8e | sign-off running |
-| extracted setup, slow corner, func and bist | WNS 0 | met, +0.159 ns (code generator, `fetch_ch[1]` to `shadow_p[63]`), kit Liberty 0.1.4 | release 1.6 A, e138e8e | sign-off running |
-| extracted recovery, slow corner | 0 | met, +1.798 ns | release 1.6 A, e138e8e | sign-off running |
-| extracted hold, every mode and corner, shift included | 0 | met, +0.050 ns (fast, every mode) | release 1.6 A, e138e8e | sign-off running |
-| slew, capacitance, fanout | Liberty's limits | pass at every corner and mode (28 items) | release 1.6 A, e138e8e | sign-off running |
-| clock slew | 150 ps at typical | 52.5 ps, 0 of 7,143 register pins over, no pin moved after routing | release 1.6 A, e138e8e | sign-off running |
-| parasitics on every loaded net | all | all 65,177, at each corner (3 of 3 items) | release 1.6 A, e138e8e | sign-off running |
-| routing: opens, shorts, rules | none | 5 of 5 items; 4.69 m of wire, 0 of 65,225 nets open | release 1.6 A, e138e8e | sign-off running |
+| sweep of 2,048 hypotheses | at most 2,048 cycles | 2,048 | bench test=workload, release 1.6 A, e138e8e | same |
+| report latency, last sample to last word | at most 2,200 cycles | 2,093 | bench test=workload, release 1.6 A, e138e8e | same |
+| bench on the RTL | every run passes | 17 of 17 items | release 1.6 A, e138e8e | same |
+| bench on the synthesized and final netlists (gatesim, BIST on all 14 SRAMs included) | every run passes | 24 of 24 items | release 1.6 A, e138e8e | same |
+| line and branch coverage | 90% | 99.3% and 98.5% by the design's own bench (99.8% and 99.0% with the SRAM fault bench) | release 1.6 A, e138e8e | same |
+| mutants caught | 85% general, 70% control | 83.3% and 80% by the design's own bench, under the release bar (90% and 80% with the SRAM fault bench) | release 1.6 A, e138e8e | same |
+| equivalence, RTL match, structure, crossings | pass | 6, 6, 6 and 15 items | release 1.6 A, e138e8e | 6, 6, 6 and 15 items, against revision B's netlist and RTL |
+| constraints: constrained, exceptions, port budgets | pass | 26, 3 and 31 items | release 1.6 A, e138e8e | same |
+| extracted setup, slow corner, func and bist | WNS 0 | met, +0.159 ns (code generator, `fetch_ch[1]` to `shadow_p[63]`), kit Liberty 0.1.4 | release 1.6 A, e138e8e | +0.156 ns, the same path |
+| extracted recovery, slow corner | 0 | met, +1.798 ns | release 1.6 A, e138e8e | met, +1.792 ns |
+| extracted hold, every mode and corner, shift included | 0 | met, +0.050 ns (fast, every mode) | release 1.6 A, e138e8e | same |
+| slew, capacitance, fanout | Liberty's limits | pass at every corner and mode (28 items) | release 1.6 A, e138e8e | same |
+| clock slew | 150 ps at typical | 52.5 ps, 0 of 7,143 register pins over, no pin moved after routing | release 1.6 A, e138e8e | same |
+| parasitics on every loaded net | all | all 65,177, at each corner (3 of 3 items) | release 1.6 A, e138e8e | all 65,187, at each corner |
+| routing: opens, shorts, rules | none | 5 of 5 items; 4.69 m of wire, 0 of 65,225 nets open | release 1.6 A, e138e8e | 5 of 5 items; 4.70 m, 0 of 65,235 nets open |
 | signal layers | Metal1 to Metal5 | every wire of 65,177 nets | `make check-layers-final`, release 1.6 A, e138e8e | every wire of 65,187 nets |
-| antennas | none | 0 nets by sign-off's check; by the stricter deck on the GDS, 2 gates at 200.1 against 200, none over 220 (`make check-antenna-final`) | release 1.6 A, e138e8e | sign-off running |
+| antennas | none | 0 nets by sign-off's check; by the stricter deck on the GDS, 2 gates at 200.1 against 200, none over 220 (`make check-antenna-final`) | release 1.6 A, e138e8e | same (stricter deck: the same 2 gates, 7,736 s) |
 | diode beside every SRAM and pad input and every gate they drive | all | 5,785 of 5,785 pins (`macro-diodes`) | `make check-final`, release 1.6 A, e138e8e | same |
-| power at the workload | figure | 83.67 mW, 12.98 mW of it in the pads | release 1.6 A, e138e8e | sign-off running |
-| static IR drop | 2% at 1.25 times the workload's power | VDD 0.503% (6.04 mV), VSS 0.425% (5.10 mV) at the power; 0.629% and 0.531% at 1.25 times (scaled) | release 1.6 A, e138e8e | sign-off running |
-| grid current | the kit's DC limits | worst 46.5% (a VSS Metal1 rail), Metal5 straps 16.7%, vias 18.7% at most | `make check-grid-current`, release 1.6 A, e138e8e | sign-off running |
-| DRC, the kit's deck with density | no marker | pass, 3 of 3 items, 863 rules | release 1.6 A, e138e8e | sign-off running |
-| LVS | no open, short or port error | 23 of 23 items (SRAMs and pads as the kit's black boxes) | release 1.6 A, e138e8e | sign-off running |
+| power at the workload | figure | 83.67 mW, 12.98 mW of it in the pads | release 1.6 A, e138e8e | 83.67 mW |
+| static IR drop | 2% at 1.25 times the workload's power | VDD 0.503% (6.04 mV), VSS 0.425% (5.10 mV) at the power; 0.629% and 0.531% at 1.25 times (scaled) | release 1.6 A, e138e8e | same |
+| grid current | the kit's DC limits | worst 46.5% (a VSS Metal1 rail), Metal5 straps 16.7%, vias 18.7% at most | `make check-grid-current`, release 1.6 A, e138e8e | same |
+| DRC, the kit's deck with density | no marker | pass, 3 of 3 items, 863 rules | release 1.6 A, e138e8e | same |
+| LVS | no open, short or port error | 23 of 23 items (SRAMs and pads as the kit's black boxes) | release 1.6 A, e138e8e | same |
 | scan chains | 8, shift through each | 8 chains of 892 to 893 flops, all shift on the final netlist | `make check-scan-final`, release 1.6 A, e138e8e | same |
 | four-state reset check | no control output unknown after reset | pass on the RTL and the synthesized netlist | release 1.6 A, e138e8e | same, on revision B's RTL and netlist |
 | core utilization | 53%, within one point | 53.932% (planned 53.3%) | `make check-floorplan-final`, release 1.6 A, e138e8e | same |
 | spare cells | about 1.5%, inputs tied, 200 um reach | 1,000 gates in 100 groups, 1.53% of 65,260, all tied, 170.51 um | `make check-final`, release 1.6 A, e138e8e | 990 free gates (10 in use), 1.52%, all free inputs tied, 170.51 um |
 | decap in every row gap of 4 sites or more | all | 167,473 cells, no gap left; 6.32 nF (estimate) | `make check-final`, `make decap-estimate`, release 1.6 A, e138e8e | same |
-| die | 3,160.08 um square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um, pads west 12, south 12, east 24, north 24 | goals 12 of 12 and `make check-floorplan-final`, release 1.6 A, e138e8e | 3,160.08 um, core 2,419.2 um (`make check-floorplan-final`); goals: sign-off running |
+| die | 3,160.08 um square, 72 pads on the plan's sides | 3,160.08 um, core 2,419.2 um, pads west 12, south 12, east 24, north 24 | goals 12 of 12 and `make check-floorplan-final`, release 1.6 A, e138e8e | same |
 | placed setup, slow corner, func | WNS no worse than -0.43 ns | -0.382 ns (TNS -5.59 ns) | place stage, release 1.5 A, f7446a0 (kept in 1.6) | not run (revision B starts from the final database) |
 | global route overflow | 0 | 0, after 5 extra iterations in each full route | grt stage, release 1.5 A, f7446a0 (kept in 1.6) | not run (the changed nets alone: 0) |
 | cells at first synthesis | about 32,000 | 54,435 synthesized, 51,031 without buffers and ties | size check, release 1.6 A, e138e8e | 54,817 synthesized cells of revision B's RTL |
@@ -488,8 +495,6 @@ and is rebuilt from the committed files.
 
 ## Open
 
-- Release 1.6 revision B's sign-off run and the stricter deck on its GDS
-  have not ended.
 - The grt stage still adds the diodes after repair before legalizing
   repair's buffers, so a buffer counted as a pin's driver there could be
   placed out of reach. No pin that the grt stage covered fails
